@@ -1,7 +1,7 @@
 package tmu_pkg;
 
   // sizing, set by the cycle model
-  localparam int WINDOW_TAPS = 12;
+  localparam int WINDOW_TAPS = 16;
   localparam int ROB_CREDITS = 12;
 
   // tap word fields
