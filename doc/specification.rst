@@ -117,7 +117,8 @@ Window and pick
 * Credit. Bank r of the reorder buffer (lane[1:0] = r) has C credits, C = 12. A credit is taken at issue
   and returned at the macro write. An entry of lane bank r has credit if bank r has at least 4 free
   credits, or if it has at least one and the entry is the oldest valid entry of lane bank r.
-* Fill. A fill enters the window in the cycle after it is taken, with the taps taken at the same edge.
+* Fill. A fill goes through the intake with the youngest beat taken at or before its edge, and enters
+  the window's fill slot at the edge that beat enters the window.
   The window holds one fill. Entries valid when it enters that read the fill's slice and tile index are
   older than it and the fill waits until each of them has issued. Entries that enter later and read that
   tile are younger and are not eligible until the fill has issued. When no older entry remains, the fill
