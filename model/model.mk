@@ -1,5 +1,5 @@
 # cycle model and protocol models, run from the top of the checkout
-.PHONY: rate model-check-fold
+.PHONY: model rate model-check-fold
 
 model:
 	$(MAKE) -C model model

@@ -1,0 +1,139 @@
+Own checks
+==========
+
+The ``signoff`` command judges the function, timing, layout, power grid and IR drop of every level. Some
+targets of the Indus-TMU requirements lie outside it: the Vt mix, the slice utilisation, the outline ratio,
+the channel widths, the sensor's keep-out, the drop at the sensor's supply pins, the slack of the alert path,
+and the floorplan and scan settings that the requirements (section "Verification and sign-off") hold the
+placed design to in CI. The scripts in ``checks/`` judge these on the databases that the flow writes. No
+script repeats a check of ``signoff``. The limits are constants in the scripts, each with the section of the
+requirements that sets it, because the locked limits files have no key for them.
+
+Each check reads the newest stage database of its level, which is the file ``build/LEVEL/N_NAME.odb`` with
+the highest stage number *N*, unless a database is named. It prints one ``PASS`` or ``FAIL`` line for each
+part and exits with status 1 if any part failed. A check that cannot run fails. A missing database or result
+file, a database that is not routed where wires are judged, an unreadable row and a crash are failures.
+
+Running
+-------
+
+* ``make checks`` runs every check and fails if any failed. ``make check-slvt`` and the other targets in the
+  table run one check. Each writes its output to ``build/checks/``.
+* ``make checks-selftest`` runs every check on its bad input (``checks/selftest.sh``). It passes only if each
+  check fails with its own ``FAIL`` line and exit status 1. A crash, or a failure of another part of the same
+  check, does not count. Six controls repair one part of a bad input and must pass it. The run takes about
+  3 minutes with 4 threads.
+* ``RTL_FROZEN=1`` holds the slice to the utilisation limit at RTL freeze. ``CHECKS_SLICE_DATABASE``,
+  ``CHECKS_TOP_DATABASE`` and ``CHECKS_IR`` name other inputs. ``CHECKS_LEVELS`` lists the levels whose
+  Vt mix is counted (default ``tmu_slice tmu tmu_flat``).
+
+Definitions
+-----------
+
+* A cell is an instance of a standard cell of LEF class CORE, tie cells included. Fill and decap (CORE
+  SPACER), taps and endcaps (CORE WELLTAP, ENDCAP) and macros and hardened blocks (BLOCK) are not cells. The
+  Vt flavour is the suffix of the ASAP7 cell name (``_R``, ``_L``, ``_SL``). Each level is counted alone. In
+  ``tmu`` the slices are blocks, so only the top's own cells count.
+* Utilisation is the area of the cells, taps and macros over the core area, as ``signoff`` counts its
+  figure ``utilisation_pct``. Fill and decap do not count. The check has two modes. Before RTL freeze it
+  prints the figure and passes from 45% to 60%, which a trial netlist must reach. With ``RTL_FROZEN=1`` it
+  passes only within 1 point of 54%.
+* Flop A is every register whose data input is in the fan-out of the sensor's ``alert`` pin. The
+  ``tap_ready`` register is every register in the fan-in of the ``tap_ready`` port. The check times the
+  sensor to flop A and flop A to the ``tap_ready`` register, setup at SS with the flow's libraries and
+  functional constraints. A placed database gets parasitics estimated from the placement and ideal clocks.
+  A routed one gets parasitics extracted with the kit's rules and propagated clocks.
+* The drop at the sensor is read from the voltage files that the ``ir`` check of the ``tmu_flat`` sign-off
+  run writes (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The drop on each rail is taken against
+  the supply of the sensor's typical Liberty (0.7 V), which is the corner of that check.
+* The routing layers are those that the flow's ``set_routing_layers`` stores in the database, for signals
+  and for clocks.
+* A register is a cell with a ``CLK`` input and a ``Q`` or ``QN`` output. A scan register also has ``SI`` and
+  ``SE``. Every register must be a scan register from the scan swap (stage 3) on.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 28 14 32
+
+   * - Check
+     - Target
+     - Limit
+     - Script
+     - Seen to fail on
+   * - SLVT share
+     - ``check-slvt``
+     - At most 28% of the cells of each level are SLVT (requirements, section 4).
+     - ``vt_share.py``
+     - ``slvt_heavy``, the slice with the first third of its cells swapped to SLVT, gave 33.3% on the placed slice.
+   * - Slice utilisation
+     - ``check-utilisation``
+     - 54% at RTL freeze, within 1 point (section 4). Before the freeze, 45% to 60%.
+     - ``slice_utilisation.py``
+     - ``utilisation_low``, the slice with cells removed to 40.0%, fails before freeze.
+       ``utilisation_near``, cells removed to 52.0%, fails at freeze and passes before it.
+   * - Outline ratio
+     - ``check-outline``
+     - Die width over height 2 within 1% (section 4).
+     - ``outline_ratio.py``
+     - ``outline_tall``, the top's die made 5% taller, gave 1.913.
+   * - Channel widths
+     - ``check-channels``
+     - At most 12 um between the north slices and between the south slices (section 4).
+     - ``channel_width.py``
+     - ``channel_wide``, the east slices moved 3 um east, gave 13.152 um in both channels.
+   * - Sensor halo and blockage
+     - ``check-sensor-halo``
+     - A hard placement blockage or an instance halo reaches at least 2 um past ``u_sensor`` on each side.
+       M1, M2 and M3 are blocked over its whole outline. No row cell overlaps the halo (section 2).
+     - ``sensor_halo.py``
+     - ``halo_missing`` has the blockage removed. ``halo_intruder`` has a cell 1 um west of the sensor.
+       ``sensor_no_obstructions`` is built from the sensor's LEF without its OBS section.
+   * - Sensor wires
+     - ``check-sensor-wires``
+     - In the routed database, no signal or clock metal on M1 to M3 (a via at its lower metal) overlaps the
+       sensor's outline (section 2, exit criteria).
+     - ``sensor_wires.py``
+     - ``wire_m2`` has an M2 wire across the sensor. A placed database fails as not routed.
+   * - Sensor supply drop
+     - ``check-sensor-drop``
+     - At most 2% of the supply at the sensor's ``VDD`` and at its ``VSS`` pins, flat IR results (section 2).
+     - ``sensor_drop.py``
+     - ``sensor_drop_high``, hand-written voltage files, gave 21 mV (3.0%) on ``VDD``. A missing run
+       fails with "no IR results".
+   * - Alert path slack
+     - ``check-alert``
+     - Setup slack not negative at SS from the sensor to flop A and from flop A to the ``tap_ready``
+       register. A missing path fails (section 2, exit criteria).
+     - ``alert_slack.tcl``
+     - ``alert_far``, the path's cells moved alternately to the west and east edges, gave -1386.6 ps.
+       ``alert_cut``, the ``tap_ready`` register's D input cut, has no path.
+   * - Floorplan and scan targets
+     - ``check-floorplan``
+     - Top ports ``tap_*`` and ``fill_*`` on the west edge, ``res_*`` east, ``ring_*``, ``clk``, ``rst_n`` and
+       ``scan_*`` south. Slice ports on the south edge of the R0 image, east half. Macros in R0, MX, MY or
+       R180. ``u_slice0`` R0 north-west, ``u_slice1`` MY north-east, ``u_slice2`` MX south-west,
+       ``u_slice3`` R180 south-east. Sensor centre within one site (0.054 um) across and one row (0.27 um)
+       up or down of the die centre. Signal and clock layers set, at most M6 in the slice and M7 in the top.
+       Every register a scan register (sections 2, 4 and 5).
+     - ``floorplan_targets.py``
+     - One case a part. ``pin_east`` has a ``tap_data`` pin on the east edge, ``macro_turned`` a
+       reorder-buffer macro in R90, ``slice_unmirrored`` ``u_slice1`` in R0, ``sensor_off_centre`` the
+       sensor 1 um east, ``layers_high`` layers up to M8 and ``scan_plain`` one SDFH flip-flop swapped back
+       to DFFHQN.
+
+The bad inputs are made by ``tests/cases/checks/plant.py``, which plants one fault in a copy of the newest
+stage database, by ``alert_path.tcl`` for the alert path, and by ``sensor_alone.py``, which builds a block of
+the sensor alone from its LEF. The voltage files of the drop check are written by hand. All copies go to
+``build/checks/cases/``.
+
+Not covered
+-----------
+
+* Scan chains are not traced. Stitching, chain lengths (at most 1,200 flip-flops) and chains that mix
+  clocks are not judged until the flow has a stitch stage.
+* The routing blockage over the sensor counts one obstruction that covers the outline on each layer. Several
+  obstructions that cover it together are not joined.
+* The alert path is timed with ideal clocks until the database is routed.
