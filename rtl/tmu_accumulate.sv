@@ -5,7 +5,7 @@ module tmu_accumulate (
   input  logic [3:0]    crossbar_valid,
   input  logic [15:0]   crossbar_warp,
   input  logic [19:0]   crossbar_lane,
-  input  logic [1023:0] crossbar_partial,
+  input  logic [511:0]  crossbar_pair,
   output logic [3:0]    sum_valid,
   output logic [15:0]   sum_warp,
   output logic [19:0]   sum_lane,
@@ -25,7 +25,7 @@ module tmu_accumulate (
     logic [31:0] rounded;
     logic [3:0]  warp;
     logic [4:0]  lane;
-    logic [31:0] result;
+    logic [31:0] result_inverted;
 
     tmu_clock_gate u_gate (
       .clk      (clk),
@@ -36,22 +36,22 @@ module tmu_accumulate (
 
     // the four weights sum to 256, so the rounded sum fits 16 bits
     for (genvar c = 0; c < 4; c++) begin : g_channel
-      assign rounded[8*c +: 8] = 8'((crossbar_partial[256*k + 16*c +: 16]
-                                    + crossbar_partial[256*k + 64 + 16*c +: 16]
-                                    + crossbar_partial[256*k + 128 + 16*c +: 16]
-                                    + crossbar_partial[256*k + 192 + 16*c +: 16]
+      assign rounded[8*c +: 8] = 8'((crossbar_pair[128*k + 32*c +: 16]
+                                    + crossbar_pair[128*k + 32*c + 16 +: 16]
                                     + 16'd128) >> 8);
     end
 
+    // the result is held inverted: the flip-flop's only output is inverting, so the port
+    // then needs no inverter
     always_ff @(posedge slot_clk) begin
-      warp   <= crossbar_warp[4*k +: 4];
-      lane   <= crossbar_lane[5*k +: 5];
-      result <= rounded;
+      warp            <= crossbar_warp[4*k +: 4];
+      lane            <= crossbar_lane[5*k +: 5];
+      result_inverted <= ~rounded;
     end
 
     assign sum_warp[4*k +: 4]     = warp;
     assign sum_lane[5*k +: 5]     = lane;
-    assign sum_result[32*k +: 32] = result;
+    assign sum_result[32*k +: 32] = ~result_inverted;
   end
 
 endmodule

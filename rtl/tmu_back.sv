@@ -25,7 +25,7 @@ module tmu_back (
   logic [3:0]    crossbar_valid;
   logic [15:0]   crossbar_warp;
   logic [19:0]   crossbar_lane;
-  logic [1023:0] crossbar_partial;
+  logic [511:0]  crossbar_pair;
 
   tmu_return_xbar u_return_xbar (
     .clk             (clk),
@@ -40,7 +40,7 @@ module tmu_back (
     .crossbar_valid  (crossbar_valid),
     .crossbar_warp   (crossbar_warp),
     .crossbar_lane   (crossbar_lane),
-    .crossbar_partial(crossbar_partial)
+    .crossbar_pair   (crossbar_pair)
   );
 
   // sum and round
@@ -56,7 +56,7 @@ module tmu_back (
     .crossbar_valid  (crossbar_valid),
     .crossbar_warp   (crossbar_warp),
     .crossbar_lane   (crossbar_lane),
-    .crossbar_partial(crossbar_partial),
+    .crossbar_pair   (crossbar_pair),
     .sum_valid       (sum_valid),
     .sum_warp        (sum_warp),
     .sum_lane        (sum_lane),
@@ -139,6 +139,7 @@ module tmu_back (
   tmu_release u_release (
     .clk          (clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .release_valid(release_valid),
     .release_tag  (release_tag),
     .release_take (release_take),

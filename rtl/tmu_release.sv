@@ -1,6 +1,7 @@
 module tmu_release (
   input  logic         clk,
   input  logic         core_reset_n,
+  input  logic         scan_en,
   input  logic         release_valid,
   input  logic [3:0]   release_tag,
   output logic         release_take,
@@ -61,7 +62,6 @@ module tmu_release (
   end
 
   // result register: lane 4*beat + m from bank m, half beat[0]
-  logic         result_valid;
   logic [127:0] beat_data;
 
   always_comb begin
@@ -70,29 +70,49 @@ module tmu_release (
     end
   end
 
+  logic result_valid;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       result_valid  <= 1'b0;
-      res_warp      <= '0;
-      res_beat      <= '0;
-      res_data      <= '0;
       slot_freed    <= '0;
       warp_released <= 1'b0;
     end else begin
       result_valid  <= read_valid;
       slot_freed    <= '0;
       warp_released <= 1'b0;
-      if (read_valid) begin
-        res_warp <= read_warp;
-        res_beat <= read_beat;
-        res_data <= beat_data;
-        if (read_beat == 3'd7) begin
-          slot_freed[read_warp] <= 1'b1;
-          warp_released         <= 1'b1;
-        end
+      if (read_valid && read_beat == 3'd7) begin
+        slot_freed[read_warp] <= 1'b1;
+        warp_released         <= 1'b1;
       end
     end
   end
+
+  // the beat fields change only with a beat; the data is held inverted, because the
+  // flip-flop's only output is inverting and the port then needs no inverter
+  logic         beat_clk;
+  logic [127:0] data_inverted;
+
+  tmu_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (read_valid || !core_reset_n),
+    .scan_en  (scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!core_reset_n) begin
+      res_warp      <= '0;
+      res_beat      <= '0;
+      data_inverted <= '1;
+    end else begin
+      res_warp      <= read_warp;
+      res_beat      <= read_beat;
+      data_inverted <= ~beat_data;
+    end
+  end
+
+  assign res_data = ~data_inverted;
 
   // the synchronised reset reaches the register only at the next edge; no beat is
   // driven in the cycle in between

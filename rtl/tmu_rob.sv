@@ -54,8 +54,9 @@ module tmu_rob (
   // complete warps not yet taken by the release
   logic [15:0] waiting;
 
-  // the matrices have no reset: a pair is written when its later tag opens or completes,
-  // before it is read
+  // The matrices have no reset: a pair is written when its later tag opens or completes,
+  // before it is read. A pair of the release order is read only while both tags wait, so
+  // the tag that completes alone goes behind the other whether or not that one waits.
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
       for (int j = i + 1; j < TAGS; j++) begin
@@ -68,9 +69,9 @@ module tmu_rob (
         if (complete[i] && complete[j]) begin
           ahead[pair(i, j)] <= older[pair(i, j)];
         end else if (complete[j]) begin
-          ahead[pair(i, j)] <= waiting[i];
+          ahead[pair(i, j)] <= 1'b1;
         end else if (complete[i]) begin
-          ahead[pair(i, j)] <= !waiting[j];
+          ahead[pair(i, j)] <= 1'b0;
         end
       end
     end

@@ -12,28 +12,47 @@ module tmu_write_queue #(
   output logic [TAG_BITS-1:0]     head_tag
 );
 
-  // entry i sits in column i mod 4 and row i / 4, so the up to four pushes of a
-  // cycle land in four different columns and each column needs one input mux
-  localparam int DEPTH = tmu_pkg::ROB_CREDITS;
-  localparam int ROWS = DEPTH / 4;
-  localparam int INDEX_BITS = $clog2(DEPTH);
+  // Depth. A lane bank has C = 12 credits. One is taken at issue and returned with the
+  // macro write, and can be taken again at the next edge. A result reaches the queue 7
+  // edges after its issue, and the queue writes one result a cycle. The fullest case is
+  // all C issued four at a time on edges in a row: they arrive on C/4 = 3 edges in a row
+  // with a write between each, so the queue holds C - 3 + 1 = 10. The first credit back
+  // returns a result 8 edges after its write, when the queue holds 4. A search of every
+  // issue pattern that the credit rule allows gives the same bound.
+  localparam int DEPTH = tmu_pkg::ROB_CREDITS - (tmu_pkg::ROB_CREDITS + 3) / 4 + 1;
+
+  // position p sits in column p mod COLUMNS and row p / COLUMNS; four consecutive positions
+  // are in four columns, so the up to four pushes of a cycle need one input mux per column
+  localparam int COLUMNS = 5;
+  localparam int ROWS = DEPTH / COLUMNS;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
+  localparam int ROW_BITS = (ROWS > 1) ? $clog2(ROWS) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [INDEX_BITS-1:0] tail;
-  logic [INDEX_BITS-1:0] head;
-  logic [INDEX_BITS-1:0] head_next;
+  typedef struct packed {
+    logic [ROW_BITS-1:0]    row;
+    logic [COLUMN_BITS-1:0] column;
+  } place_t;
+
+  function automatic place_t advance(input place_t place, input logic [2:0] steps);
+    place_t                 moved;
+    logic [COLUMN_BITS:0]   column;
+    column = {1'b0, place.column} + (COLUMN_BITS+1)'(steps);
+    moved.row = place.row;
+    if (column >= (COLUMN_BITS+1)'(COLUMNS)) begin
+      column = column - (COLUMN_BITS+1)'(COLUMNS);
+      moved.row = (place.row == ROW_BITS'(ROWS - 1)) ? '0 : place.row + ROW_BITS'(1);
+    end
+    moved.column = column[COLUMN_BITS-1:0];
+    return moved;
+  endfunction
+
+  place_t                tail;
+  place_t                head;
+  place_t                head_next;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
-  logic [ENTRY_BITS-1:0] entry [DEPTH];
-
-  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index, input logic [2:0] steps);
-    logic [INDEX_BITS:0] moved;
-    moved = {1'b0, index} + (INDEX_BITS+1)'(steps);
-    if (moved >= (INDEX_BITS+1)'(DEPTH)) begin
-      moved = moved - (INDEX_BITS+1)'(DEPTH);
-    end
-    return moved[INDEX_BITS-1:0];
-  endfunction
+  logic [ENTRY_BITS-1:0] entry [ROWS][COLUMNS];
 
   // rank of each pushing slot among this cycle's pushes
   logic [2:0] rank [5];
@@ -45,7 +64,7 @@ module tmu_write_queue #(
     end
   end
 
-  assign head_entry = entry[head];
+  assign head_entry = entry[head.row][head.column];
   assign count_next = count + COUNT_BITS'(rank[4]) - COUNT_BITS'(pop);
   assign head_next = pop ? advance(head, 3'd1) : head;
 
@@ -62,7 +81,7 @@ module tmu_write_queue #(
         end
       end
     end else begin
-      tag_next = entry[head_next][ENTRY_BITS-1 -: TAG_BITS];
+      tag_next = entry[head_next.row][head_next.column][ENTRY_BITS-1 -: TAG_BITS];
     end
   end
 
@@ -82,21 +101,21 @@ module tmu_write_queue #(
     end
   end
 
-  // column j takes the push of rank (j - tail) mod 4
-  for (genvar j = 0; j < 4; j++) begin : g_column
-    logic [1:0]            offset;
+  // column j takes the push of rank (j - tail) mod COLUMNS
+  for (genvar j = 0; j < COLUMNS; j++) begin : g_column
+    logic [2:0]            offset;
     logic                  column_write;
-    logic [INDEX_BITS-1:0] place;
+    place_t                place;
     logic [ENTRY_BITS-1:0] incoming;
 
-    assign offset = 2'(j) - tail[1:0];
-    assign column_write = ({1'b0, offset} < rank[4]);
-    assign place = advance(tail, {1'b0, offset});
+    assign offset = (3'(j) >= tail.column) ? 3'(j) - tail.column : 3'(4'(COLUMNS + j) - 4'(tail.column));
+    assign column_write = (offset < rank[4]);
+    assign place = advance(tail, offset);
 
     always_comb begin
       incoming = '0;
       for (int k = 0; k < 4; k++) begin
-        if (push[k] && rank[k][1:0] == offset) begin
+        if (push[k] && rank[k] == offset) begin
           incoming = incoming | push_entry[ENTRY_BITS*k +: ENTRY_BITS];
         end
       end
@@ -108,7 +127,7 @@ module tmu_write_queue #(
 
       tmu_clock_gate u_gate (
         .clk      (clk),
-        .enable   (column_write && place[INDEX_BITS-1:2] == (INDEX_BITS-2)'(q)),
+        .enable   (column_write && place.row == ROW_BITS'(q)),
         .scan_en  (scan_en),
         .gated_clk(entry_clk)
       );
@@ -117,11 +136,11 @@ module tmu_write_queue #(
         stored <= incoming;
       end
 
-      assign entry[4*q + j] = stored;
+      assign entry[q][j] = stored;
     end
 
     column_place: assert property (@(posedge clk) disable iff (!core_reset_n)
-      !column_write || place[1:0] == 2'(j));
+      !column_write || place.column == COLUMN_BITS'(j));
   end
 
   write_queue_no_overflow: assert property (@(posedge clk) disable iff (!core_reset_n)
@@ -130,6 +149,6 @@ module tmu_write_queue #(
   head_tag_matches: assert property (@(posedge clk) disable iff (!core_reset_n)
     !pop || head_tag == head_entry[ENTRY_BITS-1 -: TAG_BITS]);
 
-  write_queue_depth: assert property (@(posedge clk) DEPTH % 4 == 0);
+  write_queue_shape: assert property (@(posedge clk) COLUMNS >= 4 && DEPTH % COLUMNS == 0);
 
 endmodule
