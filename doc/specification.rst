@@ -75,7 +75,7 @@ Edge    Station
 4       slice input register
 5       bank read; weight
 6       partials, slice output register
-7       return crossbar register, four partials of each slot
+7       return crossbar register: for each slot, partials of banks 0+1 and 2+3 added in pairs
 8       sum and round, one result for each slot
 9       write queue of the reorder-buffer bank
 10      macro write
@@ -109,7 +109,9 @@ Window and pick
   starvation between slices. Picked taps never share one of the 16 (slice, bank) ports, and each uses
   four, so at most four issue a cycle.
 * Issue slots. Exactly one picked tap can have its bank-0 texel in slice k, so issue slot k holds that
-  tap. No compaction is needed.
+  tap. No compaction is needed. With the bank-0 texel in slice k, the bank-1 texel is in slice k or
+  k−1, the bank-2 texel in slice k or k+2 and the bank-3 texel in one of the four, so the return crossbar
+  needs no select for bank 0.
 * Refill. The intake holds up to two beats. Its oldest beat enters the window at an edge where the
   entries free at the start of the cycle, together with the entries picked in round 1 of that cycle, number
   at least its taps. Round-1 picks always issue, so their entries can take new taps at the same edge.
@@ -134,8 +136,10 @@ Reorder buffer
 
 * Four ``fakeregfile_64x64`` macros, one for each lane bank r = lane[1:0]. Word = {warp[3:0], lane[4:3]};
   half = lane[2], selected by the write mask.
-* Each bank has a write queue of C entries. It takes up to four results an edge and writes one a cycle to
-  its macro. Credits make overflow impossible; the queue asserts it (``write_queue_no_overflow``).
+* Each bank has a write queue of 10 entries. It takes up to four results an edge and writes one a cycle
+  to its macro. With C = 12 credits the largest occupancy is C − ceil(C/4) + 1 = 10: twelve taps of one lane
+  bank issued as 4, 4 and 4 on three edges arrive with only two macro writes between them. The queue
+  asserts that it never overflows (``write_queue_no_overflow``).
 * Each tag counts its taps taken and its results written. A warp is complete when 32 results are written.
   Complete tags join a release queue in the order above.
 * A warp's release reads word {warp, beat[2:1]} of all four macros for beat 0 to 7 and selects half
