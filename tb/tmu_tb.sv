@@ -87,6 +87,7 @@ module tmu_tb;
   longint last_beat_edge = -1;
   longint last_fill_edge = -1;
   longint last_ring_edge = -1;
+  longint ring_taken_core_edge = -1;
   longint fill_edges [$];
   longint beat_edges [$];
   int quiet_offers [3] = '{0, 0, 0};
@@ -304,6 +305,7 @@ module tmu_tb;
         ring_expected.push_back({known, response});
         ring_taken++;
         last_ring_edge = ring_edge;
+        ring_taken_core_edge = core_edge;
         if (ring_queue.size() > 0)
           void'(ring_queue.pop_front());
       end
@@ -667,6 +669,42 @@ module tmu_tb;
     wait_idle(2000, $sformatf("alert trial %0d", trial));
   endtask
 
+  // STOP_EN cleared while the alert holds: intake resumes once the write has passed the two-flop
+  // synchroniser and the tap_ready register
+  task automatic stop_cleared_while_alert(tile_row_t rows [2]);
+    tap_beat_t beats [$];
+    int beats_before;
+    int waited;
+    logic [7:0] after;
+    conflict_free_warps(80, 16, rows, beats);
+    send(beats);
+    cycles(20);
+    droop_stim_pkg::droop_level = 200;
+    cycles(10);
+    beats_before = beats_taken;
+    cycles(10);
+    if (beats_taken != beats_before)
+      fail("STOP_EN cleared while the alert holds: intake not stopped before the write");
+    ring_write(4'h0, 8'h01, after);
+    if (after !== 8'h01)
+      fail($sformatf("STOP_EN cleared while the alert holds: CTRL answers %02h", after));
+    waited = 0;
+    while (beats_taken == beats_before && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (beats_taken == beats_before)
+      fail("STOP_EN cleared while the alert holds: intake does not resume");
+    else if (last_beat_edge <= ring_taken_core_edge + 2 || last_beat_edge > ring_taken_core_edge + RESUME_LIMIT)
+      fail($sformatf("STOP_EN cleared while the alert holds: intake resumes at edge %0d, the write was taken before edge %0d",
+                     last_beat_edge, ring_taken_core_edge + 1));
+    else
+      $display("alert: STOP_EN cleared while the alert holds, taken before edge %0d; intake resumes at edge %0d",
+               ring_taken_core_edge + 1, last_beat_edge);
+    droop_stim_pkg::droop_level = 0;
+    wait_idle(2000, "STOP_EN cleared while the alert holds");
+  endtask
+
   // the alert with STOP_EN or SENSOR_EN clear must leave intake running
   task automatic alert_without_stop(int first_warp, tile_row_t rows [2], string what);
     tap_beat_t beats [$];
@@ -715,11 +753,11 @@ module tmu_tb;
     expect_write(4'h3, 8'h01, 8'h00, "alert seen cleared");
     expect_register(4'h3, 8'h00, "status after clearing");
 
-    expect_write(4'h0, 8'h01, 8'h01, "stop disabled");
+    stop_cleared_while_alert(rows);
     cycles(20);
     alert_without_stop(96, rows, "STOP_EN = 0");
     ring_cycles(4);
-    expect_register(4'h4, 8'd5, "alert count with STOP_EN = 0");
+    expect_register(4'h4, 8'd6, "alert count with STOP_EN = 0");
     expect_register(4'h3, 8'h01, "status with STOP_EN = 0");
 
     expect_write(4'h0, 8'h02, 8'h02, "sensor disabled");
@@ -727,7 +765,7 @@ module tmu_tb;
     cycles(20);
     alert_without_stop(112, rows, "SENSOR_EN = 0");
     ring_cycles(4);
-    expect_register(4'h4, 8'd5, "alert count with the sensor off");
+    expect_register(4'h4, 8'd6, "alert count with the sensor off");
     expect_register(4'h3, 8'h00, "status with the sensor off");
   endtask
 
@@ -814,6 +852,13 @@ module tmu_tb;
     scheduled_warps(tags, schedule, tiles);
     wait_idle(1000, "release chain");
     expect_release_order(first, tags, "sixteen warps completed one edge apart");
+
+    // a warp that completes while another leaves follows that warp's beat 7 on the next cycle
+    for (int i = first + 2; i < board.released.size(); i++)
+      if (board.released[i].first_beat != board.released[i - 1].first_beat + 8)
+        fail($sformatf("release chain: warp %0d leaves %0d cycles after warp %0d began, not 8",
+                       board.released[i].tag, board.released[i].first_beat - board.released[i - 1].first_beat,
+                       board.released[i - 1].tag));
   endtask
 
   // complete warps leave in completion order, and at a tie the older first, then the lower tag
@@ -1111,6 +1156,26 @@ module tmu_tb;
       tap_queue.push_back(make_beat(taps));
     end
     wait_idle(500, "same-edge fills");
+
+    // two fills to one quad back to back: the second stands
+    for (int quad = 0; quad < 4; quad++) begin
+      send_fill(fill_address(same_edge, quad), random_quad(random));
+      send_fill(fill_address(same_edge, quad), random_quad(random));
+    end
+    wait_fills(100);
+    begin
+      tap_beat_t beats [$];
+      int lanes [$];
+      lanes_in_order(lanes);
+      for (int j = 0; j < 8; j++) begin
+        tap_word_t taps [$];
+        for (int m = 0; m < 4; m++)
+          taps.push_back(tap_inside(random, 5, 4 * j + m, same_edge));
+        beats.push_back(make_beat(taps));
+      end
+      send(beats);
+    end
+    wait_idle(500, "two fills to one quad");
   endtask
 
   task automatic run_alias();

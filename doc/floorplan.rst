@@ -1,0 +1,153 @@
+Floorplan
+=========
+
+The block is four copies of one slice image around a horizontal spine. Two slices sit north of the
+spine and two south, mirrored so that their port groups meet at the centre. The spine carries the top
+logic from the west edge (taps and fills) to the east edge (results), with the droop sensor at the
+die's centre and the reorder-buffer macros at the east end. The scripts in ``flow/tmu_slice/`` and
+``flow/tmu/`` find every macro and port by query and compute every position from the sizes found.
+
+Figures below are from the placement runs of the current RTL (``make tmu_slice-place tmu-place``),
+logs in ``build/tmu_slice/2_floorplan.log`` and ``build/tmu/2_floorplan.log``.
+
+Block outline
+-------------
+
+The slice's area follows from its content at 54% utilisation: standard cells at their size after the
+scan swap, the four banks, and the taps. The block outline then follows from the slice:
+
+* block width W = 2w + c, block height H = 2h + s (w, h slice; c channel; s spine);
+* W = 2H gives w = 2h + s - c/2, and with w·h = A the slice height is h = (-k + sqrt(k² + 8A)) / 4,
+  k = s - c/2.
+
+The slice height has a floor of the bank height (42.0 um) plus the 1 um halos and the two-row core
+margins. At the current RTL the floor does not bind.
+
+=============================  ================  =============================================
+Item                           Figure            Rule
+=============================  ================  =============================================
+slice content                  3015.3 um²        1577.3 cells + 1404.5 banks + 33.5 taps
+slice outline                  126.144 × 45.360  54.0% planned; w a multiple of 0.432 um (site
+                                                 and M5 pitch), h of 0.54 um (two rows)
+channel c                      10.152 um         0.216 + 0.432 k nearest 10 um (below)
+spine s                        39.960 um         a whole number of row pairs nearest 40 um
+block outline                  262.440 × 130.680 2.008 to 1
+=============================  ================  =============================================
+
+Slice
+-----
+
+The R0 image is the NW slice. Its south edge faces the spine and its east edge the inner corner.
+
+* Core. The core keeps two rows (0.54 um) clear at the north and south edges, so that the edge rails
+  keep their vias to the straps and the ports sit off the straps' ends.
+* Banks. The four ``fakeram7_256x32`` stand upright (42.0 um tall) in a row at the west end, in
+  instance order, mirrored (MY) so that their pins face east toward the logic. They are 6 um apart
+  (centres 14.36 um apart), which leaves room for the pins' via stacks and for the hold buffers that the
+  banks' 50 ps hold needs. Rows end 1 um from each bank.
+* Ports. All 532 ports are on M5 at the south edge, on every other M5 track (0.096 um) that keeps its
+  spacing from the M5 straps. The group ends 9.25 um from the east edge and starts at x = 63.08 um, just
+  inside the east half (the clearance of 10 um would have pushed the group 0.8 um into the west half,
+  so the script moves it east by whole tracks). West to east: bank 0, bank 1, the shared ports
+  (``clk``, ``rst_n``, ``fill_valid``, ``fill_addr``, ``scan_*``), bank 2, bank 3. A bank's group holds
+  its ``req_valid``, ``req_addr``, ``req_frac``, ``req_corner``, ``fill_data``, ``ret_valid`` and
+  ``ret_data`` fields in that order.
+* Taps and ties. Well taps every 25 um along each row, endcaps at every row end, one tie cell for each
+  constant input.
+
+Slice power grid:
+
+======  ===================  ===========  ==========================================================
+Layer   Width / spacing      Pitch        Use
+======  ===================  ===========  ==========================================================
+M1, M2  0.018 (rails)        0.54         follow the rows
+M5      0.12 / 0.072         5.4          vertical straps; over the banks they meet the M4 supply pins
+M6      0.288 / 0.096        5.4          horizontal straps; these are the slice's supply pins
+======  ===================  ===========  ==========================================================
+
+Top
+---
+
+==========  ======  ===========  =================  =============================================
+Instance    Corner  Orientation  Origin (um)        Faces the spine with
+==========  ======  ===========  =================  =============================================
+u_slice0    NW      R0           (0, 85.320)        its south edge; banks at the west
+u_slice1    NE      MY           (136.296, 85.320)  its south edge; banks at the east
+u_slice2    SW      MX           (0, 0)             its north edge; banks at the west
+u_slice3    SE      R180         (136.296, 0)       its north edge; banks at the east
+==========  ======  ===========  =================  =============================================
+
+* Channels. The channel is 10.152 um, so that the ports of the copies mirrored in x land on the top's
+  M5 tracks (pitch 0.048 um, offset 0.012 um, which needs x0 + w = 0.024 modulo 0.048) and the block
+  stays a whole number of sites (0.054 um) wide. 0.216 + 0.432 k meets both.
+* Spine. 39.96 um tall, full width. Rows end 1 um from the slices and the macros.
+* Sensor. ``u_sensor`` is centred on the die's centre (131.22, 65.35), R0, pins on its west side. A
+  placement blockage covers it and 2 um around it, and obstructions cover it on M1, M2 and M3. Rows are
+  cut 2 um from it before the other macros are placed, so that no tap or endcap stands in the halo.
+* Reorder buffer. The four ``fakeregfile_64x64`` stand upright (28.0 um) in a row at the east end of the
+  spine, centred in it, R0 so that their pins face west toward the write queues, 6 um apart. The row
+  ends 8 um from the east edge, which leaves room for the result registers between the macros and the
+  result ports.
+
+Ports by edge (placed by ``place_pins`` within each region, M4 on the west and east edges, M5 and M7 on
+the south edge, two tracks apart at least):
+
+======  ============================================  ===============================================
+Edge    Ports                                         Region
+======  ============================================  ===============================================
+west    ``tap_*``, ``fill_*``                         the spine, 1 um clear of each slice
+east    ``res_*``                                     the spine, 1 um clear of each slice
+south   ``clk``, ``ring_clk``, ``rst_n``, ``ring_*``,  the mouth of the channel between the south
+        ``scan_*``                                    slices, 0.5 um clear of each slice
+======  ============================================  ===============================================
+
+Top power grid. The straps of M5 and M6 stay in the spine and the channels, since the slices block M1 to
+M6. M7 straps run over the whole block and cross the slices' M6 supply pins. An M8 and M9 mesh carries
+the bumps; each rail's straps are 40 um apart and the two rails 20 um apart, so that the M9 crossings form
+the bump map, and the M9 straps are the block's supply pins.
+
+======  ===================  ===========  ==========================================================
+Layer   Width / spacing      Pitch        Connection
+======  ===================  ===========  ==========================================================
+M1, M2  0.018 (rails)        0.54         to M5 where the straps cross
+M5      0.12 / 0.072         5.4          to M6; to the M4 supply pins of the sensor and the macros
+M6      0.288 / 0.096        5.4          to M7, cut pitch 0.34 × 0.08 um
+M7      0.544 / 0.32         10.8         to the slices' M6 pins, cut pitch 0.34 × 0.08 um; to M8
+M8      1.6 / 18.4           40           to M9, cut pitch 0.114 um
+M9      1.6 / 18.4           40           supply pins
+======  ===================  ===========  ==========================================================
+
+The V6 cut pitch keeps pdngen's via arrays within the deck's via spacing, and the V8 cut pitch within its
+wire rules. M8 and M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3) in every session, since the
+platform gives them none and power-grid analysis stops without it.
+
+Slice port budgets
+------------------
+
+The slice's ports meet the top's centre registers: the request and fill registers of the request
+crossbar drive the slice inputs, and the return crossbar's registers capture the slice outputs behind a
+4:1 select of the slice. One set of budgets holds for all four copies, so each is set by the worst copy.
+The top's share of each path was measured in the top's placement at the slow corner with 5% OCV and
+ideal clocks (``make runs/tmu/slice_ports.txt``):
+
+==========================  ==================================================  ===========
+Path at the top             Measured (worst bit of 4 slices)                    Budget
+==========================  ==================================================  ===========
+request or fill register    clock-to-output and route to the slice pin: 214 ps  input 300 ps
+to slice input
+slice output to return      route, 4:1 select and register setup: 226 ps        output 450 ps
+crossbar register
+==========================  ==================================================  ===========
+
+* Inputs, 300 ps. The top needs 214 ps, so 86 ps (40%) stay for routing detours and for the tree's
+  local skew. The slice keeps 1000 - 30 - 300 = 670 ps, of which its input path (the weight product is
+  formed from the port before the input register) takes about 530 ps.
+* Outputs, 450 ps. The top needs 226 ps; the returns cross the crowded centre of the spine, so half the
+  budget is kept for detours there. The slice keeps 520 ps and its output registers need about 165 ps.
+* Minimum delays are 0 on every slice port, so the slice meets hold against a top path of no delay.
+* Drivers and loads are as at the top's ports (``BUFx2_ASAP7_75t_R``, 4 fF), standing for the top's
+  buffers beside each port group.
+
+The budgets are in ``signoff/tmu_slice.toml`` and ``flow/sdc/tmu_slice_func.sdc``. The measurement is
+taken again after each top placement. A budget whose measured share comes within 20% of it is
+revised here first.

@@ -1,0 +1,21 @@
+# views
+set macro_lefs [list $platform/lef/fakeram7_256x32.lef]
+set bank_lib $platform/lib/NLDM/fakeram7_256x32.lib
+set macro_libs [dict create SS $bank_lib TT $bank_lib FF $bank_lib]
+
+# outline: 54% utilisation, and a slice shape that gives the block 2:1
+# with the spine and the channel between the slices (top floorplan)
+set utilization 0.54
+set spine_height 40.0
+set channel_width 10.0
+
+# bank row at the outer end
+set bank_gap 6.0
+set macro_halo 1.0
+
+# ports on the spine edge, inner half, clear of the channel edge
+set port_edge_clearance 10.0
+
+# placement; repair aims this far above zero slack
+set setup_margin 40
+set place_density 0.62
