@@ -25,7 +25,20 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "tmu_slice_tb",
+    "files": [
+      "tb/tmu_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=traffic +seed=1",
+      "+test=weights +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [

@@ -1,6 +1,7 @@
 include = "signoff/tmu.limits.toml"
 design = "designs/tmu.json"
 
+
 [files]
 synth = "build/tmu/1_synth.v"
 odb = "build/tmu/6_final.odb"

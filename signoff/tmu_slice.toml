@@ -1,6 +1,7 @@
 include = "signoff/tmu_slice.limits.toml"
 design = "designs/tmu_slice.json"
 
+
 [files]
 synth = "build/tmu_slice/1_synth.v"
 odb = "build/tmu_slice/6_final.odb"

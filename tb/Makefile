@@ -1,7 +1,4 @@
-# Local runs of the top-level testbench with Verilator, from any directory:
-#   make -f tb/Makefile            build, then every run
-#   make -f tb/Makefile run TEST=reset SEED=3
-# Sign-off builds the same bench from design.json, with the kit's clock-gate cell from Liberty.
+# local runs of the top-level bench; sign-off builds it from design.json with the kit's clock gate from Liberty
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OUT := $(ROOT)/build/tb
