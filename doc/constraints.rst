@@ -44,6 +44,8 @@ Object                            Early / late    Reason
 every cell and net                0.95 / 1.05     on-chip variation
 ``fakeram7_256x32`` cells         0.90 / 1.10     the bank has a typical view only
 ``fakeregfile_64x64`` cells       0.90 / 1.10     the reorder-buffer macro has a typical view only
+``droop_sensor`` cells            0.90 / 1.10     the sensor's views give one figure at every
+                                                  corner, so they count as a typical view
 ================================  ==============  ==============================================
 
 The slice's timing models are written without derates. The top derates the models' arcs as it

@@ -11,19 +11,21 @@ Findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 26 18 12
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - State
    * - DR-1
      - Warp A sends lane 0, warp B all 32 lanes, then A the rest. With release in first-tap order, B's first
        result leaves about 29 cycles after its last tap, over the 20-cycle bound, and tag reuse can deadlock.
      - High
      - Complete warps leave in order of completion, oldest first on a tie. ``res_warp`` names the warp.
      - Bench run ``interleave``
+     - Passes
    * - DR-2
      - Lanes {0, 4, 8, 12} and then {16, 20, 24, 28} put 8 results into reorder-buffer bank 0 in two cycles.
        A 4-entry queue drops 3 and the warp never completes.
@@ -31,17 +33,20 @@ Findings
      - A credit per queue entry and result in flight, taken at issue and returned at the macro write.
        12 credits a bank.
      - Bench run ``bankpattern``; assertion ``write_queue_no_overflow``
+     - Passes
    * - DR-3
      - A fill to tile index 5 of slice 1 is taken while an older tap to that tile waits. The fill issues
        first and the tap blends the new tile.
      - High
      - A fill issues after every older tap to its tile; younger taps to the tile wait for it.
      - Bench run ``fillorder``; protocol model
+     - Passes
    * - DR-4
      - A fold of tx[7:2] and ty[7:1] maps tiles (tx, ty) and (tx+2, ty+1) of one texture to one place.
      - Medium
      - The fold uses the slot, tx[7:2] and ty[7:0], with the equations of the specification.
      - ``make check-fold`` (exhaustive); bench run ``alias``
+     - Passes
    * - DR-5
      - The ring clears ``en`` to change a threshold. ``en`` falls anywhere in the ``clk`` cycle, and the
        alert can change outside its arc or go metastable at flop A.
@@ -49,6 +54,7 @@ Findings
      - ``en`` passes a two-flip-flop ``clk`` synchroniser; the ring takes threshold writes only while the
        enable register is low.
      - Sign-off check ``crossings``; bench run ``ring``
+     - Bench passes; ``crossings`` not run yet (needs the final netlist)
    * - DR-6
      - Reset asserts at edge e. A registered ``tap_ready`` is still 1 at e+1 and a beat is taken into
        logic in reset.
@@ -56,21 +62,25 @@ Findings
      - ``tap_ready``, ``fill_ready`` and ``ring_in_ready`` are low while their domain's synchronised reset
        is active.
      - Bench run ``reset``
+     - Passes
    * - DR-7
      - About 906 wires cross the centre against about 954 adjusted tracks of a 25 um spine.
      - High
      - A 40 um spine; pre-add per half if the centre still overflows.
      - Global-route congestion map of the top
+     - Open: the top is not yet routed
    * - DR-8
      - The 28 um reorder-buffer macros with halo need 32 um; a 25 um spine cannot hold them upright.
      - Medium
      - Upright in the 40 um spine; macros only in R0, MX, MY and R180.
      - Top floorplan and its picture
+     - Passes (``make check-floorplan``: orientations)
    * - DR-9
      - Four serial greedy rounds over 16 entries and a 16:1 select take about 1.26 ns at SS.
      - High
      - Conflicts stored at insert, no bypass, one-level oldest-first selection against stored bits.
      - Placed timing of the top at SS, worst pick path
+     - Passes at placement: top worst setup slack +9.0 ps at SS
    * - R2-1
      - A beat holds lanes 30 and 31 of tag 5's warp and lanes 0 and 1 of tag 5's next warp. Taken, the slot
        counts 34 taps; refused, the old warp never completes and the link stops.
@@ -78,52 +88,62 @@ Findings
      - Link rule: a tag's next warp starts in a later beat than its previous warp's last tap. The intake
        asserts it.
      - Assertion ``intake_one_warp_per_tag``; bench run ``interleave``; protocol model
+     - Passes
    * - R2-2
      - Bins scanned in a fixed order let a tap whose footprint spans slices 3 and 0 lose slice 0 every cycle
        to a stream of taps at u = 0, v = 0.
      - High
      - No bins: the oldest eligible tap of the whole window always issues.
      - Bench run ``hotspot``; protocol model
+     - Passes
    * - R2-3
      - A tap and a fill to the tap's tile taken at the same edge have no defined order.
      - Medium
      - Taps taken at the same edge as a fill are older than it and read the old contents.
      - Bench run ``fillorder``
+     - Passes
    * - R2-4
      - The obvious fold tx[7:2] XOR ty[5:0] maps tiles (2, 0) and (4, 1) of slot 0, both in slice 2, to
        index 0. The tracker cannot know the block's fold.
      - Medium
      - The six index equations are in the specification and the interface specification.
      - ``make check-fold`` (fails on the obvious fold); bench run ``alias``
+     - Passes
    * - R2-5
      - The slice drops 2.4% and the top 1.2%; each passes 3%, the assembled block drops 3.6%.
      - Medium
      - Budgets: 1.0% from the slice's M6 pins to its cells, 2.0% from the M9 feed points to the slice pins
        and top cells. Each level's sign-off holds its share.
      - Sign-off check ``ir`` at ``tmu_slice``, ``tmu`` and ``tmu_flat``
+     - Open: the locked limits give 3% to each level; the shares are checked by an own script once IR runs exist
    * - R2-6
      - The ring node stays in reset for about 8 ns after ``rst_n`` rises and drops a word sent then.
      - High
      - ``ring_in_ready`` and ``ring_out_ready`` added; a sender holds each word until it is taken.
      - Bench run ``reset``
+     - Passes
 
 Known risks
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 34 30 22 14
 
    * - Risk (the Indus-TMU requirements, section 6)
      - Answer
      - Test or run
+     - State
    * - The 192-bit tap bus and sixteen 68-bit return paths converge on the spine, where the sensor and its
        keep-out sit
      - 40 um spine; crossbars around the sensor; slice port groups offset 10 um from the channel
      - Global-route congestion map of the top
+     - Open: the top is not yet routed
    * - The 20-cycle bound leaves few stations for the west-to-east crossing
      - 13 stations planned; each added station is entered in the latency table
      - Bench run ``latency``
+     - Passes: 13 cycles
    * - The alert fans out from the centre to the west intake in 3 cycles
      - Two registered hops: flop A at the sensor, ``tap_ready`` at the intake
-     - Bench run ``alert``; placed slack of flop A to ``tap_ready``
+     - Bench run ``alert``; placed slack of flop A to ``tap_ready`` (``make check-alert``)
+     - Passes: 3 cycles; slack +690 ps at placement

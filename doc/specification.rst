@@ -194,4 +194,7 @@ The workload that sets ``warp_cycles`` and the power figures:
 Review table
 ------------
 
-See ``doc/design_review.rst``.
+The findings of the design review, and the test or run that answers each, with its state.
+
+.. include:: design_review.rst
+   :start-after: Findings

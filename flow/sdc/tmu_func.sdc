@@ -14,6 +14,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# the sensor's views give the same figures at every corner, so they are a
+# typical view too
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */droop_sensor]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */droop_sensor]
+
 # The flow's own sessions leave scan_en free, so that its net gets buffered
 # and the shift paths are timed and repaired as well
 if {![info exists ::flow_scan_free]} {

@@ -14,6 +14,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
+# the sensor's views give the same figures at every corner, so they are a
+# typical view too
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */droop_sensor]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */droop_sensor]
+
 # scan shift: scan muxes select SI, and clock gates pass every edge
 set_case_analysis 1 [get_ports scan_en]
 

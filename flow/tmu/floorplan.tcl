@@ -34,12 +34,19 @@ lassign [size_of $sensor] sensor_width sensor_height
 set sensor_x [expr {round(($width - $sensor_width) / 2.0 * 1000) / 1000.0}]
 set sensor_y [expr {round(($height - $sensor_height) / 2.0 * 1000) / 1000.0}]
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0
-set halo_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
-  [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo}]]
-odb::dbBlockage_create $block {*}[lmap value $halo_box {dbu $value}]
+
+# halo and blockage from the box the sensor got, since place_macro snaps it to the rows
+set sensor_box [$sensor getBBox]
+set sensor_left [$sensor_box xMin]
+set sensor_bottom [$sensor_box yMin]
+set sensor_right [$sensor_box xMax]
+set sensor_top [$sensor_box yMax]
+set halo [dbu $sensor_halo]
+odb::dbBlockage_create $block [expr {$sensor_left - $halo}] [expr {$sensor_bottom - $halo}] \
+  [expr {$sensor_right + $halo}] [expr {$sensor_top + $halo}]
 foreach layer {M1 M2 M3} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [dbu $sensor_x] [dbu $sensor_y] \
-    [dbu [expr {$sensor_x + $sensor_width}]] [dbu [expr {$sensor_y + $sensor_height}]]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $sensor_left $sensor_bottom \
+    $sensor_right $sensor_top
 }
 
 # rows end at the halo before the other macros are placed, so that the

@@ -23,3 +23,6 @@ set rob_east_clearance 8.0
 # placement; repair aims this far above zero slack
 set setup_margin 40
 set place_density 0.70
+
+# highest signal routing layer
+set top_routing_layer M7

@@ -19,3 +19,6 @@ set port_edge_clearance 10.0
 # placement; repair aims this far above zero slack
 set setup_margin 40
 set place_density 0.62
+
+# highest signal routing layer
+set top_routing_layer M6
