@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/tmu/config.mk",
     "sdc": [
-      "flow/sdc/tmu_func.sdc",
-      "flow/sdc/tmu_shift.sdc"
+      "flow/sdc/tmu_func.sdc"
     ]
   },
   "goal": {
