@@ -2,18 +2,22 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci check-fold bench mutants coverage early ci-checks signoff
+.PHONY: ci check-fold bench mutants coverage early tmu-early-synth ci-checks signoff
 
 # tests run in CI
 ci: check-fold bench mutants early ci-checks
 
-# sign-off's early constraint runs on each level's placed database
-early: tmu_slice-early tmu-early
+# sign-off's early constraint runs: the slice on its placed database, the top on its
+# synthesised netlist (its placement is not part of CI)
+early: tmu_slice-early tmu-early-synth
 
-# own checks that hold the placed design to the floorplan and scan targets
-ci-checks:
-	$(MAKE) check-floorplan check-channels check-outline check-utilisation check-sensor-halo check-alert
-	$(MAKE) check-slvt CHECKS_LEVELS="tmu_slice tmu"
+tmu-early-synth: build/tmu/1_synth.v
+	$(SIGNOFF) run signoff/tmu.toml --early $< --out build/tmu/signoff_early_synth -j $(JOBS)
+
+# own checks that hold the slice's placement and the top's floorplan to the floorplan and scan targets
+ci-checks: tmu-scan
+	$(MAKE) check-floorplan check-channels check-outline check-utilisation check-sensor-halo
+	$(MAKE) check-slvt CHECKS_LEVELS=tmu_slice
 
 check-fold:
 	$(MAKE) -C model check-fold

@@ -148,13 +148,14 @@ Taps.
   beat holds at most one warp of each tag. The intake asserts this rule (``intake_one_warp_per_tag``).
 * ``tap_ready`` is low while the synchronised core reset is active, while the intake cannot take a beat,
   while a tap waiting in the intake belongs to a closed slot, and while the alert stop holds (below).
-  ``tap_ready`` is a register output.
+  ``tap_ready`` is a register output ANDed with the synchronised reset, so it is low from the edge at
+  which that reset asserts.
 
 Fills.
 
 * A fill beat is taken at an edge where ``fill_valid`` = 1 and ``fill_ready`` = 1. ``fill_ready`` is low
-  while the synchronised core reset is active and while an earlier fill has not issued. It is a register
-  output.
+  while the synchronised core reset is active and while an earlier fill has not issued. It is a register output ANDed with the
+  synchronised reset.
 * A fill takes effect in link order. Every tap taken at an earlier edge, or at the same edge, is older than
   the fill and reads the tile as it was before the fill. Every tap taken at a later edge reads it after.
 * The residency tracker guarantees that every footprint's tiles are resident when its tap is taken, and

@@ -126,6 +126,10 @@ Window and pick
   tile are younger and are not eligible until the fill has issued. When no older entry remains, the fill
   issues: it takes all four ports of its slice for one cycle, and no tap that uses that slice issues in
   that cycle. The fill travels with the same latency as a read, so bank order equals issue order.
+* Fill settling. The fill waits one cycle in its slot before it can issue, while the tile compare
+  against the stored entries is registered; it issues at the earliest two cycles after it enters. An
+  entry that enters while a settled fill waits cannot issue in its first cycle. This keeps the tile
+  compare off the insertion path. The cycle model does not yet have this cycle.
 
 Sizing. W is the value in 4 to 16 that meets 12 cycles per warp on the incoherent workload with at least
 4% margin (11.52 cycles) and brings the top nearest 16,000 cells. The model's figures and the synthesis
