@@ -70,20 +70,20 @@ and uses ``at_mean_arrival``, which gives ``-clock`` before the tree and adds a 
 
 Top, functional mode (the Indus-TMU requirements, section 4):
 
-========================================================  ==========  ========  ========  ========
-Ports                                                     Clock       Input     Output    Edge
-========================================================  ==========  ========  ========  ========
-``tap_valid``, ``tap_data``, ``fill_valid``,              ``clk``     450       ---       west
+========================================================  ============  ========  ========  ========
+Ports                                                     Clock         Input     Output    Edge
+========================================================  ============  ========  ========  ========
+``tap_valid``, ``tap_data``, ``fill_valid``,              ``clk``       450       ---       west
 ``fill_addr``, ``fill_data``
-``tap_ready``, ``fill_ready``                             ``clk``     ---       450       west
-``res_valid``, ``res_warp``, ``res_beat``, ``res_data``   ``clk``     ---       500       east
-``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   ``ring_clk``  1600    ---       south
-``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``  ``ring_clk``  ---     1600      south
-``rst_n``, ``scan_in[23:0]``                              ``clk``     450       ---       south
-``scan_out[23:0]``                                        ``clk``     ---       500       south
-``scan_in[24]``                                           ``ring_clk``  450     ---       south
-``scan_out[24]``                                          ``ring_clk``  ---     500       south
-========================================================  ==========  ========  ========  ========
+``tap_ready``, ``fill_ready``                             ``clk``       ---       450       west
+``res_valid``, ``res_warp``, ``res_beat``, ``res_data``   ``clk``       ---       500       east
+``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``   ``ring_clk``  1600      ---       south
+``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``  ``ring_clk``  ---       1600      south
+``rst_n``, ``scan_in[23:0]``                              ``clk``       450       ---       south
+``scan_out[23:0]``                                        ``clk``       ---       500       south
+``scan_in[24]``                                           ``ring_clk``  450       ---       south
+``scan_out[24]``                                          ``ring_clk``  ---       500       south
+========================================================  ============  ========  ========  ========
 
 Minimum delays are 0 on every port. In ``shift`` every port has 2000 ps each way, the tester's share of
 the 10 ns shift cycle; chain 24 and the ring ports count from ``ring_clk``, the rest from ``clk``.

@@ -23,16 +23,16 @@ scan swap, the four banks, and the taps. The block outline then follows from the
 The slice height has a floor of the bank height (42.0 um) plus the 1 um halos and the two-row core
 margins. At the current RTL the floor does not bind.
 
-=============================  ================  =============================================
-Item                           Figure            Rule
-=============================  ================  =============================================
-slice content                  3015.3 um²        1577.3 cells + 1404.5 banks + 33.5 taps
-slice outline                  126.144 × 45.360  54.0% planned; w a multiple of 0.432 um (site
-                                                 and M5 pitch), h of 0.54 um (two rows)
-channel c                      10.152 um         0.216 + 0.432 k nearest 10 um (below)
-spine s                        39.960 um         a whole number of row pairs nearest 40 um
-block outline                  262.440 × 130.680 2.008 to 1
-=============================  ================  =============================================
+=============================  ==================  =============================================
+Item                           Figure              Rule
+=============================  ==================  =============================================
+slice content                  3015.3 um²          1577.3 cells + 1404.5 banks + 33.5 taps
+slice outline                  126.144 × 45.360    54.0% planned; w a multiple of 0.432 um (site
+                                                   and M5 pitch), h of 0.54 um (two rows)
+channel c                      10.152 um           0.216 + 0.432 k nearest 10 um (below)
+spine s                        39.960 um           a whole number of row pairs nearest 40 um
+block outline                  262.440 × 130.680   2.008 to 1
+=============================  ==================  =============================================
 
 Slice
 -----

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup at SS (0.63 V, 100 C) on ``clk`` in
+``func``, with scan flip-flops, clock gates, 5% OCV and 30 ps uncertainty, ideal clocks and placement
+parasitics. Hold, overflow and DRC columns stay empty until clock trees and routing exist.
+
+==========  ==========  =========  ==========  ===========  ====  ========  ===  ======================
+Level       Commit      Stage      WNS (ps)    TNS (ps)     Hold  Overflow  DRC  Cells (area)
+==========  ==========  =========  ==========  ===========  ====  ========  ===  ======================
+tmu_slice   1ae36b9     5_dpl      +37.5       0            ---   ---       ---  13,536 placed, 54.6%
+tmu         1ae36b9     3_scan     −1,165.3    −810,329     ---   ---       ---  42,968 (unplaced)
+tmu         1ae36b9     4_gpl      −641.3      −242,694     ---   ---       ---  stopped during repair
+==========  ==========  =========  ==========  ===========  ====  ========  ===  ======================
+
+The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
+(logs ``build/tmu_slice/5_dpl.log`` and ``build/tmu/3_scan.log``). The third row is the first line of
+``repair_timing`` in ``build/tmu/4_gpl.log`` of the same build; the run was stopped after 15 minutes of
+repair and gave no database.
+
+Records: ``tmu_slice/place.rst`` (slice placement), ``tmu/place.rst`` (top placement and its miss).

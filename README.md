@@ -1,0 +1,124 @@
+# Indus-TMU
+
+Indus-TMU is the footprint sampler of a data-center GPU's texture unit, in ASAP7 at 1.0 GHz. Taps for
+incoherent rays enter on the west edge, four a cycle. Each tap is expanded into its four bilinear texels,
+scheduled through a 16-entry window to four texel slices without bank conflicts, weighted in the slices,
+summed at the top and returned as whole warps of RGBA8 results on the east edge. The block holds four
+copies of one hardened slice partition (`tmu_slice`, four 256x32 banks each), four 64x64 reorder-buffer
+macros and a droop-sensor black box.
+
+![Top floorplan](runs/tmu/floorplan.png)
+
+The design is **not signed off**. The slice is placed with positive slack. The top is floorplanned and
+its placement misses timing in the window's pick (`runs/tmu/place.rst`). Clock trees, routing, GDS and
+sign-off are open.
+
+## Targets and results
+
+| Target (Indus-TMU requirements) | Limit | Result | Commit and run |
+|---|---|---|---|
+| Sustained rate, incoherent workload | ≤ 12 cycles a warp | 11.43 | `b81a5dc`, `make bench` (run `test=workload`) |
+| Latency without conflicts | ≤ 20 cycles | 13 | `b81a5dc`, `make bench` (run `test=latency`) |
+| Alert to tap stop | ≤ 3 cycles | 3 | `b81a5dc`, `make bench` (run `test=alert`) |
+| Peak rate | 1 warp in 8 cycles | 8.00 | `b81a5dc`, `make bench` (run `test=peak`) |
+| Setup slack at placement, `clk`, SS, scan, OCV 5%, 30 ps (trial netlist) | ≥ −50 ps | slice +37.5 ps; top −641 ps at the start of repair, not finished | `1ae36b9`, `make tmu_slice-place tmu-place` |
+| Slice utilisation | 54% | 54.6% | `bf4be26`, `make check-utilisation` |
+| Outline, west to east | 2:1 | 262.440 × 130.680 um (2.008) | `bf4be26`, `make check-outline` |
+| Channels between slices | ≤ 12 um | 10.152 um | `bf4be26`, `make check-channels` |
+| Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; blocked | `bf4be26`, `make check-sensor-halo` (floorplan only) |
+| SLVT share | ≤ 28% a level | slice 1.5%; top 0.0% at synthesis | `bf4be26`, `make check-slvt`; `build/tmu/1_synth_cells.txt` |
+| Coverage, top bench | 90% lines and branches | 100% (525 lines), 100% (167 branches) | `bf4be26`, `make coverage` |
+| Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `1a0573a`, `make mutants` |
+
+Cycle model (`make rate`, commit `79a08b6`): 11.46 cycles a warp at W = 16, C = 12 (worst of seeds 1 to
+3: 11.47), latency 13, peak 8.00.
+
+## Size
+
+| Level | Planned cells | Synthesis (ORFS, commit `1ae36b9`) | Placed |
+|---|---|---|---|
+| `tmu_slice` | 22,000 | 13,328 (RVT 10,771, LVT 2,557) | 13,536 |
+| `tmu` (top logic) | 16,000 | 42,905 (RVT 30,470, LVT 12,435) | not finished |
+| whole block | 104,000 | 96,217 (4 × 13,328 + 42,905) | — |
+
+Cell counts leave out taps, the banks, the reorder-buffer macros, the sensor and the slices at the top.
+W = 16 and C = 12 credits a reorder-buffer bank. W is set by the plan's rule: rate margin first (at least
+4%, 11.52 cycles a warp), then the top nearest 16,000 cells. The cycle model meets 11.52 on every seed
+only at W = 16 (W = 15: 11.62; W = 14: 11.77). The slice is smaller than planned and the top larger; the
+whole block is 7.5% under the plan's total.
+
+## Verification
+
+- `make bench`: 12 runs of the top-level bench, written from the specification, all pass under
+  `signoff run --only lock,design,bench`.
+- The slice's own bench passes `signoff run signoff/tmu_slice.toml --only design,bench,coverage,mutants`
+  (commit `d9952b4`): 100% of lines and branches, mutants 30 of 30 and 20 of 20.
+- `make check-fold`: the tile-index fold is checked exhaustively and fails on the obvious fold.
+- `make model`: Rumur models of the link and window (`doc/protocol_check.rst`); outside CI.
+- One mutant survives at `tmu`: a same-lane-bank bit of one entry pair stuck at 1
+  (`rtl/tmu_window.sv`). It only delays a tap while its lane bank has 1 to 3 free credits, and no run
+  checks issue timing that closely. It needs a better test.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench (12 runs), slice bench, sensor stimulus package |
+| `model/` | cycle model, fold check, Rumur models of the link and window |
+| `views/` | droop-sensor LEF and Liberty, behavioural models of the macros |
+| `flow/` | ORFS configuration, own Tcl stages, SDC by level and mode |
+| `checks/` | the project's own checks of targets that `signoff` does not measure |
+| `signoff/` | sign-off configurations; `*.limits.toml` are locked |
+| `designs/` | design descriptions for `signoff` |
+| `doc/` | specification, interface specification, design review, floorplan, constraints, checks |
+| `runs/` | layout pictures, worst-path excerpts, run table and records (`runs/index.rst`) |
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command, version 1.6d), OpenROAD-flow-
+scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/install` checks them.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of CI: fold check, bench, mutants, early runs, floorplan checks |
+| `make check-fold` | exhaustive check of the tile-index fold, and its failure on the obvious fold |
+| `make bench` | `signoff run signoff/tmu.toml --only lock,design,bench` |
+| `make mutants`, `make coverage` | mutant draw and coverage at `tmu` |
+| `make rate` | cycle model sweep of W and credits |
+| `make model` | Rumur models of the link and window (about 5 minutes) |
+| `make tmu_slice-place` | slice: synthesis, floorplan, scan swap, global and detailed placement |
+| `make tmu-place` | top: the same, with the slice's views |
+| `make early` | `signoff run --early`: slice on its placed database, top on its netlist |
+| `make checks` | every own check on the newest databases |
+| `make checks-selftest` | each own check fails on its planted bad input |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface specification and review table (`doc/`).
+- Cycle model, fold check and protocol models.
+- RTL of both levels, with every memory, the sensor, scan ports and clock gates.
+- Top-level bench: 12 runs pass, with rate 11.43, latency 13 and alert stop 3.
+- Constraints for `func` and `shift` at both levels. The early runs pass at the slice (placed) and the top
+  (synthesised netlist).
+- Slice placement on its designed floorplan: +37.5 ps at SS. Top floorplan to the plan: slices in
+  R0/MY/MX/R180, 40 um spine, 10.152 um channels, sensor at the centre with halo and blockage, reorder
+  buffer upright at the east end.
+
+Open:
+
+- Top placement timing: −641 ps at the start of repair. The pick with same-edge refill is too deep for
+  one cycle (`runs/tmu/place.rst`).
+- IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
+  tighten a locked limit (`signoff validate` refuses it). Shares of 1.0% (slice) and 2.0% (top) are set
+  in the specification; an own check must hold them once IR runs exist.
+- Issue-3 work: scan stitching and chain flush, clock trees, routing, GDS, the flat block, sign-off runs,
+  power and IR, RTL freeze.
+- One surviving mutant (above).
+- Own checks that need later stages fail as "not run yet": sensor wires (routed database), sensor drop
+  (flat IR), SLVT of `tmu_flat`.
