@@ -18,12 +18,12 @@ Level          Files                       Use
 Clocks and modes
 ----------------
 
-==========  ============  ============  =========================================================
-Clock       ``func``      ``shift``     Source
-==========  ============  ============  =========================================================
-``clk``     1000 ps       10000 ps      port ``clk``
-``ring_clk``  4000 ps     10000 ps      port ``ring_clk`` (top and flat levels only)
-==========  ============  ============  =========================================================
+============  ============  ============  =========================================================
+Clock         ``func``      ``shift``     Source
+============  ============  ============  =========================================================
+``clk``       1000 ps       10000 ps      port ``clk``
+``ring_clk``  4000 ps       10000 ps      port ``ring_clk`` (top and flat levels only)
+============  ============  ============  =========================================================
 
 * Uncertainty is 30 ps for setup and 8 ps for hold on every clock in both modes.
 * ``scan_en`` is held by case analysis: 0 in ``func``, so the scan multiplexers select D and the clock
@@ -106,8 +106,8 @@ Exception                                              Levels       Reason
                                                                     core period
 ``set_false_path -hold`` between ``clk`` and           top, flat    the same paths have no hold relation
 ``ring_clk``, both ways
-``set_max_delay 1000 -ignore_clock_latency -from       top, flat    ``rst_n`` is asynchronous at the pin and
-rst_n``                                                             enters only the two reset synchronisers
+``set_max_delay 1000``                                 top, flat    ``rst_n`` is asynchronous at the pin and
+``-ignore_clock_latency -from rst_n``                               enters only the two reset synchronisers
 ``set_false_path -hold -from rst_n``                   top, flat    as above
 =====================================================  ===========  ==========================================
 

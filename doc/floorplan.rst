@@ -92,14 +92,14 @@ u_slice3    SE      R180         (136.296, 0)       its north edge; banks at the
 Ports by edge (placed by ``place_pins`` within each region, M4 on the west and east edges, M5 and M7 on
 the south edge, two tracks apart at least):
 
-======  ============================================  ===============================================
-Edge    Ports                                         Region
-======  ============================================  ===============================================
-west    ``tap_*``, ``fill_*``                         the spine, 1 um clear of each slice
-east    ``res_*``                                     the spine, 1 um clear of each slice
-south   ``clk``, ``ring_clk``, ``rst_n``, ``ring_*``,  the mouth of the channel between the south
-        ``scan_*``                                    slices, 0.5 um clear of each slice
-======  ============================================  ===============================================
+======  ==============================================  ===============================================
+Edge    Ports                                           Region
+======  ==============================================  ===============================================
+west    ``tap_*``, ``fill_*``                           the spine, 1 um clear of each slice
+east    ``res_*``                                       the spine, 1 um clear of each slice
+south   ``clk``, ``ring_clk``, ``rst_n``, ``ring_*``,   the mouth of the channel between the south
+        ``scan_*``                                      slices, 0.5 um clear of each slice
+======  ==============================================  ===============================================
 
 Top power grid. The straps of M5 and M6 stay in the spine and the channels, since the slices block M1 to
 M6. M7 straps run over the whole block and cross the slices' M6 supply pins. An M8 and M9 mesh carries
