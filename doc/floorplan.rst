@@ -80,6 +80,8 @@ u_slice3    SE      R180         (136.296, 0)       its north edge; banks at the
 * Channels. The channel is 10.152 um, so that the ports of the copies mirrored in x land on the top's
   M5 tracks (pitch 0.048 um, offset 0.012 um, which needs x0 + w = 0.024 modulo 0.048) and the block
   stays a whole number of sites (0.054 um) wide. 0.216 + 0.432 k meets both.
+  The channels' two outer rows at the north and south edges are left out, since pdngen drops the vias
+  of a rail that lies on the die edge.
 * Spine. 39.96 um tall, full width. Rows end 1 um from the slices and the macros.
 * Sensor. ``u_sensor`` is centred on the die's centre (131.22, 65.35), R0, pins on its west side. A
   placement blockage covers it and 2 um around it, and obstructions cover it on M1, M2 and M3. Rows are
@@ -125,29 +127,34 @@ Slice port budgets
 ------------------
 
 The slice's ports meet the top's centre registers: the request and fill registers of the request
-crossbar drive the slice inputs, and the return crossbar's registers capture the slice outputs behind a
-4:1 select of the slice. One set of budgets holds for all four copies, so each is set by the worst copy.
-The top's share of each path was measured in the top's placement at the slow corner with 5% OCV and
-ideal clocks (``make runs/tmu/slice_ports.txt``):
+crossbar drive the slice inputs, and the return crossbar's registers capture the slice outputs. One set
+of budgets holds for all four copies, so each is set by the worst copy. The top's share of each path was
+measured in the top's placement at the slow corner with 5% OCV and ideal clocks
+(``make runs/tmu/slice_ports.txt``), and the slice's share is in its timing model at SS
+(``build/tmu_slice/views/tmu_slice_ss.lib``):
 
-==========================  ==================================================  ===========
-Path at the top             Measured (worst bit of 4 slices)                    Budget
-==========================  ==================================================  ===========
-request or fill register    clock-to-output and route to the slice pin: 214 ps  input 300 ps
-to slice input
-slice output to return      route, 4:1 select and register setup: 226 ps        output 450 ps
-crossbar register
-==========================  ==================================================  ===========
+==========================  ===========  ===========  ===========  ===================
+Path                        Top's share  Slice share  Budget       Margins top / slice
+==========================  ===========  ===========  ===========  ===================
+request or fill register    262 ps       556 ps       input 350    88 / 64 ps
+to slice input register
+slice output register to    602 ps       200 ps       output 680   78 / 90 ps
+return crossbar register
+==========================  ===========  ===========  ===========  ===================
 
-* Inputs, 300 ps. The top needs 214 ps, so 86 ps (40%) stay for routing detours and for the tree's
-  local skew. The slice keeps 1000 - 30 - 300 = 670 ps, of which its input path (the weight product is
-  formed from the port before the input register) takes about 530 ps.
-* Outputs, 450 ps. The top needs 226 ps; the returns cross the crowded centre of the spine, so half the
-  budget is kept for detours there. The slice keeps 520 ps and its output registers need about 165 ps.
+The period less the setup uncertainty is 970 ps; the top keeps its budget less its share, and the slice
+keeps 970 ps less the budget less its share.
+
+* Inputs, 350 ps. The top's share is the request register's clock-to-output and the route from the
+  centre to the farthest port. The slice's share is long because the weight product is formed from the
+  port's fraction and corner before the input register.
+* Outputs, 680 ps. The return crossbar adds each slot's partials in pairs ahead of its register, so the
+  top's share is most of the cycle. The slice's share is the output register's clock-to-output into the
+  top's load (16 fF).
 * Minimum delays are 0 on every slice port, so the slice meets hold against a top path of no delay.
 * Drivers and loads are as at the top's ports (``BUFx2_ASAP7_75t_R``, 4 fF), standing for the top's
   buffers beside each port group.
 
 The budgets are in ``signoff/tmu_slice.toml`` and ``flow/sdc/tmu_slice_func.sdc``. The measurement is
-taken again after each top placement. A budget whose measured share comes within 20% of it is
-revised here first.
+taken again after each top placement, and a budget is moved when either side's margin falls under 10%
+of the cycle's 970 ps.

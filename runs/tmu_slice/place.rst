@@ -15,8 +15,8 @@ Stage          WNS (ps)    TNS (ps)     Cells    SLVT      Utilisation
 synthesis      ---         ---          13,328   0.0%      ---
 2_floorplan    -17.0       -48.2        13,335   0.0%      53.0%
 3_scan         -3181.7     -2,778,081   13,335   0.0%      54.2%
-4_gpl          +40.1       0            13,576   1.5%      54.6%
-5_dpl          +37.3       0            13,576   1.5%      54.6%
+4_gpl          +40.6       0            13,536   1.5%      54.6%
+5_dpl          +37.5       0            13,536   1.5%      54.6%
 =============  ==========  ===========  =======  ========  ===========
 
 The cell counts leave out 1,478 taps and endcaps and the four banks. Utilisation counts cells, taps and
@@ -28,9 +28,10 @@ Decisions
 ---------
 
 Vt. Synthesis maps to RVT and LVT only, and setup repair after global placement brings SLVT in where a
-path needs it. Mapped with SLVT allowed, the same RTL gave 23.1% SLVT at synthesis and 14.8% after
-placement (WNS +48.2 ps), against 1.5% (WNS +37.3 ps) the flow's way. The limit is 28% a level, and an
-earlier version of the RTL went past it when mapped with SLVT, so the share is kept to what repair needs.
+path needs it. Mapped with SLVT allowed, the same RTL and flow gave 23.1% SLVT at synthesis and 14.8%
+after placement (WNS +38.1 ps), against 1.5% (WNS +37.5 ps) the flow's way: the same slack for a tenth
+of the SLVT cells. The limit is 28% a level, and an earlier version of the RTL went past it when mapped
+with SLVT.
 
 Setup margin. Repair aims 40 ps above zero slack to leave room for the clock tree and routing.
 
@@ -61,4 +62,6 @@ return crossbar adds partials   in 246 ps, out 582 ps      350 / 680 ps
 
 In the third row the return crossbar adds each slot's partials in pairs ahead of its register, so the top
 takes 582 ps of the cycle after the slice port. The slice's output registers need about 200 ps of the
-290 ps that an output budget of 680 ps leaves them.
+290 ps that an output budget of 680 ps leaves them. The last top placement measured 262 ps in and
+602 ps out, which the budgets still hold with 64 ps or more on each side (floorplan document, slice port
+budgets).
