@@ -58,7 +58,8 @@ Port                   Dir    Meaning
 
 A request presented on the slice ports in the cycle after edge *e* returns on ``ret_*`` in the cycle
 after edge *e*\ +3 (three cycles port to port). A fill and a read never meet on one bank in one cycle;
-the top guarantees it and the slice asserts it.
+the top guarantees it and the slice asserts it. While ``ret_valid[b]`` is low, ``ret_data[68b+67:68b]``
+holds its last value (zero after reset), so that the return buses do not toggle on idle cycles.
 
 Pipeline and latency
 --------------------

@@ -4,8 +4,11 @@ module tmu_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // sizing
+  localparam int WINDOW_TAPS = 16;
+  localparam int LANE_BANK_CREDITS = 12;
+
   // derived bounds, in core cycles
-  localparam int WINDOW_TAPS = 12;
   localparam int LATENCY_LIMIT = 20;
   localparam int STOP_LIMIT = 3;
   localparam int RESUME_LIMIT = 8;
@@ -71,6 +74,7 @@ module tmu_tb;
   texture_memory memory = new();
   scoreboard board = new();
   ring_registers registers = new();
+  pick_model issue_timing = new(WINDOW_TAPS, LANE_BANK_CREDITS);
 
   tap_beat_t tap_queue [$];
   fill_beat_t fill_queue [$];
@@ -171,8 +175,13 @@ module tmu_tb;
     end
 
     if (core_started && !core_quiet) begin
+      if (issue_timing.active)
+        issue_timing.advance(core_edge);
+
       // taps taken at this edge read the banks before a fill taken at the same edge
       if (tap_ready === 1'b1 && tap_valid != 0) begin
+        tap_word_t beat_taps [$];
+        beat_taps.delete();
         for (int k = 0; k < 4; k++)
           if (tap_valid[k]) begin
             tap_word_t tap;
@@ -184,7 +193,10 @@ module tmu_tb;
             if (!ok)
               fail($sformatf("bench: warp %0d lane %0d reads a texel never filled", tap.warp, tap.lane));
             void'(board.take(core_edge, tap, expected));
+            beat_taps.push_back(tap);
           end
+        if (issue_timing.active)
+          issue_timing.take(core_edge, beat_taps);
         beats_taken++;
         last_beat_edge = core_edge;
         beat_edges.push_back(core_edge);
@@ -200,6 +212,8 @@ module tmu_tb;
       end
 
       if (fill_ready === 1'b1 && fill_valid === 1'b1) begin
+        if (issue_timing.active)
+          fail("bench: a fill taken while the pick model runs");
         memory.fill(fill_addr, fill_data);
         fills_taken++;
         last_fill_edge = core_edge;
@@ -1007,25 +1021,136 @@ module tmu_tb;
           lanes.push_back(16 * half + 4 * m + bank);
   endfunction
 
+  // every warp returned since first leaves at the edge that the pick model gives
+  task automatic check_issue_timing(int first, string what);
+    for (int i = first; i < board.released.size(); i++)
+      issue_timing.check(board.released[i], what);
+    $display("%s: %0d warps, first beats at the edges of the pick rules", what, board.released.size() - first);
+    issue_timing.stop();
+  endtask
+
+  // beats of one tap in each slice, tap m in tiles[m], from the lanes left of each warp
+  task automatic send_lanes_left(tile_row_t tiles, int tags [$], bit used [5][32]);
+    tap_word_t taps [$];
+    foreach (tags[w])
+      for (int lane = 0; lane < 32; lane++)
+        if (!used[w][lane]) begin
+          taps.push_back(tap_inside(random, tags[w], lane, tiles[taps.size()]));
+          if (taps.size() == 4) begin
+            tap_queue.push_back(make_beat(taps));
+            taps.delete();
+          end
+        end
+    if (taps.size() > 0)
+      tap_queue.push_back(make_beat(taps));
+  endtask
+
+  // Tap Y, the oldest of lane bank 1 with 3 free credits, issues while an older tap X of lane
+  // bank 0 waits for credit. Y's issue edge shows in warp V, whose last lane U follows Y on Y's
+  // slice. The write queue would hide a late Y, but not a late U. X's slice carries no other
+  // tap, because X, picked without credit, blocks it.
+  task automatic oldest_with_few_credits(tile_row_t tiles, int before_y, int x_position);
+    localparam int V = 0;
+    localparam int A = 1;
+    localparam int B = 2;
+    localparam int C = 3;
+    localparam int D = 4;
+    int tags [$];
+    bit used [5][32];
+    int first;
+    tap_word_t taps [$];
+    tap_word_t filler [$];
+
+    tags = '{V, A, B, C, D};
+    foreach (used[w, lane])
+      used[w][lane] = 1'b0;
+    cycles(5);
+    first = board.released.size();
+    issue_timing.start();
+
+    // warp V but for lane 30, all written before the case
+    used[V][30] = 1'b1;
+    send_lanes_left(tiles, '{V}, used);
+    used[V] = '{default: 1'b1};
+    cycles(40);
+
+    // beats 0 to 2: lane bank 0 spent
+    for (int j = 0; j < 3; j++) begin
+      int w;
+      w = j < 2 ? A : B;
+      taps.delete();
+      for (int m = 0; m < 4; m++) begin
+        int lane;
+        lane = 16 * (j % 2) + 4 * m;
+        taps.push_back(tap_inside(random, w, lane, tiles[m]));
+        used[w][lane] = 1'b1;
+      end
+      tap_queue.push_back(make_beat(taps));
+    end
+
+    // beats 3 to 5: X, and nine taps of lane bank 1 on slices 0 to 2
+    for (int j = 0; j < 9; j++) begin
+      int w;
+      int lane;
+      w = j < 8 ? C : D;
+      lane = j < 8 ? 4 * j + 1 : 1;
+      filler.push_back(tap_inside(random, w, lane, tiles[j % 3]));
+      used[w][lane] = 1'b1;
+    end
+    taps.delete();
+    for (int m = 0; m < 4; m++)
+      taps.push_back(m == x_position ? tap_inside(random, B, 16, tiles[3]) : filler.pop_front());
+    used[B][16] = 1'b1;
+    tap_queue.push_back(make_beat(taps));
+    for (int j = 0; j < 2; j++) begin
+      taps.delete();
+      for (int m = 0; m < 3; m++)
+        taps.push_back(filler.pop_front());
+      tap_queue.push_back(make_beat(taps));
+    end
+
+    // beat 6: Y after before_y taps on slices 0 and 2; beat 7: U
+    taps.delete();
+    for (int m = 0; m < before_y; m++) begin
+      taps.push_back(tap_inside(random, A, 2 + m, tiles[2 * m]));
+      used[A][2 + m] = 1'b1;
+    end
+    taps.push_back(tap_inside(random, D, 5, tiles[1]));
+    used[D][5] = 1'b1;
+    tap_queue.push_back(make_beat(taps));
+    tap_queue.push_back(make_beat('{tap_inside(random, V, 30, tiles[1])}));
+
+    send_lanes_left(tiles, tags, used);
+    wait_idle(1000, "oldest tap with few credits");
+    check_issue_timing(first, $sformatf("oldest tap with few credits, %0d taps before Y, X at position %0d",
+                                        before_y, x_position));
+  endtask
+
   task automatic run_bankpattern();
     tile_row_t rows [2];
     tap_beat_t beats [$];
     int lanes [$];
     int first;
+    int part;
     rows[0] = row_of_tiles(0, 0, 0);
     rows[1] = row_of_tiles(4, 32, 9);
     load_row(rows[0]);
     load_row(rows[1]);
     wait_fills(200);
+    cycles(10);
 
     bank_lanes(lanes);
     first = board.released.size();
+    issue_timing.start();
     for (int w = 0; w < 16; w++)
       conflict_free_warp(random, w, rows[w % 2], lanes, beats);
     send(beats);
     wait_idle(2000, "bank pattern, warps in turn");
+    check_issue_timing(first, "bank pattern, warps in turn");
 
     // four warps interleaved by beat: eight beats in a row for one lane bank
+    part = board.released.size();
+    issue_timing.start();
     for (int group = 0; group < 4; group++) begin
       tap_beat_t warps [$];
       for (int w = 0; w < 4; w++)
@@ -1035,6 +1160,12 @@ module tmu_tb;
           tap_queue.push_back(warps[8 * w + j]);
     end
     wait_idle(2000, "bank pattern, warps interleaved");
+    check_issue_timing(part, "bank pattern, warps interleaved");
+
+    // the oldest tap of a lane bank short of credit, behind an older tap of another lane bank
+    for (int before_y = 0; before_y < 3; before_y++)
+      for (int x_position = 0; x_position < 4; x_position++)
+        oldest_with_few_credits(rows[0], before_y, x_position);
     $display("bank pattern: %0d warps returned exactly", board.released.size() - first);
   endtask
 

@@ -374,6 +374,219 @@ package tmu_tb_pkg;
     endfunction
   endclass
 
+  // a tap as the pick sees it: a port is bit 4 * slice + bank, and the issue slot is the
+  // slice of the bank-0 texel
+  class window_tap;
+    int tag;
+    int lane_bank;
+    int slot;
+    logic [15:0] ports;
+
+    function new(tap_word_t tap);
+      tag = int'(tap.warp);
+      lane_bank = int'(tap.lane[1:0]);
+      ports = '0;
+      for (int b = 0; b < 4; b++) begin
+        logic [9:0] x;
+        logic [9:0] y;
+        logic [1:0] slice;
+        x = tap.u + 10'(b[0] ^ tap.u[0]);
+        y = tap.v + 10'(b[1] ^ tap.v[0]);
+        slice = tile_slice(x[9:2], y[9:2]);
+        ports[4 * int'(slice) + b] = 1'b1;
+        if (b == 0)
+          slot = int'(slice);
+      end
+    endfunction
+  endclass
+
+  class intake_beat;
+    longint taken;
+    window_tap taps [$];
+  endclass
+
+  typedef struct {
+    longint edge_due;
+    int tag;
+    int lane_bank;
+  } result_event_t;
+
+  // Issue timing by the specification's rules, from the beats that the block takes: refill,
+  // the two-round pick, lane-bank credit, the write queue and the release order. It predicts
+  // the edge that loads each warp's first beat. It holds only from an idle block, with no
+  // fill taken and no tag used twice while it runs; it fails otherwise.
+  class pick_model;
+    int window_taps;
+    int credits;
+    bit active;
+    intake_beat intake [$];
+    window_tap window [$];
+    result_event_t in_flight [$];
+    result_event_t write_queue [4][$];
+    int free_credits [4];
+    int taps_taken [16];
+    int writes [16];
+    longint first_take [16];
+    longint predicted [16];
+    longint release_free;
+
+    function new(int window_taps, int credits);
+      this.window_taps = window_taps;
+      this.credits = credits;
+      active = 1'b0;
+    endfunction
+
+    function void start();
+      active = 1'b1;
+      intake.delete();
+      window.delete();
+      in_flight.delete();
+      foreach (write_queue[r]) begin
+        write_queue[r].delete();
+        free_credits[r] = credits;
+      end
+      foreach (taps_taken[tag]) begin
+        taps_taken[tag] = 0;
+        writes[tag] = 0;
+        first_take[tag] = -1;
+        predicted[tag] = -1;
+      end
+      release_free = 0;
+    endfunction
+
+    function void stop();
+      active = 1'b0;
+    endfunction
+
+    // the state after edge now, from the state after the edge before
+    function void advance(longint now);
+      bit issue [$];
+      int room;
+      room = window_taps - window.size();
+      pick(issue);
+      write(now);
+      arrive(now);
+
+      // issue: the results reach the write queue 7 edges later, in slot order
+      for (int slot = 0; slot < 4; slot++)
+        foreach (window[i])
+          if (issue[i] && window[i].slot == slot) begin
+            result_event_t result;
+            result.edge_due = now + 7;
+            result.tag = window[i].tag;
+            result.lane_bank = window[i].lane_bank;
+            in_flight.push_back(result);
+            free_credits[window[i].lane_bank]--;
+          end
+      for (int i = window.size() - 1; i >= 0; i--)
+        if (issue[i])
+          window.delete(i);
+
+      // refill: the oldest beat enters if the entries free before this edge number at least its taps
+      if (intake.size() > 0 && intake[0].taken < now && intake[0].taps.size() <= room) begin
+        foreach (intake[0].taps[k])
+          window.push_back(intake[0].taps[k]);
+        void'(intake.pop_front());
+      end
+    endfunction
+
+    // two rounds over the window, oldest first; a pick issues if its lane bank has credit
+    function void pick(ref bit issue [$]);
+      logic [15:0] round_one_ports;
+      logic [15:0] older_ports;
+      logic [15:0] candidate_ports;
+      int rank [4];
+      bit round_one [$];
+      issue.delete();
+      round_one_ports = '0;
+      older_ports = '0;
+      foreach (window[i]) begin
+        round_one.push_back((window[i].ports & older_ports) == 0);
+        older_ports |= window[i].ports;
+        if (round_one[i])
+          round_one_ports |= window[i].ports;
+      end
+      candidate_ports = '0;
+      rank = '{0, 0, 0, 0};
+      foreach (window[i]) begin
+        bit candidate;
+        bit picked;
+        bit credit;
+        int r;
+        candidate = !round_one[i] && (window[i].ports & round_one_ports) == 0;
+        picked = round_one[i] || (candidate && (window[i].ports & candidate_ports) == 0);
+        if (candidate)
+          candidate_ports |= window[i].ports;
+        r = window[i].lane_bank;
+        credit = free_credits[r] >= 4 || (free_credits[r] >= 1 && rank[r] == 0);
+        rank[r]++;
+        issue.push_back(picked && credit);
+      end
+    endfunction
+
+    // one macro write a cycle in each lane bank, of a result queued before this edge; its
+    // credit counts from the next pick
+    function void write(longint now);
+      result_event_t completed [$];
+      for (int r = 0; r < 4; r++)
+        if (write_queue[r].size() > 0 && write_queue[r][0].edge_due < now) begin
+          result_event_t result;
+          result = write_queue[r].pop_front();
+          free_credits[r]++;
+          writes[result.tag]++;
+          if (writes[result.tag] == 32)
+            completed.push_back(result);
+        end
+
+      // warps complete at one edge leave oldest first, then the lower tag
+      completed.sort() with (first_take[item.tag] * 16 + item.tag);
+      foreach (completed[i]) begin
+        longint first_beat;
+        first_beat = now + 3 > release_free ? now + 3 : release_free;
+        predicted[completed[i].tag] = first_beat;
+        release_free = first_beat + 8;
+      end
+    endfunction
+
+    function void arrive(longint now);
+      while (in_flight.size() > 0 && in_flight[0].edge_due == now) begin
+        result_event_t result;
+        result = in_flight.pop_front();
+        write_queue[result.lane_bank].push_back(result);
+      end
+    endfunction
+
+    function void take(longint now, tap_word_t taps [$]);
+      intake_beat beat;
+      beat = new();
+      beat.taken = now;
+      foreach (taps[k]) begin
+        window_tap entry;
+        int tag;
+        entry = new(taps[k]);
+        tag = entry.tag;
+        if (taps_taken[tag] == 32)
+          fail($sformatf("bench: pick model: tag %0d used twice while the model runs", tag));
+        if (taps_taken[tag] == 0)
+          first_take[tag] = now;
+        taps_taken[tag]++;
+        beat.taps.push_back(entry);
+      end
+      intake.push_back(beat);
+      if (intake.size() > 2)
+        fail("pick model: a beat taken while the intake holds two beats that have not entered the window");
+    endfunction
+
+    // a warp's first beat against the edge that the rules give
+    function void check(warp_record record, string what);
+      if (predicted[record.tag] < 0)
+        fail($sformatf("%s: warp %0d returned, the pick model has not completed it", what, record.tag));
+      else if (record.first_beat != predicted[record.tag])
+        fail($sformatf("%s: warp %0d first beat loaded at edge %0d, the pick rules give edge %0d",
+                       what, record.tag, record.first_beat, predicted[record.tag]));
+    endfunction
+  endclass
+
   // register file of the ring node as the specification gives it
   class ring_registers;
     logic [7:0] control;
