@@ -36,7 +36,7 @@ flat block's, are not finished (see Closed and open).
 | SLVT share | ≤ 28% a level | slice 3.0% (routed); top 1.4% (after the clock tree) | `8556652`, `runs/checks.txt` |
 | Alert path, sensor to flop A to `tap_ready` | one cycle each hop | +660.9 ps and +627.5 ps at SS (placement parasitics, ideal clocks, top after its clock tree) | `8556652`, `make check-alert`, `runs/checks.txt` |
 | Coverage, top bench | 90% lines and branches | 100% (524 lines), 100% (162 branches) | `86d815c`, `make coverage` |
-| Mutants, top bench | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `86d815c`, `make mutants` |
+| Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `315cba6` (bench) on the RTL of `86d815c`, `make mutants` |
 
 Cycle model (`make rate`, commit `86d815c`): 11.73 cycles a warp at W = 16, C = 12 (worst of seeds 1 to
 3: 11.76), latency 13, peak 8.00.
@@ -77,15 +77,22 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
   `make netlist-selftest` shows both fail on planted faults.
 - Sign-off of the slice: `SIGNOFF PASS tmu_slice`, every check in both modes (`runs/tmu_slice/signoff.txt`).
 - `make model`: Rumur models of the link and window (`doc/protocol_check.rst`); outside CI.
-- Two mutants survive at `tmu` (commit `86d815c`, `make mutants`). Both need a better test, and neither has
-  one yet:
-  - The same-lane-bank bit of window entries 2 and 7 stuck at 1 (`rtl/tmu_window.sv`). A pick of the
-    younger of the two then waits while its lane bank has 1 to 3 free credits. Results stay exact; only
-    issue timing changes, and no run bounds issue timing that closely.
-  - The load enable of one slice's return register stuck at 1 (`rtl/tmu_slice_return.sv`). The register
-    then loads while `ret_valid` is low. The top reads `ret_data` only with `ret_valid`, so no top output
-    shows it. The slice's own bench compares `ret_data` in every cycle, idle ones included; this mutant was
-    not drawn in its runs, so that it catches it is not shown.
+- Mutants at `tmu` (`make mutants` at `315cba6`, RTL of the freeze `86d815c`): 29 of 30 in the
+  whole-design draw, 20 of 20 in the control draw. The bankpattern run compares the edge at which each warp's
+  first beat is loaded with a model of the specification's pick rules (`pick_model` in `tb/tmu_tb_pkg.sv`);
+  it kills the mutant with the same-lane-bank bit of window entries 2 and 7 stuck at 1
+  (`rtl/tmu_window.sv`), 4 cycles late in its directed case. One mutant survives:
+  - The load enable of slice 3's return register for bank 0 stuck at 1 (`rtl/tmu_slice_return.sv`). The
+    register then loads while `ret_valid` is low, which the specification forbids (section Slice ports:
+    `ret_data` holds while `ret_valid` is low). The top's return crossbar registers a slice's data only
+    with its valid, so no top output changes, and sign-off's bench may not look inside the design. The
+    slice's own bench compares `ret_data` in every cycle; with this change made by hand its traffic run
+    fails with 10 `ret_data` mismatches (a scratch run outside the mutant draw). The top has no test
+    that kills it.
+  - The pick model covers runs from an idle block without fills; the workload, fillorder and random runs
+    are not compared with it. It fixes two orders that the specification leaves open (taps of one beat are
+    older in lane-position order; results reaching one write queue at one edge queue in issue-slot order),
+    both as the cycle model does.
 
 ## Layout of the repository
 
@@ -137,7 +144,7 @@ Closed:
 - Cycle model, fold check and protocol models.
 - RTL of both levels, with every memory, the sensor, scan ports and clock gates; RTL freeze at `86d815c`.
 - Top-level bench: 12 runs pass, with rate 11.74, latency 13 and alert stop 3; coverage 100% of lines and
-  branches; mutants 28 of 30 and 20 of 20.
+  branches; mutants 29 of 30 and 20 of 20.
 - Window pick in one cycle: top placed at +38.1 ps at SS (`runs/tmu/place.rst`).
 - Constraints for `func` and `shift` at all three levels.
 - Slice: scan stitch, clock tree, route, GDS and `SIGNOFF PASS` (`runs/tmu_slice/signoff.txt`).
@@ -161,6 +168,6 @@ Open:
   tighten a locked limit (`signoff validate` refuses it). The shares of 1.0% (slice) and 2.0% (top) are held
   by `make check-ir-share`; the slice's 0.24% meets its share.
 - The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
-- Two surviving mutants (above).
+- One surviving mutant at `tmu`, the slice return register's load enable (above).
 - The sensor's routing blockage is checked in the placed top only (`check-sensor-wires` needs a routed
   database).
