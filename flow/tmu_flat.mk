@@ -53,6 +53,19 @@ tmu_flat-timing: $(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE).odb $(TMU_FLAT_SPEF) flow/t
 	cat runs/tmu_flat/$(TMU_FLAT_STAGE)_timing.txt; \
 	exit $$status
 
+# skew and insertion delay across both levels, one session a corner
+runs/tmu_flat/clock_tree.txt: $(TMU_FLAT_BUILD)/6_final.odb $(TMU_FLAT_BUILD)/6_final.spef flow/tmu_flat/clock.tcl
+	mkdir -p $(TMU_FLAT_BUILD)/timing runs/tmu_flat
+	for corner in $(TMU_FLAT_CORNERS); do \
+	  FLAT_DATABASE=$< FLAT_SPEF=$(TMU_FLAT_BUILD)/6_final.spef FLAT_CORNER=$$corner \
+	  FLAT_REPORT=$(TMU_FLAT_BUILD)/timing/clock_$$corner.txt $(TMU_FLAT_OPENROAD) flow/tmu_flat/clock.tcl \
+	    > $(TMU_FLAT_BUILD)/timing/clock_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(foreach corner,$(TMU_FLAT_CORNERS),$(TMU_FLAT_BUILD)/timing/clock_$(corner).txt) > $@
+
+.PHONY: tmu_flat-clock
+tmu_flat-clock: runs/tmu_flat/clock_tree.txt
+
 # sign-off's early checks on the merged database, and the whole run; drc
 # stays out while the rest does not pass
 TMU_FLAT_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
