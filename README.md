@@ -23,11 +23,11 @@ flat block's, are not finished (see Closed and open).
 | Alert to tap stop | ≤ 3 cycles | 3 | `86d815c`, `make bench` (run `test=alert`) |
 | Peak rate | 1 warp in 8 cycles | 8.00 | `86d815c`, `make bench` (run `test=peak`) |
 | Setup slack at placement, `clk`, SS, scan, OCV 5%, 30 ps (trial netlist) | ≥ −50 ps | slice +37.5 ps; top +38.1 ps | slice `1ae36b9`, top `86d815c`; `make tmu_slice-place tmu-place` |
-| Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.2 ps (SS), hold +9.1 ps (FF) | `8556652`, `runs/tmu_slice/signoff.txt` |
+| Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.2 ps (SS), hold +9.1 ps (FF) | `a38e9fb` (RTL and flow of `8556652`), `runs/tmu_slice/signoff.txt` |
 | Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `1321935`, `make tmu-cts` (`runs/tmu/route.rst`) |
 | Top global route | no overflow | 0 overflow; setup +10.4 ps (SS) after repair on global-route parasitics | `1321935`, `make tmu-grt` (`runs/tmu/route.rst`) |
 | Top and flat sign-off | SIGNOFF PASS | not run: the top's detailed route is not finished | — |
-| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.24% VDD, 0.23% VSS (sign-off); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | `8556652` slice sign-off; `runs/tmu/power_grid.rst` |
+| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | `a38e9fb` slice sign-off, `runs/tmu_slice/ir.txt`; `runs/tmu/power_grid.rst` |
 | Sensor supply-pin drop | ≤ 2% | 1.51% VDD, 1.44% VSS (estimate on the placed top, not flat) | `runs/tmu/power_grid.rst` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
@@ -160,13 +160,11 @@ Open:
 - Top detailed route, GDS, extracted timing and sign-off are not finished, and the flat block has no
   merged layout, flat timing with extracted parasitics or sign-off run. The flat merge, GDS and timing
   scripts are tried only on the placed levels (`runs/tmu_flat/place.rst`).
-- The slice's sign-off ran with the feed points of the 40 um floorplan; the slice's `power.sources` now
-  follow the new outline, and its IR is to be run again.
 - IR drop of the top and at the sensor's pins is an estimate on the placed top; sign-off's IR of the top and
   the flat block is not run. `make check-ir-share` and `make check-sensor-drop` need those runs.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
   tighten a locked limit (`signoff validate` refuses it). The shares of 1.0% (slice) and 2.0% (top) are held
-  by `make check-ir-share`; the slice's 0.24% meets its share.
+  by `make check-ir-share`; the slice's 0.242% meets its share.
 - The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
 - One surviving mutant at `tmu`, the slice return register's load enable (above).
 - The sensor's routing blockage is checked in the placed top only (`check-sensor-wires` needs a routed
