@@ -69,9 +69,11 @@ Findings
      - A 40 um spine, then 45.9 um from the measured top area; pre-add per half if the centre still
        overflows.
      - Global-route congestion map of the top (``runs/tmu/route.rst``)
-     - Passes at global route: with the 40 um spine 4,679 gcells overflowed, in the window west of the
-       centre and at the north channel's mouth; with the die recomputed from the top's area (45.9 um spine,
-       5.616 um end strips) none does. The detailed route is not finished.
+     - Passes at global route and detailed route: with the 40 um spine 4,679 gcells overflowed, in the
+       window west of the centre and at the north channel's mouth; with the die recomputed from the top's
+       area (45.9 um spine, 5.616 um end strips) none does, the centre column's worst gcell is at 94.3%, and
+       the detailed route ends with 0 violations after 9 iterations (``runs/tmu/route.rst``). Sign-off of
+       the routed top is not finished.
    * - DR-8
      - The 28 um reorder-buffer macros with halo need 32 um; a 25 um spine cannot hold them upright.
      - Medium
@@ -142,7 +144,8 @@ Known risks
        keep-out sit
      - 45.9 um spine; crossbars around the sensor; slice port groups offset 10 um from the channel
      - Global-route congestion map of the top (``runs/tmu/route.rst``)
-     - Global route without overflow with the 45.9 um spine (DR-7); the detailed route is not finished
+     - Global route without overflow and detailed route with 0 violations with the 45.9 um spine (DR-7);
+       sign-off of the routed top is not finished
    * - The 20-cycle bound leaves few stations for the west-to-east crossing
      - 13 stations planned; each added station is entered in the latency table
      - Bench run ``latency``

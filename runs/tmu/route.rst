@@ -73,3 +73,29 @@ Usage M2 / M3 / M4              65 / 63 / 62%      50 / 44 / 47%
 The overflow figure of the 40 um spine comes from the diagnosis run without the clock nets' spacing
 rules; the 45.9 um figure from ``make tmu-grt`` itself, with them. The centre column and the window no
 longer overflow (``congestion.png``).
+
+Detailed route
+--------------
+
+``make tmu-gds FLOW_THREADS=8`` on the build ``build/top_fp`` (commit ``1321935``; stage log
+``build/top_fp/tmu/5_4_route.log``). The router ran 9 iterations in 3 h 54 min on 8 threads, peak
+19.0 GB:
+
+=========  ==========  ==========
+Iteration  Violations  Time
+=========  ==========  ==========
+0          30,509      42 min
+1          9,215       62 min
+2          8,526       60 min
+3          767         42 min
+4          88          14 min
+5 to 7     36, 2, 2    10 min
+8          0           4 min
+=========  ==========  ==========
+
+After iteration 0, 18,000 of the 30,509 violations were on M2 (end-of-line keep-out 10,182, shorts
+2,741, spacing 852), at the cells' pins. Wire length is 438,381 um on 621,987 vias; M7 carries 6,406 um.
+No antenna violation is found.
+
+A trial with the global-route adjustment raised to 0.5 on M2 and 0.35 on M3, meant to move wires off M2,
+still had overflow after 30 of the router's 50 extra iterations and was stopped; it is not a flow stage.
