@@ -1,4 +1,7 @@
 SHELL := /bin/bash
+
+# a recipe that fails leaves no target behind (the GDS writer writes one even on an error)
+.DELETE_ON_ERROR:
 SIGNOFF ?= signoff
 JOBS ?= 8
 

@@ -73,6 +73,14 @@ runs/$(1)/route_timing.txt: $(FLOW_BUILD)/$(1)/6_final.odb
 	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/6_final_corners.txt >> $$@
 	sed -n '/Corner: SS/,/slack (/p' $(FLOW_BUILD)/$(1)/reports/6_final_corners.txt | sed -n '1,/slack (/p' >> $$@
 
+# the routed layout picture: cells, signal layers M2 to M4 and the straps
+runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/picture.py
+	mkdir -p $$(dir $$@)
+	FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) FLOW_DEF_STAGE=6_final $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
+	  > $(FLOW_BUILD)/$(1)/6_final_def.log 2>&1
+	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/6_final.def -rd macro_lefs="$(2)" -rd routes=1 -rd image_file=$$@ \
+	  -rd width=1600 -rd height=$(4) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/route_picture.log 2>&1
+
 .PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-backend-runs
 $(1)-stitch: $(FLOW_BUILD)/$(1)/5_1_stitch.odb
 $(1)-cts: $(FLOW_BUILD)/$(1)/5_2_cts.odb
@@ -81,11 +89,12 @@ $(1)-route: $(FLOW_BUILD)/$(1)/5_4_route.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 $(1)-clock-report: $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt
-$(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/congestion.png runs/$(1)/route_timing.txt
+$(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/congestion.png runs/$(1)/route_timing.txt runs/$(1)/route.png
 endef
 
 # the banks have no GDS of their own
-$(eval $(call backend_level,tmu_slice,$(TMU_SLICE_MACROS),,fakeram.*))
+$(eval $(call backend_level,tmu_slice,$(TMU_SLICE_MACROS),,fakeram.*,600))
 
-# the top: the slices' GDS; the sensor and the reorder-buffer macros have none
-$(eval $(call backend_level,tmu,$(TMU_MACROS),$(FLOW_BUILD)/tmu_slice/6_final.gds,droop_sensor|fakeregfile.*))
+# the top: the slices' GDS; the sensor and the reorder-buffer macros have none,
+# and the banks inside the slices' GDS are empty cells
+$(eval $(call backend_level,tmu,$(TMU_MACROS),$(FLOW_BUILD)/tmu_slice/6_final.gds,droop_sensor|fakeregfile.*|fakeram.*,820))

@@ -23,6 +23,10 @@ view.set_config("min-inst-label-size", "100000")
 
 shown = {"OUTLINE": (0x4060a0, 1), "M5": (0xc08020, 1), "M6": (0xb04040, 1), "M7": (0x40a040, 1),
          "M5.PIN": (0x000000, 0), "M4.PIN": (0x000000, 0)}
+
+# a routed picture adds the signal layers under the straps
+if globals().get("routes") == "1":
+    shown.update({"M2": (0x6080c0, 1), "M3": (0x60a060, 1), "M4": (0xa060a0, 1)})
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current().dup()
