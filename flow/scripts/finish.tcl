@@ -6,18 +6,27 @@ foreach corner {SS FF} {
   read_spef -corner $corner $level_build/5_4_route.spef
 }
 
-# Hold on the extracted routes reads worse than on the global routes. Where
-# it misses the margin, hold buffers go in as an ECO and the nets that they
-# touch are routed again.
-if {[sta::worst_slack_cmd min] < $hold_margin * 1e-12} {
+# On the extracted routes, slew, setup and hold read worse than on the
+# global routes: weak drivers on long wires (the top: 105 pins over the
+# slew limit, setup -40 ps at SS after its route). Where any of them
+# misses, the repairs go in as an ECO and the nets that they touch are
+# routed again. Setup repair takes every failing endpoint here, since few
+# are left.
+set slow [expr {[sta::worst_slack_cmd max] < $route_setup_margin * 1e-12}]
+set fast [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-12}]
+set slews [sta::max_slew_violation_count]
+puts "after routing: setup under margin $slow, hold under margin $fast, $slews slew violations"
+if {$slow || $fast || $slews > 0} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   detailed_placement
   set nets [unroute_changed $snapshot]
   global_route -end_incremental
   detailed_route -output_drc $level_build/reports/6_final_drc.rpt -verbose 1
-  puts "hold repair after routing: $nets nets routed again"
+  puts "repair after routing: $nets nets routed again"
 }
 
 # filler in the gaps; no decap, whose shapes can break spacing to the
