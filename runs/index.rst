@@ -23,7 +23,8 @@ tmu        8556652  5_2_cts     +24.6     0         +9.1   ---       ---  44,479
 tmu        8556652  5_3_grt     ---       ---       ---    yes       ---  stopped: no convergence
 tmu        1321935  5_dpl       +39.6     0         ---    ---       ---  39,929, rows 49.1%
 tmu        1321935  5_2_cts     +4.7      0         +9.3   ---       ---  44,364, rows 53.1%
-tmu        1321935  5_3_grt     +10.4     0         ---    0         ---  global route converged
+tmu        1321935  5_3_grt     +9.1      0         −5.8   0         ---  45,601, 1.2% SLVT
+tmu        1321935  5_4_route   −39.8     −1,146    −5.8   ---       0    sign-off's timer, before finish
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -32,12 +33,15 @@ The first two rows come from a clean checkout of commit ``1ae36b9`` built with `
 repair and gave no database. The rows of ``86d815c`` come from ``make tmu-place FLOW_THREADS=4``
 (``build/tmu/4_gpl.log``, ``build/tmu/reports/5_dpl_timing.txt``).
 
-The rows of ``1321935`` come from the build in ``build/top_fp`` with the recomputed floorplan. The rows
+The rows of ``1321935`` come from the build in ``build/top_fp`` with the recomputed floorplan. Its
+``5_3_grt`` row is the stage's own report after repair (``reports/5_3_grt_corners.txt``; +10.4 ps before
+the hold repair); its ``5_4_route`` row is a scratch sign-off run on the routed database before the finish
+stage (``tmu/route_signoff_before_finish.txt``), whose DRC column is the router's count. The rows
 of ``8556652`` come from the release build in ``build/top_run`` (stage logs
 ``build/top_run/LEVEL/STAGE.log``, the slice's stages from ``build/tmu_slice/``). Hold is the worst of SS
 and FF; from the clock tree on, clocks are propagated. The slice's sign-off row is
 ``runs/tmu_slice/signoff.txt``.
 
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
-route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global route),
+route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
 ``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels).

@@ -10,9 +10,12 @@ macros and a droop-sensor black box.
 ![Top placement](runs/tmu/place.png)
 
 The design is **not signed off**. The slice partition passes sign-off (`SIGNOFF PASS tmu_slice`). The top,
-on a floorplan recomputed from its measured area, is placed, has its clock tree with positive setup and hold
-slack at SS and FF, and routes globally without overflow; its detailed route, GDS and sign-off, and the
-flat block's, are not finished (see Closed and open).
+on a floorplan recomputed from its measured area, is placed, clocked and routed: global route without
+overflow and detailed route with 0 violations (`runs/tmu/route.rst`). A sign-off run on the routed top before
+its finish stage found setup −39.8 ps at SS, hold −5.8 ps at FF, 105 pins over the slew limit and 8 clock
+pins over the clock-slew limit at TT (`runs/tmu/route_signoff_before_finish.txt`). The finish stage now
+repairs slew, setup and hold as one ECO; its run on the top, the top's GDS and sign-off, and the flat
+block's merge, timing and sign-off are not finished (see Closed and open).
 
 ## Targets and results
 
@@ -25,8 +28,10 @@ flat block's, are not finished (see Closed and open).
 | Setup slack at placement, `clk`, SS, scan, OCV 5%, 30 ps (trial netlist) | ≥ −50 ps | slice +37.5 ps; top +38.1 ps | slice `1ae36b9`, top `86d815c`; `make tmu_slice-place tmu-place` |
 | Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.2 ps (SS), hold +9.1 ps (FF) | `a38e9fb` (RTL and flow of `8556652`), `runs/tmu_slice/signoff.txt` |
 | Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `1321935`, `make tmu-cts` (`runs/tmu/route.rst`) |
-| Top global route | no overflow | 0 overflow; setup +10.4 ps (SS) after repair on global-route parasitics | `1321935`, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top and flat sign-off | SIGNOFF PASS | not run: the top's detailed route is not finished | — |
+| Top global route | no overflow | 0 overflow; setup +9.1 ps (SS), hold −5.8 ps (FF, 2 endpoints) after repair on global-route parasitics | `1321935`, `make tmu-grt` (`runs/tmu/route.rst`) |
+| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 54 min, 8 threads) | `1321935`, `make tmu-route` (`runs/tmu/route.rst`) |
+| Top timing on the routed top, before the finish stage's repairs (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
+| Top and flat sign-off | SIGNOFF PASS | not run: the top's finish stage (ECO of slew, setup and hold) is not finished | — |
 | Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | `a38e9fb` slice sign-off, `runs/tmu_slice/ir.txt`; `runs/tmu/power_grid.rst` |
 | Sensor supply-pin drop | ≤ 2% | 1.51% VDD, 1.44% VSS (estimate on the placed top, not flat) | `runs/tmu/power_grid.rst` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
@@ -150,22 +155,36 @@ Closed:
 - Slice: scan stitch, clock tree, route, GDS and `SIGNOFF PASS` (`runs/tmu_slice/signoff.txt`).
 - Top: floorplan to the plan, recomputed from the measured top area (45.9 um spine, 5.616 um end strips),
   placement, scan stitch (25 chains, flushed at `8556652`), clock tree with positive setup and hold at SS
-  and FF on placement parasitics, and global route without overflow (`runs/tmu/route.rst`; DR-7).
+  and FF on placement parasitics, global route without overflow and detailed route with 0 violations
+  (`runs/tmu/route.rst`; DR-7).
 - Power grids to M9 with the plan's bump map, and the memories counted at the requirements' power.
 - Own checks of the floorplan and scan targets, Vt mix, utilisation, outline, channels, sensor halo and
   alert path (`runs/checks.txt`).
 
 Open:
 
-- Top detailed route, GDS, extracted timing and sign-off are not finished, and the flat block has no
-  merged layout, flat timing with extracted parasitics or sign-off run. The flat merge, GDS and timing
-  scripts are tried only on the placed levels (`runs/tmu_flat/place.rst`).
+- The top's finish stage with its ECO (`4f1c674`: repair_design, setup repair of every failing endpoint,
+  hold repair, incremental route) is not finished; the top has no final database, GDS or sign-off run yet.
+  Before it, sign-off's timer read on the routed top: setup −39.8 ps at SS (window entry to the request
+  crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF (`tap_data` to the
+  intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock pins of the request
+  crossbar's gated branch at 64.8 ps against 60 ps at TT. The clock-slew misses are on a clock net, which
+  repair_design does not touch; they need a split of that leaf net or a tree rebuilt with smaller leaves.
+  The grid and wells misses of that run come from a database without filler and without the last
+  global_connect, which the finish stage adds.
+- The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
+  (`make tmu_flat-clock`) or sign-off run. The flat merge, GDS and timing scripts are tried only on the
+  placed levels (`runs/tmu_flat/place.rst`).
+- Detailed routing of the top takes 3 h 54 min on 8 threads, and an incremental route of an ECO about
+  an hour: most of the router's first iterations went to M2 end-of-line and short violations at cell pins.
 - IR drop of the top and at the sensor's pins is an estimate on the placed top; sign-off's IR of the top and
   the flat block is not run. `make check-ir-share` and `make check-sensor-drop` need those runs.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
   tighten a locked limit (`signoff validate` refuses it). The shares of 1.0% (slice) and 2.0% (top) are held
   by `make check-ir-share`; the slice's 0.242% meets its share.
 - The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
-- One surviving mutant at `tmu`, the slice return register's load enable (above).
+- One surviving mutant at `tmu`, the slice return register's load enable (see Verification).
 - The sensor's routing blockage is checked in the placed top only (`check-sensor-wires` needs a routed
-  database).
+  database); the alert path's slack and the chain flush are from the top after its clock tree, not routed.
+- Hold at FF has little margin: the slice signs off at +9.1 ps, and flat timing of a block is 4 to 6 ps
+  worse than the block alone.
