@@ -168,8 +168,10 @@ Open:
   Before it, sign-off's timer read on the routed top: setup −39.8 ps at SS (window entry to the request
   crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF (`tap_data` to the
   intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock pins of the request
-  crossbar's gated branch at 64.8 ps against 60 ps at TT. The clock-slew misses are on a clock net, which
-  repair_design does not touch; they need a split of that leaf net or a tree rebuilt with smaller leaves.
+  crossbar's gated branch at 64.8 ps against 60 ps at TT. The clock-slew misses are the fill-address
+  registers `slice_fill_addr[*]` on three leaf nets of the gated `fill_clk` branch; one leaf of 7 sinks
+  spans registers beside different slices, and its sinks see 17 to 65 ps at TT. repair_design does not
+  touch clock nets: the leaves need a split by location, or the tree smaller clusters.
   The grid and wells misses of that run come from a database without filler and without the last
   global_connect, which the finish stage adds.
 - The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
