@@ -174,6 +174,18 @@ Open:
   touch clock nets: the leaves need a split by location, or the tree smaller clusters.
   The grid and wells misses of that run come from a database without filler and without the last
   global_connect, which the finish stage adds.
+- Gate-level simulation of the top (sign-off check `gatesim`, scratch run on the routed top before its
+  finish stage, `build/signoff/tmu_pre`) fails: each of the 12 runs on the synthesised netlist, from three
+  of its four starts (seeds 1 and 3, all ones), stops at 2 ns on the slice's assertion
+  `slice_fill_read_exclusive` (`rtl/tmu_slice.sv`); the routed netlist fails the same way. At power-up the top's registers hold random values,
+  and the slice's reset input is itself a top register (`slice_reset_n`), so the assertion is armed before
+  the top's synchronised reset has acted; the requirement that no output is judged before reset has acted
+  is not met. Arming the assertion once the slice has seen its reset is not enough: in a trial with that
+  edit the runs from one start still stopped at 3 ns, since a random 0 on `slice_reset_n` at the first
+  edge looks like a reset. The assertion must count a reset only from the second edge on.
+  Any edit of `rtl/tmu_slice.sv` changes the slice's synthesis (13,202 cells against 13,328 in a trial
+  with such an edit) and so rebuilds both levels; the fix waits for that rebuild. RTL simulation passes
+  (`make bench`).
 - The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
   (`make tmu_flat-clock`) or sign-off run. The flat merge, GDS and timing scripts are tried only on the
   placed levels (`runs/tmu_flat/place.rst`).
