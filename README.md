@@ -15,7 +15,8 @@ overflow and detailed route with 0 violations (`runs/tmu/route.rst`). A sign-off
 its finish stage found setup −39.8 ps at SS, hold −5.8 ps at FF, 105 pins over the slew limit and 8 clock
 pins over the clock-slew limit at TT (`runs/tmu/route_signoff_before_finish.txt`). The finish stage now
 repairs slew, setup and hold as one ECO; its run on the top, the top's GDS and sign-off, and the flat
-block's merge, timing and sign-off are not finished (see Closed and open).
+block's merge, timing and sign-off are not finished. The top's gate-level runs stop on a slice assertion
+that is armed before the top's reset has acted (see Closed and open).
 
 ## Targets and results
 
