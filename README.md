@@ -13,7 +13,8 @@ The design is **not signed off**. The slice partition passes sign-off (`SIGNOFF 
 on a floorplan recomputed from its measured area, is placed, clocked and routed: global route without
 overflow and detailed route with 0 violations (`runs/tmu/route.rst`). A sign-off run on the routed top before
 its finish stage found setup −39.8 ps at SS, hold −5.8 ps at FF, 105 pins over the slew limit and 8 clock
-pins over the clock-slew limit at TT (`runs/tmu/route_signoff_before_finish.txt`). The finish stage now
+pins over the clock-slew limit at TT; drc passed on the 79 of 392 windows that it ran, and the workload's
+power was 78.7 mW at TT (`runs/tmu/route_signoff_before_finish.txt`). The finish stage now
 repairs slew, setup and hold as one ECO; its run on the top, the top's GDS and sign-off, and the flat
 block's merge, timing and sign-off are not finished. The top's gate-level runs stop on a slice assertion
 that is armed before the top's reset has acted (see Closed and open).
@@ -33,6 +34,7 @@ that is armed before the top's reset has acted (see Closed and open).
 | Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 54 min, 8 threads) | `1321935`, `make tmu-route` (`runs/tmu/route.rst`) |
 | Top timing on the routed top, before the finish stage's repairs (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
 | Top and flat sign-off | SIGNOFF PASS | not run: the top's finish stage (ECO of slew, setup and hold) is not finished | — |
+| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.7 mW on the top's workload run, each slice counted at its own 12.35 mW (routed top before its finish stage) | slice `a38e9fb`, `runs/tmu_slice/ir.txt`; top `runs/tmu/route_signoff_before_finish.txt` |
 | Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | `a38e9fb` slice sign-off, `runs/tmu_slice/ir.txt`; `runs/tmu/power_grid.rst` |
 | Sensor supply-pin drop | ≤ 2% | 1.51% VDD, 1.44% VSS (estimate on the placed top, not flat) | `runs/tmu/power_grid.rst` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
@@ -178,7 +180,8 @@ Open:
 - Gate-level simulation of the top (sign-off check `gatesim`, scratch run on the routed top before its
   finish stage, `build/signoff/tmu_pre`) fails: each of the 12 runs on the synthesised netlist, from three
   of its four starts (seeds 1 and 3, all ones), stops at 2 ns on the slice's assertion
-  `slice_fill_read_exclusive` (`rtl/tmu_slice.sv`); the routed netlist fails the same way. At power-up the top's registers hold random values,
+  `slice_fill_read_exclusive` (`rtl/tmu_slice.sv`); the routed netlist's runs stop on it from two starts
+  (seed 2, all ones). At power-up the top's registers hold random values,
   and the slice's reset input is itself a top register (`slice_reset_n`), so the assertion is armed before
   the top's synchronised reset has acted; the requirement that no output is judged before reset has acted
   is not met. Arming the assertion once the slice has seen its reset is not enough: in a trial with that
