@@ -189,7 +189,10 @@ Open:
   edge looks like a reset. The assertion must count a reset only from the second edge on.
   Any edit of `rtl/tmu_slice.sv` changes the slice's synthesis (13,202 cells against 13,328 in a trial
   with such an edit) and so rebuilds both levels; the fix waits for that rebuild. RTL simulation passes
-  (`make bench`).
+  (`make bench`). In a scratch run with each slice modelled by its own final netlist (`[[macro]] model`
+  of `tmu_slice` set to `6_final.v`), gatesim passed 24 of 24 on the same two top netlists
+  (`build/signoff/tmu_gatesim2`). That model is not in `signoff/tmu.toml`: sign-off's design check needs
+  the file at every run, and CI's bench runs before any slice is built.
 - The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
   (`make tmu_flat-clock`) or sign-off run. The flat merge, GDS and timing scripts are tried only on the
   placed levels (`runs/tmu_flat/place.rst`).
