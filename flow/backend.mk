@@ -36,7 +36,8 @@ $(FLOW_BUILD)/$(1)/5_4_route.odb: $(FLOW_BUILD)/$(1)/5_4_route.hash
 
 # filler, the final database, its DEF and netlist
 $(FLOW_BUILD)/$(1)/6_final.hash: $(FLOW_BUILD)/$(1)/5_4_route.odb FORCE
-	$$(call flow_stamp,$$< $$($(1)_BACKEND) flow/scripts/finish.tcl)
+	$$(call flow_stamp,$$< $$($(1)_BACKEND) flow/scripts/finish.tcl flow/scripts/eco.tcl \
+	  $$(wildcard flow/$(1)/finish_settings.tcl))
 
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.hash
 	$$($(1)_STAGE) flow/scripts/finish.tcl > $(FLOW_BUILD)/$(1)/6_final.log 2>&1

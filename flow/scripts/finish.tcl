@@ -1,5 +1,9 @@
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/eco.tcl
+if {[file exists flow/$level/finish_settings.tcl]} {
+  source flow/$level/finish_settings.tcl
+}
 open_stage_corners 5_4_route
 read_clocked_constraints
 foreach corner {SS FF} {
@@ -15,14 +19,20 @@ foreach corner {SS FF} {
 set slow [expr {[sta::worst_slack_cmd max] < $route_setup_margin * 1e-12}]
 set fast [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-12}]
 set slews [sta::max_slew_violation_count]
+set reach [expr {[info exists clock_leaf_reach] ? $clock_leaf_reach : 0}]
 puts "after routing: setup under margin $slow, hold under margin $fast, $slews slew violations"
-if {$slow || $fast || $slews > 0} {
+if {$slow || $fast || $slews > 0 || $reach > 0} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
+  if {$reach > 0} {
+    puts "clock leaves split: [split_far_leaves $reach]"
+  }
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  set locked [lock_unchanged $snapshot]
   detailed_placement
+  unlock $locked
   set nets [unroute_changed $snapshot]
   global_route -end_incremental
   detailed_route -output_drc $level_build/reports/6_final_drc.rpt -verbose 1
