@@ -1808,9 +1808,14 @@ module tmu_tb;
     random = new(seed * 1000 + name.len());
     $display("test=%s seed=%0d period_ns=%.3f", name, seed, period_ns);
 
-    // reset from time 0 for 20 core cycles (5 ring cycles)
+    // Reset from time 0 for 20 core cycles (5 ring cycles). Registers start
+    // random in gate-level runs, and the top's reset takes 3 core edges to
+    // reach the slices, so the design's own assertions are off until reset
+    // has acted everywhere.
+    $assertoff(0, dut);
     rst_n = 1'b0;
     cycles(20);
+    $asserton(0, dut);
     rst_n = 1'b1;
     cycles(6);
     wait_ready(10);
