@@ -75,6 +75,13 @@ runs/$(1)/place.png: $(FLOW_BUILD)/$(1)/5_dpl.odb flow/scripts/picture.py
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/5_dpl.def -rd macro_lefs="$(4)" -rd image_file=$$@ \
 	  -rd width=1600 -rd height=$(5) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/picture.log 2>&1
 
+runs/$(1)/floorplan.png: $(FLOW_BUILD)/$(1)/2_floorplan.odb flow/scripts/picture.py
+	mkdir -p $$(dir $$@)
+	FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) FLOW_DEF_STAGE=2_floorplan $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
+	  > $(FLOW_BUILD)/$(1)/2_floorplan_def.log 2>&1
+	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/2_floorplan.def -rd macro_lefs="$(4)" -rd image_file=$$@ \
+	  -rd width=1600 -rd height=$(5) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/floorplan_picture.log 2>&1
+
 # sign-off's early checks on the placed database
 $(1)-early: $(FLOW_BUILD)/$(1)/5_dpl.odb
 	signoff run signoff/$(1).toml --early $$< --out $(FLOW_BUILD)/$(1)/signoff_early -j $(FLOW_THREADS)
@@ -85,7 +92,7 @@ $(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-scan: $(FLOW_BUILD)/$(1)/3_scan.odb
 $(1)-gpl: $(FLOW_BUILD)/$(1)/4_gpl.odb
 $(1)-place: $(FLOW_BUILD)/$(1)/5_dpl.odb
-$(1)-runs: runs/$(1)/place_timing.txt runs/$(1)/place.png
+$(1)-runs: runs/$(1)/place_timing.txt runs/$(1)/place.png runs/$(1)/floorplan.png
 endef
 
 # the slice
