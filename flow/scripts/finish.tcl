@@ -1,35 +1,34 @@
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
 source flow/scripts/eco.tcl
-if {[file exists flow/$level/finish_settings.tcl]} {
-  source flow/$level/finish_settings.tcl
-}
 open_stage_corners 5_4_route
 read_clocked_constraints
 foreach corner {SS FF} {
   read_spef -corner $corner $level_build/5_4_route.spef
 }
 
-# On the extracted routes, slew, setup and hold read worse than on the
-# global routes: weak drivers on long wires (the top: 105 pins over the
-# slew limit, setup -40 ps at SS after its route). Where any of them
-# misses, the repairs go in as an ECO and the nets that they touch are
-# routed again. Setup repair takes every failing endpoint here, since few
-# are left.
-set slow [expr {[sta::worst_slack_cmd max] < $route_setup_margin * 1e-12}]
-set fast [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-12}]
+# On the extracted routes, slew, setup and hold can read worse than on
+# the global routes (the first routed top: 105 pins over the slew limit,
+# setup -40 ps at SS). An ECO and its incremental route took over two hours
+# on the top, so it runs only where sign-off would fail: setup or hold
+# below zero, or a slew miss. It then repairs to the ECO's margins (ps),
+# and the nets that it touches are routed again. Setup repair takes every
+# failing endpoint here, since few are left.
+set eco_setup_margin 10
+set eco_hold_margin $hold_margin
+if {[file exists flow/$level/finish_settings.tcl]} {
+  source flow/$level/finish_settings.tcl
+}
+set slow [expr {[sta::worst_slack_cmd max] < 0}]
+set fast [expr {[sta::worst_slack_cmd min] < 0}]
 set slews [sta::max_slew_violation_count]
-set reach [expr {[info exists clock_leaf_reach] ? $clock_leaf_reach : 0}]
-puts "after routing: setup under margin $slow, hold under margin $fast, $slews slew violations"
-if {$slow || $fast || $slews > 0 || $reach > 0} {
+puts "after routing: setup below zero $slow, hold below zero $fast, $slews slew violations"
+if {$slow || $fast || $slews > 0} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
-  if {$reach > 0} {
-    puts "clock leaves split: [split_far_leaves $reach]"
-  }
   repair_design
-  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
   set locked [lock_unchanged $snapshot]
   detailed_placement
   unlock $locked

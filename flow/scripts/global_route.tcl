@@ -9,8 +9,13 @@ set congestion $level_build/reports/5_3_grt_congestion.rpt
 global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 
-# slew and load, then setup and hold, on the routed wires
-repair_design
+# slew and load, then setup and hold, on the routed wires; a level may
+# keep a margin (per cent) for wires that extract worse than estimated
+set design_margins {}
+if {[info exists route_slew_margin]} {
+  set design_margins [list -slew_margin $route_slew_margin -cap_margin $route_slew_margin]
+}
+repair_design {*}$design_margins
 reroute_moved
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_share

@@ -16,6 +16,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_detached_masters {fakeregfile_64x64 droop_sensor tmu_slice}
 set clock_buffer_delay 25
 
+# leaf sinks beyond this reach (um) from their buffer move to a copy of it
+set clock_leaf_reach 50
+
 # gated branches further than this from the mean arrival (ps) move to a
 # better net of the tree
 set gate_tolerance 40
@@ -31,9 +34,14 @@ set hold_margin 10
 # all 1,832 failing endpoints ran 30 minutes without finishing a pass.
 set setup_repair_share 0
 
-# global route: the platform's share of tracks kept back on every layer
+# global route: the platform's share of tracks kept back on every layer.
+# The first routed top read setup 49 ps worse than at global route (+9.1
+# to -39.8 ps at SS) and 105 pins over the slew limit, on weak drivers of
+# long wires; repair at global route aims above both by these margins
+# (ps, per cent)
 set routing_adjustment 0.25
-set route_setup_margin 10
+set route_setup_margin 40
+set route_slew_margin 20
 
 # filler of each Vt, since each row segment keeps the implant of its
 # neighbours

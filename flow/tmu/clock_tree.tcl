@@ -20,5 +20,10 @@ attach_beside_gates $others $clock_root_buffer
 balance_gates clk $gate_tolerance
 balance_gates clk $gate_tolerance
 
+# leaf sinks far from their buffer move to a copy of it; the routed top's
+# fill_clk leaves reached 55 to 67 um and gave 8 clock pins 64.8 ps of
+# slew at TT (limit 60 ps)
+puts "clock leaves split: [split_far_leaves $clock_leaf_reach]"
+
 # slices where their registers meet the mean of the top's
 attach_by_arrival $slices clk $clock_root_buffer $clock_buffer_delay

@@ -1,4 +1,3 @@
-# the finish stage moves leaf clock sinks beyond this reach (um) from their
-# buffer to a copy of it; the routed top's fill_clk leaves reached 55 to
-# 67 um and gave 8 clock pins 64.8 ps of slew at TT (limit 60 ps)
-set clock_leaf_reach 50
+# the top's ECO keeps a smaller hold margin (ps) than its tree and global
+# route, since each hold buffer adds nets to the incremental route
+set eco_hold_margin 5
