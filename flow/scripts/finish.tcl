@@ -9,20 +9,23 @@ foreach corner {SS FF} {
 
 # On the extracted routes, slew, setup and hold can read worse than on
 # the global routes (the first routed top: 105 pins over the slew limit,
-# setup -40 ps at SS). An ECO and its incremental route took over two hours
-# on the top, so it runs only where sign-off would fail: setup or hold
-# below zero, or a slew miss. It then repairs to the ECO's margins (ps),
-# and the nets that it touches are routed again. Setup repair takes every
-# failing endpoint here, since few are left.
+# setup -40 ps at SS). Where setup is below zero, hold below its trigger
+# (ps) or a slew misses, the repairs go in as an ECO, to the ECO's margins
+# (ps), and the nets that they touch are routed again. Setup repair takes
+# every failing endpoint here, since few are left. By default hold triggers
+# at the level's margin, which flat timing needs (the slice: +3.9 ps at FF
+# after its route, +15.2 after the ECO); a level whose incremental route
+# is long sets the trigger to zero in its finish settings.
 set eco_setup_margin 10
 set eco_hold_margin $hold_margin
+set eco_hold_trigger $hold_margin
 if {[file exists flow/$level/finish_settings.tcl]} {
   source flow/$level/finish_settings.tcl
 }
 set slow [expr {[sta::worst_slack_cmd max] < 0}]
-set fast [expr {[sta::worst_slack_cmd min] < 0}]
+set fast [expr {[sta::worst_slack_cmd min] < $eco_hold_trigger * 1e-12}]
 set slews [sta::max_slew_violation_count]
-puts "after routing: setup below zero $slow, hold below zero $fast, $slews slew violations"
+puts "after routing: setup below zero $slow, hold below $eco_hold_trigger ps $fast, $slews slew violations"
 if {$slow || $fast || $slews > 0} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
