@@ -80,7 +80,7 @@ runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/picture.py
 	FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) FLOW_DEF_STAGE=6_final $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
 	  > $(FLOW_BUILD)/$(1)/6_final_def.log 2>&1
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/6_final.def -rd macro_lefs="$(2)" -rd routes=1 -rd image_file=$$@ \
-	  -rd width=1600 -rd height=$(4) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/route_picture.log 2>&1
+	  -rd width=1600 -rd height=$(5) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/route_picture.log 2>&1
 
 .PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-backend-runs
 $(1)-stitch: $(FLOW_BUILD)/$(1)/5_1_stitch.odb
