@@ -99,3 +99,37 @@ No antenna violation is found.
 
 A trial with the global-route adjustment raised to 0.5 on M2 and 0.35 on M3, meant to move wires off M2,
 still had overflow after 30 of the router's 50 extra iterations and was stopped; it is not a flow stage.
+
+Clean build with the repairs moved ahead of the route
+-----------------------------------------------------
+
+The first routed top (above) lost 49 ps of setup from global route to the extracted routes, had 105
+pins over the slew limit and 8 clock pins over the clock-slew limit, and its finish-stage ECO took over
+two hours of incremental routing without finishing. In the clean build at commit ``dab5234`` (build
+``build/``, 12 threads for the top) the repairs come before the detailed route:
+
+* clock tree: leaf sinks further than 50 um from their buffer move to a copy of it
+  (``split_far_leaves``); 3 leaves of the request crossbar's ``fill_clk`` branch, 6 sinks;
+* global route: ``repair_design`` with a 20% slew and load margin (111 slew violations, 59 cells
+  resized, 53 buffers); setup repair to a 40 ps margin reached +23.4 ps (727 Vt swaps, 46 buffers);
+  hold repair to 10 ps at SS and FF (675 buffers) left setup at +10.6 ps;
+* finish: setup and hold misses go first to Vt swaps of the failing paths' cells, which keep every
+  footprint and route (``flow/tmu/finish_settings.tcl``); the ECO with its incremental route runs only
+  if a miss remains.
+
+==============================  =================  =================
+Figure                          ``1321935``        ``dab5234``
+==============================  =================  =================
+Cells after the clock tree      44,364             44,370
+WNS after the clock tree, SS    +4.7 ps            +4.7 ps
+Hold after the clock tree, FF   +9.3 ps            +9.3 ps
+Global-route overflow           0                  0
+Usage M2 / M3 / M4              50 / 44 / 47%      50 / 44 / 47%
+WNS at global route, SS         +9.1 ps            +10.6 ps
+Hold at global route, FF        −5.8 ps            +9.5 ps
+Cells at global route           45,601             45,146
+==============================  =================  =================
+
+Figures from the stage reports ``build/tmu/reports/5_2_cts_corners.txt`` and ``5_3_grt_corners.txt``
+and the stage logs. The congestion map and its table (``congestion.png``, ``congestion.txt``) are from
+this build: no gcell over 100%; the centre column's worst gcell is at 94.1%.
