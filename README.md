@@ -9,15 +9,15 @@ macros and a droop-sensor black box.
 
 ![Top placement](runs/tmu/place.png)
 
-The design is **not signed off**. The slice partition passes sign-off (`SIGNOFF PASS tmu_slice`). The top,
-on a floorplan recomputed from its measured area, is placed, clocked and routed: global route without
-overflow and detailed route with 0 violations (`runs/tmu/route.rst`). A sign-off run on the routed top before
-its finish stage found setup −39.8 ps at SS, hold −5.8 ps at FF, 105 pins over the slew limit and 8 clock
-pins over the clock-slew limit at TT; drc passed on the 79 of 392 windows that it ran, and the workload's
-power was 78.7 mW at TT (`runs/tmu/route_signoff_before_finish.txt`). The finish stage now
-repairs slew, setup and hold as one ECO; its run on the top, the top's GDS and sign-off, and the flat
-block's merge, timing and sign-off are not finished. The top's gate-level runs stop on a slice assertion
-that is armed before the top's reset has acted (see Closed and open).
+The design is **not signed off**. The slice partition passes sign-off (`SIGNOFF PASS tmu_slice`, clean build
+at `dab5234`). The top, on a floorplan recomputed from its measured area, is placed, clocked and globally
+routed without overflow in the clean build at `dab5234`, with the repairs that the first routed top
+called for moved ahead of the detailed route: a split of far clock leaves in the clock-tree stage, and
+slew, load and setup margins at global route (`runs/tmu/route.rst`). Its detailed route, finish stage,
+GDS and sign-off, and the flat block's merge, timing and sign-off, are not finished at the figures below
+(see Closed and open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8 ps at FF,
+105 slew and 8 clock-slew misses in a scratch sign-off run before its finish stage
+(`runs/tmu/route_signoff_before_finish.txt`).
 
 ## Targets and results
 
@@ -28,14 +28,14 @@ that is armed before the top's reset has acted (see Closed and open).
 | Alert to tap stop | ≤ 3 cycles | 3 | `86d815c`, `make bench` (run `test=alert`) |
 | Peak rate | 1 warp in 8 cycles | 8.00 | `86d815c`, `make bench` (run `test=peak`) |
 | Setup slack at placement, `clk`, SS, scan, OCV 5%, 30 ps (trial netlist) | ≥ −50 ps | slice +37.5 ps; top +38.1 ps | slice `1ae36b9`, top `86d815c`; `make tmu_slice-place tmu-place` |
-| Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.2 ps (SS), hold +9.1 ps (FF) | `a38e9fb` (RTL and flow of `8556652`), `runs/tmu_slice/signoff.txt` |
-| Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `1321935`, `make tmu-cts` (`runs/tmu/route.rst`) |
-| Top global route | no overflow | 0 overflow; setup +9.1 ps (SS), hold −5.8 ps (FF, 2 endpoints) after repair on global-route parasitics | `1321935`, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 54 min, 8 threads) | `1321935`, `make tmu-route` (`runs/tmu/route.rst`) |
-| Top timing on the routed top, before the finish stage's repairs (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
-| Top and flat sign-off | SIGNOFF PASS | not run: the top's finish stage (ECO of slew, setup and hold) is not finished | — |
-| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.7 mW on the top's workload run, each slice counted at its own 12.35 mW (routed top before its finish stage) | slice `a38e9fb`, `runs/tmu_slice/ir.txt`; top `runs/tmu/route_signoff_before_finish.txt` |
-| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | `a38e9fb` slice sign-off, `runs/tmu_slice/ir.txt`; `runs/tmu/power_grid.rst` |
+| Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.3 ps (SS), hold +5.7 ps (FF, `fill_data[119]` input) | `dab5234`, clean build, `runs/tmu_slice/signoff.txt` |
+| Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `dab5234`, clean build, `make tmu-cts` (`runs/tmu/route.rst`) |
+| Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
+| Top detailed route | 0 violations | running in the clean build; the first routed top (`1321935`) ended with 0 violations after 9 iterations (3 h 54 min, 8 threads) | `runs/tmu/route.rst` |
+| Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
+| Top and flat sign-off | SIGNOFF PASS | not run in the clean build: the top's detailed route is not finished | — |
+| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.7 mW on the top's workload run, each slice counted at its own 12.35 mW (first routed top, before its finish stage) | slice `dab5234`, `runs/tmu_slice/ir.txt`; top `runs/tmu/route_signoff_before_finish.txt` |
+| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | slice `dab5234` sign-off, `runs/tmu_slice/ir.txt`; top `runs/tmu/power_grid.rst` |
 | Sensor supply-pin drop | ≤ 2% | 1.51% VDD, 1.44% VSS (estimate on the placed top, not flat) | `runs/tmu/power_grid.rst` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
@@ -79,11 +79,18 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
   (commit `d9952b4`): 100% of lines and branches, mutants 30 of 30 and 20 of 20.
 - `make check-fold`: the tile-index fold is checked exhaustively and fails on the obvious fold.
 - `make scan-flush`: a shift through every chain of a netlist. Passes on the signed-off slice's final
-  netlist (4 chains) and on the top after its clock tree with that slice netlist in each copy (25 chains)
-  (`runs/tmu_slice/scan_flush.txt`, `runs/tmu/scan_flush.txt`). `make reset-x`: a four-state simulation in
-  Icarus in which no control output is unknown after reset; passes on both levels' netlists.
-  `make netlist-selftest` shows both fail on planted faults.
-- Sign-off of the slice: `SIGNOFF PASS tmu_slice`, every check in both modes (`runs/tmu_slice/signoff.txt`).
+  netlist (4 chains, clean build at `dab5234`) and on the top after its clock tree with the slice netlist
+  of `8556652` in each copy (25 chains) (`runs/tmu_slice/scan_flush.txt`, `runs/tmu/scan_flush.txt`).
+  `make reset-x`: a four-state simulation in Icarus in which no control output is unknown after reset;
+  passes on both levels' netlists. `make netlist-selftest` shows both fail on planted faults.
+- Gate-level runs of the top (sign-off's `gatesim`): at power-up the top's registers hold random values
+  and the slice's reset input is itself a top register, so the slice's assertions fired before the
+  top's reset had reached the slices (2 to 3 ns). The bench turns the design's assertions off for the 20
+  reset cycles and on again before `rst_n` rises (`tb/tmu_tb.sv`, commit `7b1ea5a`). With it, a scratch
+  sign-off run passed gatesim 24 of 24 on the synthesised and first routed top netlists; the bench's
+  figures are unchanged. No recorded top sign-off run has gatesim yet.
+- Sign-off of the slice: `SIGNOFF PASS tmu_slice`, every check in both modes (clean build at `dab5234`,
+  `runs/tmu_slice/signoff.txt`).
 - `make model`: Rumur models of the link and window (`doc/protocol_check.rst`); outside CI.
 - Mutants at `tmu` (`make mutants` at `315cba6`, RTL of the freeze `86d815c`): 29 of 30 in the
   whole-design draw, 20 of 20 in the control draw. The bankpattern run compares the edge at which each warp's
@@ -155,49 +162,36 @@ Closed:
   branches; mutants 29 of 30 and 20 of 20.
 - Window pick in one cycle: top placed at +38.1 ps at SS (`runs/tmu/place.rst`).
 - Constraints for `func` and `shift` at all three levels.
-- Slice: scan stitch, clock tree, route, GDS and `SIGNOFF PASS` (`runs/tmu_slice/signoff.txt`).
+- Slice: scan stitch, clock tree, route, GDS and `SIGNOFF PASS` (clean build at `dab5234`,
+  `runs/tmu_slice/signoff.txt`); chain flush on its final netlist.
 - Top: floorplan to the plan, recomputed from the measured top area (45.9 um spine, 5.616 um end strips),
   placement, scan stitch (25 chains, flushed at `8556652`), clock tree with positive setup and hold at SS
-  and FF on placement parasitics, global route without overflow and detailed route with 0 violations
-  (`runs/tmu/route.rst`; DR-7).
+  and FF on placement parasitics, global route without overflow with setup +10.6 ps at SS and hold +9.5 ps
+  at FF (clean build at `dab5234`), and detailed route with 0 violations on the first routed top at
+  `1321935` (`runs/tmu/route.rst`; DR-7).
 - Power grids to M9 with the plan's bump map, and the memories counted at the requirements' power.
 - Own checks of the floorplan and scan targets, Vt mix, utilisation, outline, channels, sensor halo and
   alert path (`runs/checks.txt`).
 
 Open:
 
-- The top's finish stage with its ECO (`4f1c674`: repair_design, setup repair of every failing endpoint,
-  hold repair, incremental route) is not finished; the top has no final database, GDS or sign-off run yet.
-  Before it, sign-off's timer read on the routed top: setup −39.8 ps at SS (window entry to the request
-  crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF (`tap_data` to the
-  intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock pins of the request
-  crossbar's gated branch at 64.8 ps against 60 ps at TT. The clock-slew misses are the fill-address
-  registers `slice_fill_addr[*]` on three leaf nets of the gated `fill_clk` branch; one leaf of 7 sinks
-  spans registers beside different slices, and its sinks see 17 to 65 ps at TT. repair_design does not
-  touch clock nets: the leaves need a split by location, or the tree smaller clusters.
-  The grid and wells misses of that run come from a database without filler and without the last
-  global_connect, which the finish stage adds.
-- Gate-level simulation of the top (sign-off check `gatesim`, scratch run on the routed top before its
-  finish stage, `build/signoff/tmu_pre`) fails: each of the 12 runs on the synthesised netlist, from three
-  of its four starts (seeds 1 and 3, all ones), stops at 2 ns on the slice's assertion
-  `slice_fill_read_exclusive` (`rtl/tmu_slice.sv`); the routed netlist's runs stop on it from two starts
-  (seed 2, all ones). At power-up the top's registers hold random values,
-  and the slice's reset input is itself a top register (`slice_reset_n`), so the assertion is armed before
-  the top's synchronised reset has acted; the requirement that no output is judged before reset has acted
-  is not met. Arming the assertion once the slice has seen its reset is not enough: in a trial with that
-  edit the runs from one start still stopped at 3 ns, since a random 0 on `slice_reset_n` at the first
-  edge looks like a reset. The assertion must count a reset only from the second edge on.
-  Any edit of `rtl/tmu_slice.sv` changes the slice's synthesis (13,202 cells against 13,328 in a trial
-  with such an edit) and so rebuilds both levels; the fix waits for that rebuild. RTL simulation passes
-  (`make bench`). In a scratch run with each slice modelled by its own final netlist (`[[macro]] model`
-  of `tmu_slice` set to `6_final.v`), gatesim passed 24 of 24 on the same two top netlists
-  (`build/signoff/tmu_gatesim2`). That model is not in `signoff/tmu.toml`: sign-off's design check needs
-  the file at every run, and CI's bench runs before any slice is built.
+- The top's detailed route, finish stage, GDS and sign-off in the clean build are not finished. The
+  finish stage tries Vt swaps first for setup and hold misses, which keep every footprint and route, and
+  runs its ECO with an incremental route only if a miss remains (`flow/tmu/finish_settings.tcl`).
+  On the first routed top (`1321935`) sign-off's timer read setup −39.8 ps at SS (window entry to the
+  request crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF
+  (`tap_data` to the intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock
+  pins of the request crossbar's gated branch at 64.8 ps against 60 ps at TT. The clean build splits
+  the far leaves of that branch in its clock-tree stage (3 leaves, 6 sinks) and repairs at global route
+  with slew, load and setup margins; no sign-off run has judged the result yet.
+- Sign-off's `gatesim` of the top has passed only in a scratch run (24 of 24, with the bench's assertions
+  off during the first reset; see Verification), not yet in a recorded run.
 - The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
   (`make tmu_flat-clock`) or sign-off run. The flat merge, GDS and timing scripts are tried only on the
   placed levels (`runs/tmu_flat/place.rst`).
-- Detailed routing of the top takes 3 h 54 min on 8 threads, and an incremental route of an ECO about
-  an hour: most of the router's first iterations went to M2 end-of-line and short violations at cell pins.
+- Detailed routing of the top takes 3 h 54 min on 8 threads (first routed top), and an incremental route
+  of an ECO over two hours: most of the router's first iterations went to M2 end-of-line and short
+  violations at cell pins. On 12 threads the clean build's first iteration took 36 minutes.
 - IR drop of the top and at the sensor's pins is an estimate on the placed top; sign-off's IR of the top and
   the flat block is not run. `make check-ir-share` and `make check-sensor-drop` need those runs.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
@@ -207,5 +201,5 @@ Open:
 - One surviving mutant at `tmu`, the slice return register's load enable (see Verification).
 - The sensor's routing blockage is checked in the placed top only (`check-sensor-wires` needs a routed
   database); the alert path's slack and the chain flush are from the top after its clock tree, not routed.
-- Hold at FF has little margin: the slice signs off at +9.1 ps, and flat timing of a block is 4 to 6 ps
-  worse than the block alone.
+- Hold at FF has little margin: the slice signs off at +5.7 ps (an input, `fill_data[119]`), and flat
+  timing of a block is 4 to 6 ps worse than the block alone.
