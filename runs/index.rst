@@ -25,6 +25,11 @@ tmu        1321935  5_dpl       +39.6     0         ---    ---       ---  39,929
 tmu        1321935  5_2_cts     +4.7      0         +9.3   ---       ---  44,364, rows 53.1%
 tmu        1321935  5_3_grt     +9.1      0         −5.8   0         ---  45,601, 1.2% SLVT
 tmu        1321935  5_4_route   −39.8     −1,146    −5.8   ---       0    sign-off's timer, before finish
+tmu_slice  dab5234  5_3_grt     +10.2     0         +15.2  0         ---  14,258
+tmu_slice  dab5234  6_final     +16.5     0         +15.2  0         0    14,279, 3.0% SLVT, 21 hold buffers
+tmu_slice  dab5234  sign-off    +16.3     0         +5.7   ---       0    SIGNOFF PASS
+tmu        dab5234  5_2_cts     +4.7      0         +9.3   ---       ---  44,370, rows 53.1%
+tmu        dab5234  5_3_grt     +10.6     0         +9.5   0         ---  45,146, 2.6% SLVT
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -41,6 +46,12 @@ of ``8556652`` come from the release build in ``build/top_run`` (stage logs
 ``build/top_run/LEVEL/STAGE.log``, the slice's stages from ``build/tmu_slice/``). Hold is the worst of SS
 and FF; from the clock tree on, clocks are propagated. The slice's sign-off row is
 ``runs/tmu_slice/signoff.txt``.
+
+The rows of ``dab5234`` come from a clean build of that commit in ``build/`` (the slice on 8 threads,
+the top on 12; stage reports ``build/LEVEL/reports/STAGE_corners.txt``). The slice's stages equal those
+of ``8556652`` up to its route; its finish stage added 21 hold buffers, since hold at FF read +3.9 ps
+after the route. Its sign-off row is ``tmu_slice/signoff.txt``; sign-off's hold at FF (+5.7 ps) is on an
+input, ``fill_data[119]``, whose path the flow's stage report times from an ideal port.
 
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
