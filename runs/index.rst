@@ -50,8 +50,9 @@ and FF; from the clock tree on, clocks are propagated. The slice's sign-off row 
 The rows of ``dab5234`` come from a clean build of that commit in ``build/`` (the slice on 8 threads,
 the top on 12; stage reports ``build/LEVEL/reports/STAGE_corners.txt``). The slice's stages equal those
 of ``8556652`` up to its route; its finish stage added 21 hold buffers, since hold at FF read +3.9 ps
-after the route. Its sign-off row is ``tmu_slice/signoff.txt``; sign-off's hold at FF (+5.7 ps) is on an
-input, ``fill_data[119]``, whose path the flow's stage report times from an ideal port.
+after the route. Its sign-off row is ``tmu_slice/signoff.txt``. Sign-off's worst hold at FF (+5.7 ps) is on an input
+path, ``fill_data[119]``; the stage report reads +15.2 ps at FF. The cause of the 9.5 ps between the two
+is not found yet.
 
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
