@@ -72,8 +72,9 @@ Findings
      - Passes at global route and detailed route: with the 40 um spine 4,679 gcells overflowed, in the
        window west of the centre and at the north channel's mouth; with the die recomputed from the top's
        area (45.9 um spine, 5.616 um end strips) none does, the centre column's worst gcell is at 94.3%, and
-       the detailed route ends with 0 violations after 9 iterations (``runs/tmu/route.rst``). Sign-off of
-       the routed top is not finished.
+       the detailed route ends with 0 violations after 9 iterations (``runs/tmu/route.rst``). The clean
+       build at ``dab5234`` routes globally without overflow, with the centre column's worst gcell at
+       94.1%. Sign-off of the routed top is not finished.
    * - DR-8
      - The 28 um reorder-buffer macros with halo need 32 um; a 25 um spine cannot hold them upright.
      - Medium
@@ -86,7 +87,9 @@ Findings
      - Conflicts stored at insert, no bypass, two rounds as three passes over stored bits; refill at the
        next edge; credit checked on the picks; the issued tap read from the window a cycle later.
      - Placed timing of the top at SS, worst pick path
-     - Passes at placement: top worst setup slack +38.1 ps at SS (``86d815c``), the pick's issue register
+     - Passes at placement: top worst setup slack +38.1 ps at SS (``86d815c``), the pick's issue register;
+       +39.6 ps at placement and +10.6 ps at global route on the recomputed floorplan (clean build at
+       ``dab5234``, ``runs/index.rst``). The routed top is not signed off yet.
    * - R2-1
      - A beat holds lanes 30 and 31 of tag 5's warp and lanes 0 and 1 of tag 5's next warp. Taken, the slot
        counts 34 taps; refused, the old warp never completes and the link stops.
