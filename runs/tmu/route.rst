@@ -133,3 +133,27 @@ Cells at global route           45,601             45,146
 Figures from the stage reports ``build/tmu/reports/5_2_cts_corners.txt`` and ``5_3_grt_corners.txt``
 and the stage logs. The congestion map and its table (``congestion.png``, ``congestion.txt``) are from
 this build: no gcell over 100%; the centre column's worst gcell is at 94.1%.
+
+Detailed route of the clean build: ``make tmu-gds FLOW_THREADS=12`` (stage log ``build/tmu/5_4_route.log``).
+The router ran 9 iterations in 3 h 12 min on 12 threads, peak 21.0 GB, and ended with 0 violations:
+
+=========  ==========  ==========
+Iteration  Violations  Time
+=========  ==========  ==========
+0          30,309      38 min
+1          9,268       49 min
+2          8,485       41 min
+3          879         25 min
+4          142         10 min
+5 to 7     42, 15, 15  16 min
+8          0           13 min
+=========  ==========  ==========
+
+The finish stage's first reading on the extracted routes (``build/tmu/6_final.log``): setup −24.6 ps
+at SS, hold −1.8 ps, 25 pins over the slew limit. Its Vt-swap step swapped no cell: it undid any swap
+that left hold below zero, and hold was below zero before it started, a fault of the step. In a scratch
+session with the step comparing against the hold that it started from, it swapped 152 cells for setup
+(+10.9 ps) and 5 for hold (−0.1 ps), and left the 25 slew misses, so the ECO would have run either way.
+The ECO ran: repair_design (2 buffers on 21 nets), setup repair (19 Vt swaps and a pin swap, +10.9 ps),
+hold repair (52 buffers, +5.0 ps), legalisation (24.6 um in all, at most 1.7 um), then an incremental
+route, which had 431 violations half-way through its first iteration after 12 minutes.

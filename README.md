@@ -13,9 +13,10 @@ The design is **not signed off**. The slice partition passes sign-off (`SIGNOFF 
 at `dab5234`). The top, on a floorplan recomputed from its measured area, is placed, clocked and globally
 routed without overflow in the clean build at `dab5234`, with the repairs that the first routed top
 called for moved ahead of the detailed route: a split of far clock leaves in the clock-tree stage, and
-slew, load and setup margins at global route (`runs/tmu/route.rst`). Its detailed route, finish stage,
-GDS and sign-off, and the flat block's merge, timing and sign-off, are not finished at the figures below
-(see Closed and open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8 ps at FF,
+slew, load and setup margins at global route (`runs/tmu/route.rst`). Its detailed route ends with 0
+violations; its finish stage (setup −24.6 ps at SS, hold −1.8 ps and 25 slew misses on the extracted
+routes, repaired by an ECO with an incremental route), GDS and sign-off, and the flat block's merge,
+timing and sign-off, are not finished at the figures below (see Closed and open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8 ps at FF,
 105 slew and 8 clock-slew misses in a scratch sign-off run before its finish stage
 (`runs/tmu/route_signoff_before_finish.txt`).
 
@@ -31,7 +32,7 @@ GDS and sign-off, and the flat block's merge, timing and sign-off, are not finis
 | Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.3 ps (SS), hold +5.7 ps (FF, `fill_data[119]` input) | `dab5234`, clean build, `runs/tmu_slice/signoff.txt` |
 | Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `dab5234`, clean build, `make tmu-cts` (`runs/tmu/route.rst`) |
 | Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top detailed route | 0 violations | running in the clean build; the first routed top (`1321935`) ended with 0 violations after 9 iterations (3 h 54 min, 8 threads) | `runs/tmu/route.rst` |
+| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish stage's ECO and its incremental route are running | `dab5234`, clean build, `make tmu-gds` (`runs/tmu/route.rst`) |
 | Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
 | Top and flat sign-off | SIGNOFF PASS | not run in the clean build: the top's detailed route is not finished | — |
 | Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.7 mW on the top's workload run, each slice counted at its own 12.35 mW (first routed top, before its finish stage) | slice `dab5234`, `runs/tmu_slice/ir.txt`; top `runs/tmu/route_signoff_before_finish.txt` |
@@ -175,9 +176,12 @@ Closed:
 
 Open:
 
-- The top's detailed route, finish stage, GDS and sign-off in the clean build are not finished. The
-  finish stage tries Vt swaps first for setup and hold misses, which keep every footprint and route, and
-  runs its ECO with an incremental route only if a miss remains (`flow/tmu/finish_settings.tcl`).
+- The top's finish stage, GDS and sign-off in the clean build are not finished. Its detailed route ended
+  with 0 violations; on the extracted routes setup read −24.6 ps at SS, hold −1.8 ps and 25 pins over
+  the slew limit. The finish stage's Vt-swap step (`flow/tmu/finish_settings.tcl`) swapped no cell, by a
+  fault: it undid any swap that left hold below zero, and hold was already below zero. The ECO then
+  repaired with 2 buffers, 19 Vt swaps and 52 hold buffers, and its incremental route is running
+  (`runs/tmu/route.rst`).
   On the first routed top (`1321935`) sign-off's timer read setup −39.8 ps at SS (window entry to the
   request crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF
   (`tap_data` to the intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock
