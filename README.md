@@ -181,7 +181,10 @@ Open:
   the slew limit. The finish stage's Vt-swap step (`flow/tmu/finish_settings.tcl`) swapped no cell, by a
   fault: it undid any swap that left hold below zero, and hold was already below zero. The ECO then
   repaired with 2 buffers, 19 Vt swaps and 52 hold buffers, and its incremental route is running
-  (`runs/tmu/route.rst`).
+  (`runs/tmu/route.rst`). The step's fix (compare with the slack that it started from) was tried in a
+  scratch session on the routed top: 152 setup swaps (+10.9 ps), 5 hold swaps (−0.1 ps left), and its
+  slew step found no driver to swap. The fix is not in the flow yet, since any change to the finish
+  stage's inputs reruns this build's finish stage.
   On the first routed top (`1321935`) sign-off's timer read setup −39.8 ps at SS (window entry to the
   request crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF
   (`tap_data` to the intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock
@@ -195,7 +198,7 @@ Open:
   placed levels (`runs/tmu_flat/place.rst`).
 - Detailed routing of the top takes 3 h 54 min on 8 threads (first routed top), and an incremental route
   of an ECO over two hours: most of the router's first iterations went to M2 end-of-line and short
-  violations at cell pins. On 12 threads the clean build's first iteration took 36 minutes.
+  violations at cell pins. On 12 threads the clean build's route took 3 h 12 min, its first iteration 38 minutes.
 - IR drop of the top and at the sensor's pins is an estimate on the placed top; sign-off's IR of the top and
   the flat block is not run. `make check-ir-share` and `make check-sensor-drop` need those runs.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
