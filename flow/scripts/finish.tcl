@@ -37,8 +37,8 @@ if {$slow || $fast || $slews > 0} {
   unlock $locked
   set nets [unroute_changed $snapshot]
   global_route -end_incremental
-  detailed_route -output_drc $level_build/reports/6_final_drc.rpt -verbose 1
-  puts "repair after routing: $nets nets routed again"
+  set retries [route_eco $level_build/reports/6_final_drc.rpt 5]
+  puts "repair after routing: $nets nets routed again, $retries routes again for pins without access"
 }
 
 # filler in the gaps; no decap, whose shapes can break spacing to the

@@ -53,9 +53,11 @@ proc failing_path_cells {delay margin} {
 # Setup by Vt swap alone: a faster Vt of a cell has the same footprint and
 # pins, so the routes stand and no incremental route is needed. Cells on
 # failing paths take the next faster Vt, worst path first; a swap that
-# brings hold below zero at any corner is undone. Returns the swap count.
+# brings hold below zero, or below where it stood if already below, is
+# undone. Returns the swap count.
 proc swap_vt_on_failing_paths {margin rounds} {
   set block [ord::get_db_block]
+  set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {[sta::worst_slack_cmd max] >= $margin * 1e-12} break
@@ -65,7 +67,7 @@ proc swap_vt_on_failing_paths {margin rounds} {
       set new [faster_vt $old]
       if {$new eq {}} continue
       replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
-      if {[sta::worst_slack_cmd min] < 0} {
+      if {[sta::worst_slack_cmd min] < $hold_floor} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
       } else {
         incr round_swaps
@@ -80,10 +82,12 @@ proc swap_vt_on_failing_paths {margin rounds} {
 }
 
 # Hold by Vt swap alone: cells on paths below the hold margin (ps) take
-# the next slower Vt, worst path first; a swap that brings setup below zero
-# is undone. Returns the swap count.
+# the next slower Vt, worst path first; a swap that brings setup below
+# zero, or below where it stood if already below, is undone. Returns the
+# swap count.
 proc swap_vt_on_hold_paths {margin rounds} {
   set block [ord::get_db_block]
+  set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
   set swaps 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {[sta::worst_slack_cmd min] >= $margin * 1e-12} break
@@ -93,7 +97,7 @@ proc swap_vt_on_hold_paths {margin rounds} {
       set new [slower_vt $old]
       if {$new eq {}} continue
       replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
-      if {[sta::worst_slack_cmd max] < 0} {
+      if {[sta::worst_slack_cmd max] < $setup_floor} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
       } else {
         incr round_swaps
@@ -107,14 +111,73 @@ proc swap_vt_on_hold_paths {margin rounds} {
   return $swaps
 }
 
-# Setup and hold misses of the routed top go to Vt swaps first, which
-# need no route; the ECO then runs only if setup, hold or slew still miss. On the
-# routed slice (a trial) the swap took setup from +16.5 to +40.8 ps at SS
-# in 397 cells and 33 s, with hold unchanged; a hold swap to a 10 ps
-# margin took its hold at FF from +3.9 to +8.1 ps in 5 cells.
+# drivers of the pins over their slew limit, read from the checker's
+# report
+proc slew_violation_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set report [with_output_to_variable report_check_types -max_slew -violators]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    # instance names hold the hierarchy's slashes, so the pin is found in
+    # the database by its last slash
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set name [[$iterm getInst] getName]
+      if {$name ni $drivers} {
+        lappend drivers $name
+      }
+    }
+  }
+  return $drivers
+}
+
+# Slew by Vt swap alone: each driver of a pin over its slew limit takes
+# the next faster Vt, unless setup or hold then drop below where they
+# stood. Returns the swap count.
+proc swap_vt_on_slew_drivers {rounds} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 0} {$round < $rounds && [sta::max_slew_violation_count] > 0} {incr round} {
+    set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+    set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+    set round_swaps 0
+    foreach name [slew_violation_drivers] {
+      set old [[[$block findInst $name] getMaster] getName]
+      set new [faster_vt $old]
+      if {$new eq {}} continue
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+      if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_floor} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+      } else {
+        incr round_swaps
+      }
+    }
+    incr swaps $round_swaps
+    puts "Vt swap round $round for slew: $round_swaps drivers, [sta::max_slew_violation_count] pins over the limit"
+    if {$round_swaps == 0} break
+  }
+  return $swaps
+}
+
+# Setup, hold and slew misses of the routed top go to Vt swaps first,
+# which need no route; the ECO then runs only if a miss remains. On the
+# routed top of the clean build at dab5234 (a scratch session), setup went
+# from -24.6 to +10.9 ps at SS in 152 cells and hold from -1.8 to -0.1 ps
+# in 5; the slew step swapped no driver (cause not found), and 25 pins
+# stayed over the limit.
 if {[sta::worst_slack_cmd max] < 0} {
   puts "Vt swaps for setup: [swap_vt_on_failing_paths $eco_setup_margin 10]"
 }
 if {[sta::worst_slack_cmd min] < 0} {
   puts "Vt swaps for hold: [swap_vt_on_hold_paths 0 10]"
+}
+if {[sta::max_slew_violation_count] > 0} {
+  puts "Vt swaps for slew: [swap_vt_on_slew_drivers 3]"
 }
