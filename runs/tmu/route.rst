@@ -152,8 +152,13 @@ Iteration  Violations  Time
 The finish stage's first reading on the extracted routes (``build/tmu/6_final.log``): setup −24.6 ps
 at SS, hold −1.8 ps, 25 pins over the slew limit. Its Vt-swap step swapped no cell: it undid any swap
 that left hold below zero, and hold was below zero before it started, a fault of the step. In a scratch
-session with the step comparing against the hold that it started from, it swapped 152 cells for setup
+session with the step comparing against the slack that it started from (now in the flow), it swapped 152 cells for setup
 (+10.9 ps) and 5 for hold (−0.1 ps), and left the 25 slew misses, so the ECO would have run either way.
 The ECO ran: repair_design (2 buffers on 21 nets), setup repair (19 Vt swaps and a pin swap, +10.9 ps),
 hold repair (52 buffers, +5.0 ps), legalisation (24.6 um in all, at most 1.7 um), then an incremental
-route, which had 431 violations half-way through its first iteration after 12 minutes.
+route: 1,303 violations after its first iteration (24 min) and 457 after its second (20 min). In its
+third iteration the router stopped with DRT-1231, a pin without an access point
+(``u_back/u_accumulate.g_slot[0].warp[1]$_DFF_P_/D``, on net ``u_back/crossbar_warp[1]``), 62 minutes
+into the route, and the stage gave no database. The finish stage now destroys the wires of such a
+pin's net and routes again, up to 5 times (``route_eco``, ``flow/scripts/eco.tcl``, commit
+``dc2e4f1``); that change and the Vt-swap fix have not run on the top yet.

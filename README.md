@@ -15,8 +15,9 @@ routed without overflow in the clean build at `dab5234`, with the repairs that t
 called for moved ahead of the detailed route: a split of far clock leaves in the clock-tree stage, and
 slew, load and setup margins at global route (`runs/tmu/route.rst`). Its detailed route ends with 0
 violations; its finish stage (setup −24.6 ps at SS, hold −1.8 ps and 25 slew misses on the extracted
-routes, repaired by an ECO with an incremental route), GDS and sign-off, and the flat block's merge,
-timing and sign-off, are not finished at the figures below (see Closed and open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8 ps at FF,
+routes; its ECO's incremental route stopped on a pin without an access point), GDS and sign-off, and
+the flat block's merge, timing and sign-off, are not finished at the figures below (see Closed and
+open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8 ps at FF,
 105 slew and 8 clock-slew misses in a scratch sign-off run before its finish stage
 (`runs/tmu/route_signoff_before_finish.txt`).
 
@@ -32,7 +33,7 @@ timing and sign-off, are not finished at the figures below (see Closed and open)
 | Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.3 ps (SS), hold +5.7 ps (FF, `fill_data[119]` input) | `dab5234`, clean build, `runs/tmu_slice/signoff.txt` |
 | Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `dab5234`, clean build, `make tmu-cts` (`runs/tmu/route.rst`) |
 | Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish stage's ECO and its incremental route are running | `dab5234`, clean build, `make tmu-gds` (`runs/tmu/route.rst`) |
+| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish stage's incremental route stopped on DRT-1231 | `dab5234`, clean build, `make tmu-gds` (`runs/tmu/route.rst`) |
 | Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
 | Top and flat sign-off | SIGNOFF PASS | not run in the clean build: the top's detailed route is not finished | — |
 | Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.7 mW on the top's workload run, each slice counted at its own 12.35 mW (first routed top, before its finish stage) | slice `dab5234`, `runs/tmu_slice/ir.txt`; top `runs/tmu/route_signoff_before_finish.txt` |
@@ -180,11 +181,15 @@ Open:
   with 0 violations; on the extracted routes setup read −24.6 ps at SS, hold −1.8 ps and 25 pins over
   the slew limit. The finish stage's Vt-swap step (`flow/tmu/finish_settings.tcl`) swapped no cell, by a
   fault: it undid any swap that left hold below zero, and hold was already below zero. The ECO then
-  repaired with 2 buffers, 19 Vt swaps and 52 hold buffers, and its incremental route is running
-  (`runs/tmu/route.rst`). The step's fix (compare with the slack that it started from) was tried in a
-  scratch session on the routed top: 152 setup swaps (+10.9 ps), 5 hold swaps (−0.1 ps left), and its
-  slew step found no driver to swap. The fix is not in the flow yet, since any change to the finish
-  stage's inputs reruns this build's finish stage.
+  repaired with 2 buffers, 19 Vt swaps and 52 hold buffers; its incremental route stopped 62 minutes in,
+  in its third iteration (457 violations after the second), with DRT-1231: a pin without an access
+  point (`u_back/u_accumulate.g_slot[0].warp[1]$_DFF_P_/D`). The stage gave no final database
+  (`runs/tmu/route.rst`). Commit `dc2e4f1` makes the finish stage destroy such a pin's net's wires and
+  route again, and fixes the Vt-swap step (compare with the slack that it started from; a scratch
+  session on the routed top swapped 152 cells for setup, −24.6 to +10.9 ps, and 5 for hold, −1.8 to
+  −0.1 ps; its slew step swapped no driver, cause not found). Neither has run on the top yet; both
+  rerun the finish stage of the slice (its inputs changed; no change of its result is expected) and
+  of the top.
   On the first routed top (`1321935`) sign-off's timer read setup −39.8 ps at SS (window entry to the
   request crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF
   (`tap_data` to the intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock
