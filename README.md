@@ -35,9 +35,10 @@ open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8
 | Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
 | Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish stage's incremental route stopped on DRT-1231 | `dab5234`, clean build, `make tmu-gds` (`runs/tmu/route.rst`) |
 | Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
+| Top on the clean build's routed top without its ECO (scratch sign-off run, no drc) | ≥ 0; limits | setup −24.6 ps (SS, 20 endpoints), hold −3.5 ps (FF, 14 endpoints, `fill_data[110]` input), 25 pins over 0.32 ns of slew; clocks (clock slew) 16 of 16, gatesim 24 of 24, lvs, routing, grid, ir and power pass | `dab5234` route, `runs/tmu/route_signoff_scratch.txt` |
 | Top and flat sign-off | SIGNOFF PASS | not run in the clean build: the top's detailed route is not finished | — |
-| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.7 mW on the top's workload run, each slice counted at its own 12.35 mW (first routed top, before its finish stage) | slice `dab5234`, `runs/tmu_slice/ir.txt`; top `runs/tmu/route_signoff_before_finish.txt` |
-| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.92% VDD, 1.68% VSS (estimate on the placed top) | slice `dab5234` sign-off, `runs/tmu_slice/ir.txt`; top `runs/tmu/power_grid.rst` |
+| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.74 mW on the top's workload run, each slice counted at its own 12.35 mW (clean build's routed top without its ECO, scratch run) | slice `dab5234`, `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt` |
+| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.27% VDD, 1.00% VSS at TT (sign-off's ir on the clean build's routed top without its ECO, scratch run) | slice `dab5234` sign-off, `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt` |
 | Sensor supply-pin drop | ≤ 2% | 1.51% VDD, 1.44% VSS (estimate on the placed top, not flat) | `runs/tmu/power_grid.rst` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
@@ -196,16 +197,18 @@ Open:
   pins of the request crossbar's gated branch at 64.8 ps against 60 ps at TT. The clean build splits
   the far leaves of that branch in its clock-tree stage (3 leaves, 6 sinks) and repairs at global route
   with slew, load and setup margins; no sign-off run has judged the result yet.
-- Sign-off's `gatesim` of the top has passed only in a scratch run (24 of 24, with the bench's assertions
-  off during the first reset; see Verification), not yet in a recorded run.
+- Sign-off's `gatesim` of the top has passed only in scratch runs (24 of 24 on the first routed top and
+  on the clean build's routed top; see Verification), not yet in a recorded run.
 - The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
   (`make tmu_flat-clock`) or sign-off run. The flat merge, GDS and timing scripts are tried only on the
   placed levels (`runs/tmu_flat/place.rst`).
 - Detailed routing of the top takes 3 h 54 min on 8 threads (first routed top), and an incremental route
   of an ECO over two hours: most of the router's first iterations went to M2 end-of-line and short
   violations at cell pins. On 12 threads the clean build's route took 3 h 12 min, its first iteration 38 minutes.
-- IR drop of the top and at the sensor's pins is an estimate on the placed top; sign-off's IR of the top and
-  the flat block is not run. `make check-ir-share` and `make check-sensor-drop` need those runs.
+- IR drop of the top: sign-off's `ir` read 1.27% VDD and 1.00% VSS at TT on the clean build's routed top
+  without its ECO (scratch run, `runs/tmu/ir.txt`); no recorded run yet. The drop at the sensor's pins is
+  an estimate on the placed top; the flat block's IR is not run. `make check-ir-share` and
+  `make check-sensor-drop` need those runs.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
   tighten a locked limit (`signoff validate` refuses it). The shares of 1.0% (slice) and 2.0% (top) are held
   by `make check-ir-share`; the slice's 0.242% meets its share.
