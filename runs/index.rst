@@ -30,6 +30,7 @@ tmu_slice  dab5234  6_final     +16.5     0         +15.2  0         0    14,279
 tmu_slice  dab5234  sign-off    +16.3     0         +5.7   ---       0    SIGNOFF PASS
 tmu        dab5234  5_2_cts     +4.7      0         +9.3   ---       ---  44,370, rows 53.1%
 tmu        dab5234  5_3_grt     +10.6     0         +9.5   0         ---  45,146, 2.6% SLVT
+tmu        dab5234  5_4_route   −24.6     −188      −3.5   ---       0    sign-off's timer, no ECO (scratch)
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -52,7 +53,9 @@ the top on 12; stage reports ``build/LEVEL/reports/STAGE_corners.txt``). The sli
 of ``8556652`` up to its route; its finish stage added 21 hold buffers, since hold at FF read +3.9 ps
 after the route. Its sign-off row is ``tmu_slice/signoff.txt``. Sign-off's worst hold at FF (+5.7 ps) is on an input
 path, ``fill_data[119]``; the stage report reads +15.2 ps at FF. The cause of the 9.5 ps between the two
-is not found yet.
+is not found yet. The top's ``5_4_route`` row of ``dab5234`` is a scratch sign-off run on its routed
+database with filler and without the finish stage's ECO, whose incremental route stopped on DRT-1231
+(``tmu/route_signoff_scratch.txt``); its DRC column is the router's count.
 
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
