@@ -165,8 +165,8 @@ pin's net and routes again, up to 5 times (``route_eco``, ``flow/scripts/eco.tcl
 
 A scratch sign-off run on the routed database with filler and the last global_connect, without the
 ECO (``route_signoff_scratch.txt``; drc, bench, coverage, mutants and rtl left out) read setup −24.6 ps
-at SS (20 endpoints, ``issue_select`` to the request crossbar), hold −3.5 ps at FF (14 endpoints, the
-``fill_data`` inputs to the intake) and 25 pins over the 0.32 ns slew limit, the worst nine at the request
+at SS (20 endpoints; the worst from ``issue_select[62]`` to the request crossbar), hold −3.5 ps at FF
+(14 endpoints; the worst from the input ``fill_data[110]`` to the intake) and 25 pins over the 0.32 ns slew limit, the worst nine at the request
 crossbar's drivers (0.335 to 0.360 ns). Clock slew passes (``clocks`` 16 of 16, after the leaf split), as do
 gatesim (24 of 24), lvs, routing, grid, power (78.74 mW at TT) and ir (1.27% VDD, 1.00% VSS at TT,
 ``ir.txt``).
