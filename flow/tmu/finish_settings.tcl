@@ -116,16 +116,22 @@ proc swap_vt_on_hold_paths {margin rounds} {
 proc slew_violation_drivers {} {
   set block [ord::get_db_block]
   set drivers {}
-  set report [with_output_to_variable report_check_types -max_slew -violators]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set lines 0
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    incr lines
     # instance names hold the hierarchy's slashes, so the pin is found in
     # the database by its last slash
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL"} {
+      error "slew_violation_drivers: no instance for $pin_name"
+    }
     set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "slew_violation_drivers: no net at $pin_name"
+    }
     set net [$pin getNet]
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
@@ -134,6 +140,9 @@ proc slew_violation_drivers {} {
         lappend drivers $name
       }
     }
+  }
+  if {$lines != [sta::max_slew_violation_count]} {
+    error "slew_violation_drivers: $lines pins read, [sta::max_slew_violation_count] over the limit"
   }
   return $drivers
 }
@@ -170,8 +179,10 @@ proc swap_vt_on_slew_drivers {rounds} {
 # which need no route; the ECO then runs only if a miss remains. On the
 # routed top of the clean build at dab5234 (a scratch session), setup went
 # from -24.6 to +10.9 ps at SS in 152 cells and hold from -1.8 to -0.1 ps
-# in 5; the slew step swapped no driver (cause not found), and 25 pins
-# stayed over the limit.
+# in 5, and 21 slew drivers took all 25 pins under the limit (a scratch
+# session after the slew step read its report into a variable with
+# with_output_to_variable's two arguments; before, it read nothing and
+# swapped no driver).
 if {[sta::worst_slack_cmd max] < 0} {
   puts "Vt swaps for setup: [swap_vt_on_failing_paths $eco_setup_margin 10]"
 }
