@@ -52,8 +52,9 @@ The rows of ``dab5234`` come from a clean build of that commit in ``build/`` (th
 the top on 12; stage reports ``build/LEVEL/reports/STAGE_corners.txt``). The slice's stages equal those
 of ``8556652`` up to its route; its finish stage added 21 hold buffers, since hold at FF read +3.9 ps
 after the route. Its sign-off row is ``tmu_slice/signoff.txt``. Sign-off's worst hold at FF (+5.7 ps) is on an input
-path, ``fill_data[119]``; the stage report reads +15.2 ps at FF. The cause of the 9.5 ps between the two
-is not found yet. The top's ``5_4_route`` row of ``dab5234`` is a scratch sign-off run on its routed
+path, ``fill_data[119]``; the stage report reads +15.2 ps at FF. The 9.5 ps between the two come from the
+parasitics: the stage times FF on the route stage's SPEF, from before its ECO, and on sign-off's SPEF the
+same session reads +6.5 ps (``tmu_slice/backend.rst``, section Hold at FF). The top's ``5_4_route`` row of ``dab5234`` is a scratch sign-off run on its routed
 database with filler and without the finish stage's ECO, whose incremental route stopped on DRT-1231
 (``tmu/route_signoff_scratch.txt``); its DRC column is the router's count.
 

@@ -115,3 +115,32 @@ utilisation                 56.1%
 The run before the power grid gained straps between the banks failed ``grid``, ``lvs`` and ``ir``:
 the VSS rails between banks 2 and 3 reached no strap (1,162 pins cut off). It read +19.5 ps of setup
 and +6.8 ps of hold at FF with a hold margin of 10 ps.
+
+Hold at FF: finish stage against sign-off
+-----------------------------------------
+
+In the clean build at ``dab5234`` the finish stage reads +15.2 ps of hold at FF (``fill_data[13]``) and
+sign-off +5.7 ps (``fill_data[119]``, ``runs/tmu_slice/signoff.txt``). Four scratch sessions on the
+slice's ``6_final.odb`` read the hold path from ``fill_data[119]`` at FF with the flow's own
+constraints (not flow stages; the figures are from their logs):
+
+============================================  ==============  ==============  ========
+Parasitics in the session                     Port net (fF)   Port delay      Slack
+============================================  ==============  ==============  ========
+route stage's SPEF, SS and FF loaded          14.32           26.3 ps         +15.3 ps
+sign-off's SPEF, SS and FF loaded             11.18           20.1 ps         +6.5 ps
+sign-off's SPEF, FF alone                     11.18           20.1 ps         +6.5 ps
+``extract_parasitics``, SS and FF loaded      0.47            0.7 ps          −11.0 ps
+============================================  ==============  ==============  ========
+
+* The corners loaded change nothing (+6.5 ps either way).
+* The finish stage times FF on the route stage's SPEF, read before its ECO. Its own
+  ``extract_parasitics`` annotates one corner only: the FF corner of a session without a SPEF is left
+  with pin capacitance alone (last row). The ECO's incremental route shortened the port net (14.32 to
+  11.18 fF, 6.2 ps less port delay); in all the path reads 8.8 ps less hold on sign-off's SPEF.
+* The last 0.8 ps: sign-off's port budgets count from another register nearest the mean arrival
+  (``g_bank[1].access_multiples[93]``, 114.9 ps, against ``g_bank[0].access_multiples[19]``, 115.7 ps).
+
+The finish stage's own FF figures after an ECO are therefore not final; sign-off's are. The stage's
+report is left as it is until the next change of the finish stage (it would rerun both levels' finish
+stages); the item is listed in the README.
