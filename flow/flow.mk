@@ -141,3 +141,12 @@ $(FLOW_BUILD)/tmu/1_synth.hash: $(TMU_SLICE_VIEWS)
 -include flow/tmu_flat.mk
 
 -include flow/backend.mk
+
+# worst setup and hold path of a level's sign-off run, both modes, SS and
+# FF; the header names the run and its commit
+WORST_PATHS_HEADER ?= signoff run signoff/$(LEVEL).toml --out $(FLOW_BUILD)/signoff/$(LEVEL), at commit $(shell git rev-parse --short HEAD)
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p runs/$(LEVEL)
+	$(FLOW_PYTHON) flow/scripts/worst_paths.py $(FLOW_BUILD)/signoff/$(LEVEL) "$(WORST_PATHS_HEADER)" > runs/$(LEVEL)/worst_paths.txt.new
+	mv runs/$(LEVEL)/worst_paths.txt.new runs/$(LEVEL)/worst_paths.txt
