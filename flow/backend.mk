@@ -57,6 +57,15 @@ $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(3)
 $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt: $(FLOW_BUILD)/$(1)/5_2_cts.odb flow/scripts/report_clock.tcl
 	FLOW_CLOCK_STAGE=5_2_cts $$($(1)_STAGE) flow/scripts/report_clock.tcl > $(FLOW_BUILD)/$(1)/5_2_cts_clock.log 2>&1
 
+# the same on the routed database, its extracted routes
+$(FLOW_BUILD)/$(1)/reports/6_final_clock.txt: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/report_clock.tcl
+	FLOW_CLOCK_STAGE=6_final $$($(1)_STAGE) flow/scripts/report_clock.tcl > $(FLOW_BUILD)/$(1)/6_final_clock.log 2>&1
+
+runs/$(1)/route_clock_tree.txt: $(FLOW_BUILD)/$(1)/reports/6_final_clock.txt
+	mkdir -p $$(dir $$@)
+	echo "make $(1)-route-clock-report at commit $$$$(git rev-parse --short HEAD): the routed database, extracted routes" > $$@
+	cat $$< >> $$@
+
 # run excerpts: the tree, the congestion map and the routed timing
 runs/$(1)/clock_tree.txt: $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt
 	mkdir -p $$(dir $$@)
@@ -82,7 +91,7 @@ runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/picture.py
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/6_final.def -rd macro_lefs="$(2)" -rd routes=1 -rd image_file=$$@ \
 	  -rd width=1600 -rd height=$(5) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/route_picture.log 2>&1
 
-.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-backend-runs
+.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-route-clock-report $(1)-backend-runs
 $(1)-stitch: $(FLOW_BUILD)/$(1)/5_1_stitch.odb
 $(1)-cts: $(FLOW_BUILD)/$(1)/5_2_cts.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/5_3_grt.odb
@@ -90,7 +99,8 @@ $(1)-route: $(FLOW_BUILD)/$(1)/5_4_route.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 $(1)-clock-report: $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt
-$(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/congestion.png runs/$(1)/route_timing.txt runs/$(1)/route.png
+$(1)-route-clock-report: runs/$(1)/route_clock_tree.txt
+$(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/route_clock_tree.txt runs/$(1)/congestion.png runs/$(1)/route_timing.txt runs/$(1)/route.png
 endef
 
 # the banks have no GDS of their own

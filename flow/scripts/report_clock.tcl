@@ -5,7 +5,16 @@ source flow/scripts/backend.tcl
 set stage $::env(FLOW_CLOCK_STAGE)
 open_stage_corners $stage
 read_clocked_constraints
-if {[grt::have_routes]} {
+# A routed stage is timed on its extracted routes. extract_parasitics
+# annotates one corner of a session with several, so its SPEF is read into
+# each corner.
+if {[grt::have_detailed_routes]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $level_build/reports/${stage}_clock.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $level_build/reports/${stage}_clock.spef
+  }
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
