@@ -27,7 +27,7 @@ $(TMU_FLAT_BUILD)/6_final.gds: $(FLOW_BUILD)/tmu/6_final.gds $(FLOW_BUILD)/tmu_s
 	  -rd slice_name=tmu_slice -rd output_gds=$@ -r flow/tmu_flat/gds.py > $(TMU_FLAT_BUILD)/6_final_gds.log 2>&1
 
 # parasitics of the merged routed block; a placed one is timed on estimates
-$(TMU_FLAT_BUILD)/6_final.spef: $(TMU_FLAT_BUILD)/6_final.odb flow/tmu_flat/extract.tcl
+$(TMU_FLAT_BUILD)/6_final.spef: $(TMU_FLAT_BUILD)/6_final.odb flow/tmu_flat/extract.tcl flow/scripts/cuts.tcl
 	FLAT_DATABASE=$< FLAT_SPEF=$@ $(TMU_FLAT_OPENROAD) flow/tmu_flat/extract.tcl > $(TMU_FLAT_BUILD)/6_final_extract.log 2>&1
 
 TMU_FLAT_SPEF = $(if $(filter 6_final,$(TMU_FLAT_STAGE)),$(TMU_FLAT_BUILD)/6_final.spef)
