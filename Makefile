@@ -47,7 +47,7 @@ coverage:
 # stop the others; the verdicts are in build/signoff/LEVEL/report.json.
 signoff:
 	$(MAKE) macro-views tmu_slice-gds
-	$(MAKE) tmu-gds
+	$(MAKE) tmu-layout
 	$(MAKE) tmu_flat-gds
 	-$(SIGNOFF) run signoff/tmu_slice.toml --out build/signoff/tmu_slice -j $(JOBS)
 	-$(SIGNOFF) run signoff/tmu.toml --out build/signoff/tmu -j $(JOBS)

@@ -44,26 +44,26 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.hash
 
 # the layout streamed with the cells' and macros' GDS; the klayout
 # technology finds its LEFs from the DEF's folder
-$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(3)
+$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/7_eco.gds: $(FLOW_BUILD)/$(1)/%.gds: $(FLOW_BUILD)/$(1)/%.odb $(3)
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(2) \
 	  --reference-dir $(FLOW_BUILD)/$(1)
-	GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/6_final.def \
+	GDS_ALLOW_EMPTY='$(4)' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/$$*.def \
 	  -rd in_files="$(PLATFORM_GDS) $(3)" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/6_final_gds.log 2>&1
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/$$*_gds.log 2>&1
 
 # skew and insertion delay of the tree
 $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt: $(FLOW_BUILD)/$(1)/5_2_cts.odb flow/scripts/report_clock.tcl
 	FLOW_CLOCK_STAGE=5_2_cts $$($(1)_STAGE) flow/scripts/report_clock.tcl > $(FLOW_BUILD)/$(1)/5_2_cts_clock.log 2>&1
 
-# the same on the routed database, its extracted routes
-$(FLOW_BUILD)/$(1)/reports/6_final_clock.txt: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/report_clock.tcl
-	FLOW_CLOCK_STAGE=6_final $$($(1)_STAGE) flow/scripts/report_clock.tcl > $(FLOW_BUILD)/$(1)/6_final_clock.log 2>&1
+# the same on the level's final routed database, its extracted routes
+$(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_clock.txt: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb flow/scripts/report_clock.tcl
+	FLOW_CLOCK_STAGE=$($(1)_FINAL) $$($(1)_STAGE) flow/scripts/report_clock.tcl > $(FLOW_BUILD)/$(1)/$($(1)_FINAL)_clock.log 2>&1
 
-runs/$(1)/route_clock_tree.txt: $(FLOW_BUILD)/$(1)/reports/6_final_clock.txt
+runs/$(1)/route_clock_tree.txt: $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_clock.txt
 	mkdir -p $$(dir $$@)
-	echo "make $(1)-route-clock-report at commit $$$$(git rev-parse --short HEAD): the routed database, extracted routes" > $$@
+	echo "make $(1)-route-clock-report at commit $$$$(git rev-parse --short HEAD): the final routed database ($($(1)_FINAL)), extracted routes" > $$@
 	cat $$< >> $$@
 
 # run excerpts: the tree, the congestion map and the routed timing
@@ -77,31 +77,43 @@ runs/$(1)/congestion.png runs/$(1)/congestion.txt &: $(FLOW_BUILD)/$(1)/5_3_grt.
 	  runs/$(1)/congestion.png runs/$(1)/congestion.txt
 
 # the worst setup path, then the worst hold path at FF and at SS
-runs/$(1)/route_timing.txt: $(FLOW_BUILD)/$(1)/6_final.odb
+runs/$(1)/route_timing.txt: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb
 	mkdir -p $$(dir $$@)
-	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/6_final_timing.txt > $$@
-	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/6_final_corners.txt >> $$@
-	sed -n '/Corner: SS/,/slack (/p' $(FLOW_BUILD)/$(1)/reports/6_final_corners.txt | sed -n '1,/slack (/p' >> $$@
+	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_timing.txt > $$@
+	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_corners.txt >> $$@
+	sed -n '/Corner: SS/,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_corners.txt | sed -n '1,/slack (/p' >> $$@
 
 # the routed layout picture: cells, signal layers M2 to M4 and the straps
-runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/6_final.odb flow/scripts/picture.py
+runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb flow/scripts/picture.py
 	mkdir -p $$(dir $$@)
-	FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) FLOW_DEF_STAGE=6_final $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
-	  > $(FLOW_BUILD)/$(1)/6_final_def.log 2>&1
-	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/6_final.def -rd macro_lefs="$(2)" -rd routes=1 -rd image_file=$$@ \
+	FLOW_LEVEL=$(1) FLOW_LEVEL_BUILD=$(FLOW_BUILD)/$(1) FLOW_DEF_STAGE=$($(1)_FINAL) $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
+	  > $(FLOW_BUILD)/$(1)/$($(1)_FINAL)_def.log 2>&1
+	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/$($(1)_FINAL).def -rd macro_lefs="$(2)" -rd routes=1 -rd image_file=$$@ \
 	  -rd width=1600 -rd height=$(5) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/route_picture.log 2>&1
 
-.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-route-clock-report $(1)-backend-runs
+.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-route-clock-report $(1)-backend-runs $(1)-layout
 $(1)-stitch: $(FLOW_BUILD)/$(1)/5_1_stitch.odb
 $(1)-cts: $(FLOW_BUILD)/$(1)/5_2_cts.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/5_3_grt.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/5_4_route.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
+$(1)-layout: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).gds
 $(1)-clock-report: $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt
 $(1)-route-clock-report: runs/$(1)/route_clock_tree.txt
 $(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/route_clock_tree.txt runs/$(1)/congestion.png runs/$(1)/route_timing.txt runs/$(1)/route.png
 endef
+
+# the top's last ECO on its final database, timed as sign-off extracts it
+TMU_ECO_SCRIPTS = flow/scripts/final_eco.tcl flow/scripts/eco.tcl flow/scripts/cuts.tcl flow/tmu/finish_settings.tcl
+$(FLOW_BUILD)/tmu/7_eco.hash: $(FLOW_BUILD)/tmu/6_final.odb FORCE
+	$(call flow_stamp,$< $(tmu_BACKEND) $(TMU_ECO_SCRIPTS))
+
+$(FLOW_BUILD)/tmu/7_eco.odb: $(FLOW_BUILD)/tmu/7_eco.hash
+	$(tmu_STAGE) flow/scripts/final_eco.tcl > $(FLOW_BUILD)/tmu/7_eco.log 2>&1
+
+.PHONY: tmu-eco
+tmu-eco: $(FLOW_BUILD)/tmu/7_eco.odb
 
 # the banks have no GDS of their own
 $(eval $(call backend_level,tmu_slice,$(TMU_SLICE_MACROS),,fakeram.*,600))

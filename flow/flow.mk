@@ -21,6 +21,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# each level's final routed database: the top's last ECO follows its finish
+tmu_slice_FINAL := 6_final
+tmu_FINAL := 7_eco
+
 # one level's stages; $(1) level, $(2) synthesis inputs, $(3) floorplan
 # inputs, $(4) macro LEFs and $(5) height of the layout picture
 define flow_level

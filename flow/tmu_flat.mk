@@ -1,6 +1,8 @@
 # the flat block: the routed top and four copies of the routed slice read
 # as one layout; TMU_FLAT_STAGE=5_dpl merges the placed levels instead
 TMU_FLAT_STAGE ?= 6_final
+# the top's database of that stage: its last ECO once routed
+TMU_FLAT_TOP_STAGE = $(if $(filter 6_final,$(TMU_FLAT_STAGE)),$(tmu_FINAL),$(TMU_FLAT_STAGE))
 TMU_FLAT_BUILD = $(FLOW_BUILD)/tmu_flat
 TMU_FLAT_OPENROAD = FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(TMU_FLAT_BUILD) openroad -no_init -no_splash -exit -threads 4
 TMU_FLAT_PYTHON = openroad -python -no_init -no_splash -exit
@@ -12,18 +14,18 @@ $(TMU_FLAT_BUILD)/1_synth.v: $(FLOW_BUILD)/tmu/1_synth.v $(FLOW_BUILD)/tmu_slice
 	mkdir -p $(dir $@)
 	cat $^ > $@
 
-$(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE).hash: $(FLOW_BUILD)/tmu/$(TMU_FLAT_STAGE).odb $(FLOW_BUILD)/tmu_slice/$(TMU_FLAT_STAGE).odb FORCE
+$(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE).hash: $(FLOW_BUILD)/tmu/$(TMU_FLAT_TOP_STAGE).odb $(FLOW_BUILD)/tmu_slice/$(TMU_FLAT_STAGE).odb FORCE
 	$(call flow_stamp,$(filter-out FORCE,$^) flow/scripts/flat_merge.py)
 
 $(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE).odb: $(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE).hash
-	FLAT_TOP_DB=$(FLOW_BUILD)/tmu/$(TMU_FLAT_STAGE).odb FLAT_SLICE_DB=$(FLOW_BUILD)/tmu_slice/$(TMU_FLAT_STAGE).odb \
+	FLAT_TOP_DB=$(FLOW_BUILD)/tmu/$(TMU_FLAT_TOP_STAGE).odb FLAT_SLICE_DB=$(FLOW_BUILD)/tmu_slice/$(TMU_FLAT_STAGE).odb \
 	FLAT_MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef FLAT_OUTPUT_DB=$@ \
 	  $(TMU_FLAT_PYTHON) flow/scripts/flat_merge.py > $(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE)_merge.log 2>&1
 
 # the top's GDS with the slice's layout in its four places
-$(TMU_FLAT_BUILD)/6_final.gds: $(FLOW_BUILD)/tmu/6_final.gds $(FLOW_BUILD)/tmu_slice/6_final.gds flow/tmu_flat/gds.py
+$(TMU_FLAT_BUILD)/6_final.gds: $(FLOW_BUILD)/tmu/$(tmu_FINAL).gds $(FLOW_BUILD)/tmu_slice/6_final.gds flow/tmu_flat/gds.py
 	mkdir -p $(dir $@)
-	klayout -zz -rd top_gds=$(FLOW_BUILD)/tmu/6_final.gds -rd slice_gds=$(FLOW_BUILD)/tmu_slice/6_final.gds \
+	klayout -zz -rd top_gds=$(FLOW_BUILD)/tmu/$(tmu_FINAL).gds -rd slice_gds=$(FLOW_BUILD)/tmu_slice/6_final.gds \
 	  -rd slice_name=tmu_slice -rd output_gds=$@ -r flow/tmu_flat/gds.py > $(TMU_FLAT_BUILD)/6_final_gds.log 2>&1
 
 # parasitics of the merged routed block; a placed one is timed on estimates

@@ -3,51 +3,48 @@ source flow/scripts/backend.tcl
 source flow/scripts/eco.tcl
 source flow/scripts/cuts.tcl
 
-# The last ECO, on the final database. The finish stage judges its ECO on
-# the route stage's SPEF, whose cuts have no resistance, and does not time
-# its own incremental route again. Here the routed database is extracted
-# with the kit's cut resistances, as sign-off extracts it, and that SPEF is
-# read into both corners. Misses go to Vt swaps first, which keep every
-# footprint and route; hold buffers and an incremental route follow only
-# if a miss remains.
-open_stage_corners 6_final
-read_clocked_constraints
+# The last ECO, on the final database: hold at FF, timed as sign-off times
+# it. Sign-off reads one corner a session, extracts with the kit's cut
+# resistances, and reads the SDC after the parasitics, so that the port
+# budgets count from the register nearest the mean clock arrival of the
+# routed tree. The flow's sessions read the SDC first: on the routed top the
+# budgets then counted from u_back/u_return_xbar/g_stage[4].lane[13]
+# (198.5 ps at FF) where sign-off counted from
+# u_front.u_request_xbar/slice_req_frac[15] (187.4 ps), and hold on the
+# input fill_data[110] read +6.7 ps here against -4.5 ps at sign-off.
+# Setup at SS is not timed here: hold buffers on the input paths that miss
+# leave it to sign-off.
+read_cell_libraries FF
+read_db $level_build/6_final.odb
 set_cut_resistances
 set spef $level_build/7_eco_input.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+read_spef $spef
+read_clocked_constraints
+proc report_hold {stage} {
+  global level_build
+  set line [format "%s FF: worst hold slack %.1f ps, worst setup slack %.1f ps, %d slew violations" $stage \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [sta::max_slew_violation_count]]
+  puts $line
+  set handle [open $level_build/reports/${stage}_hold.txt w]
+  puts $handle $line
+  close $handle
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+    >> $level_build/reports/${stage}_hold.txt
 }
-report_corners 7_eco_input
+report_hold 7_eco_input
 
-# the level's Vt-swap procedures and margins
-set eco_setup_margin 5
-set eco_hold_margin 5
-source flow/$level/finish_settings.tcl
-if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
-  puts "Vt swaps for setup: [swap_vt_on_failing_paths $eco_setup_margin 10]"
-}
-if {[sta::worst_slack_cmd min] < $eco_hold_margin * 1e-12} {
-  puts "Vt swaps for hold: [swap_vt_on_hold_paths $eco_hold_margin 10]"
-}
-if {[sta::max_slew_violation_count] > 0} {
-  puts "Vt swaps for slew: [swap_vt_on_slew_drivers 3]"
-}
-
-# Hold buffers go in below 2 ps: sign-off counts the port budgets from
-# the register nearest the mean clock arrival at one corner, which moved
-# the slice's input hold by 0.8 ps against this session's choice
+# Hold buffers go in below 2 ps, to a 5 ps margin: each one adds nets to
+# the incremental route, and the route moves neighbours' wires a little
 set final_hold_trigger 2
-set fast [expr {[sta::worst_slack_cmd min] < $final_hold_trigger * 1e-12}]
-puts "after Vt swaps: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
-  [sta::max_slew_violation_count] slew violations"
-if {$fast} {
+set final_hold_margin 5
+if {[sta::worst_slack_cmd min] < $final_hold_trigger * 1e-12} {
   remove_fillers
   set snapshot [placement_snapshot]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $final_hold_margin -setup_margin 0
   set locked [lock_unchanged $snapshot]
   detailed_placement
   unlock $locked
@@ -64,12 +61,8 @@ save_stage 7_eco
 write_def $level_build/7_eco.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $level_build/7_eco.v
 
-# timing on the ECO's own extraction, both corners, counted without filler
+# hold on the ECO's own extraction, counted without filler
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_build/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $level_build/7_eco.spef
-}
 remove_fillers
 report_stage 7_eco
-report_corners 7_eco
+report_hold 7_eco
