@@ -105,11 +105,15 @@ $(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/route_clock_tree.txt runs/
 endef
 
 # the top's last ECO on its final database, timed as sign-off extracts it
-TMU_ECO_SCRIPTS = flow/scripts/final_eco.tcl flow/scripts/eco.tcl flow/scripts/cuts.tcl flow/tmu/finish_settings.tcl
+TMU_ECO_SCRIPTS = flow/scripts/final_eco.tcl flow/scripts/eco.tcl flow/scripts/cuts.tcl flow/scripts/extract_cuts.tcl \
+  flow/tmu/finish_settings.tcl
 $(FLOW_BUILD)/tmu/7_eco.hash: $(FLOW_BUILD)/tmu/6_final.odb FORCE
 	$(call flow_stamp,$< $(tmu_BACKEND) $(TMU_ECO_SCRIPTS))
 
-$(FLOW_BUILD)/tmu/7_eco.odb: $(FLOW_BUILD)/tmu/7_eco.hash
+$(FLOW_BUILD)/tmu/6_final_cuts.spef: $(FLOW_BUILD)/tmu/7_eco.hash
+	FLOW_EXTRACT_STAGE=6_final $(tmu_STAGE) flow/scripts/extract_cuts.tcl > $(FLOW_BUILD)/tmu/6_final_cuts.log 2>&1
+
+$(FLOW_BUILD)/tmu/7_eco.odb: $(FLOW_BUILD)/tmu/7_eco.hash $(FLOW_BUILD)/tmu/6_final_cuts.spef
 	$(tmu_STAGE) flow/scripts/final_eco.tcl > $(FLOW_BUILD)/tmu/7_eco.log 2>&1
 
 .PHONY: tmu-eco

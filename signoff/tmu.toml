@@ -8,9 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/tmu/1_synth.v"
-# the last ECO on the final database
-odb = "$build/tmu/7_eco.odb"
-gds = "$build/tmu/7_eco.gds"
+odb = "$build/tmu/6_final.odb"
+gds = "$build/tmu/6_final.gds"
 
 # the four slices, hardened: views of the slice's own layout
 [[macro]]

@@ -14,13 +14,11 @@ source flow/scripts/cuts.tcl
 # input fill_data[110] read +6.7 ps here against -4.5 ps at sign-off.
 # Setup at SS is not timed here: hold buffers on the input paths that miss
 # leave it to sign-off.
+# The SPEF comes from a session of its own (flow/scripts/extract_cuts.tcl).
 read_cell_libraries FF
 read_db $level_build/6_final.odb
 set_cut_resistances
-set spef $level_build/7_eco_input.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+read_spef $level_build/6_final_cuts.spef
 read_clocked_constraints
 proc report_hold {stage} {
   global level_build
