@@ -1,4 +1,23 @@
 name,figure,value
+tmu,bench_alert_stop_cycles,3
+tmu,bench_latency_cycles,13
+tmu,bench_peak_warp_cycles,8
+tmu,bench_taps_end_ns,6681
+tmu,bench_taps_start_ns,4120
+tmu,bench_warp_cycles,11.74
+tmu,cell_area_um2,6403.94
+tmu,core_area_um2,37389.1
+tmu,die_area_um2,37389.1
+tmu,excepted_endpoints,88
+tmu,exceptions,14
+tmu,hold_slack_ns,-0.004503
+tmu,max_delays_ns,1
+tmu,period_ns,1
+tmu,power_mw,29.3515
+tmu,setup_slack_ns,0.011048
+tmu,synth_cells,40850
+tmu,timed_endpoints,27712
+tmu,wire_length_um,437909
 tmu_slice,cell_area_um2,1684.4
 tmu_slice,core_area_um2,5585.66
 tmu_slice,die_area_um2,5721.89

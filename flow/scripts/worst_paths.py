@@ -3,8 +3,8 @@
 usage: worst_paths.py SIGNOFF_FOLDER HEADER [MODE:CORNER ...]
 
 For each MODE:CORNER (default: func and shift at SS and FF) prints the
-first path of timing/MODE/CORNER/setup.rpt and hold.rpt, up to its slack
-line. A missing report, or one without a slack line, fails, so an excerpt
+path with the least slack in timing/MODE/CORNER/setup.rpt and hold.rpt, up
+to its slack line. A missing report, or one without a slack line, fails, so an excerpt
 never stands for a path that was not timed.
 """
 import os
@@ -13,19 +13,29 @@ import sys
 DEFAULT_VIEWS = ["func:SS", "func:FF", "shift:SS", "shift:FF"]
 
 
-def first_path(path):
-    """The lines of the report's first path, up to and including its slack."""
+def worst_path(path):
+    """The lines of the report's path with the least slack, up to and
+    including its slack line; the report lists its paths by path group, so
+    the first is not always the worst."""
     if not os.path.isfile(path):
         sys.exit(f"{path}: no report")
+    paths = []
     lines = []
     with open(path) as handle:
         for line in handle:
-            if not lines and not line.startswith("Startpoint:"):
-                continue
+            if line.startswith("Startpoint:"):
+                lines = []
             lines.append(line.rstrip("\n"))
             if "slack (" in line:
-                return lines
-    sys.exit(f"{path}: no path with a slack line")
+                try:
+                    slack = float(line.split()[0])
+                except ValueError:
+                    sys.exit(f"{path}: unparsed slack line: {line.strip()}")
+                paths.append((slack, lines))
+                lines = []
+    if not paths:
+        sys.exit(f"{path}: no path with a slack line")
+    return min(paths, key=lambda found: found[0])[1]
 
 
 def main(argv):
@@ -39,7 +49,7 @@ def main(argv):
             report = os.path.join(folder, "timing", mode, corner, f"{side}.rpt")
             print()
             print(f"== {side}, mode {mode}, corner {corner} ({os.path.relpath(report, folder)})")
-            print("\n".join(first_path(report)))
+            print("\n".join(worst_path(report)))
 
 
 if __name__ == "__main__":
