@@ -74,13 +74,15 @@ Findings
        area (45.9 um spine, 5.616 um end strips) none does, the centre column's worst gcell is at 94.3%, and
        the detailed route ends with 0 violations after 9 iterations (``runs/tmu/route.rst``). The clean
        build at ``dab5234`` routes globally without overflow, with the centre column's worst gcell at
-       94.1%. Sign-off of the routed top is not finished.
+       94.1% (``runs/tmu/congestion.png``, ``congestion.txt``); its routed top passes sign-off's
+       ``routing`` and ``drc`` (``runs/tmu/signoff.txt``).
    * - DR-8
      - The 28 um reorder-buffer macros with halo need 32 um; a 25 um spine cannot hold them upright.
      - Medium
      - Upright in the 40 um spine; macros only in R0, MX, MY and R180.
      - Top floorplan and its picture
-     - Passes (``make check-floorplan``: orientations)
+     - Passes: 9 of 9 macros in R0, MX, MY or R180 in the routed top (``make check-floorplan``,
+       ``runs/checks.txt``; picture ``runs/tmu/route.png``)
    * - DR-9
      - Four serial greedy rounds over 16 entries and a 16:1 select take about 1.26 ns at SS.
      - High
@@ -89,7 +91,8 @@ Findings
      - Placed timing of the top at SS, worst pick path
      - Passes at placement: top worst setup slack +38.1 ps at SS (``86d815c``), the pick's issue register;
        +39.6 ps at placement and +10.6 ps at global route on the recomputed floorplan (clean build at
-       ``dab5234``, ``runs/index.rst``). The routed top is not signed off yet.
+       ``dab5234``, ``runs/index.rst``); +11.0 ps at SS on the routed top in its sign-off run, the
+       window's ``free[6]`` to a pair register (``runs/tmu/worst_paths.txt``).
    * - R2-1
      - A beat holds lanes 30 and 31 of tag 5's warp and lanes 0 and 1 of tag 5's next warp. Taken, the slot
        counts 34 taps; refused, the old warp never completes and the link stops.
@@ -148,7 +151,7 @@ Known risks
      - 45.9 um spine; crossbars around the sensor; slice port groups offset 10 um from the channel
      - Global-route congestion map of the top (``runs/tmu/route.rst``)
      - Global route without overflow and detailed route with 0 violations with the 45.9 um spine (DR-7);
-       sign-off of the routed top is not finished
+       the routed top passes sign-off's ``routing`` and ``drc``
    * - The 20-cycle bound leaves few stations for the west-to-east crossing
      - 13 stations planned; each added station is entered in the latency table
      - Bench run ``latency``
@@ -156,5 +159,5 @@ Known risks
    * - The alert fans out from the centre to the west intake in 3 cycles
      - Two registered hops: flop A at the sensor, ``tap_ready`` at the intake
      - Bench run ``alert``; placed slack of flop A to ``tap_ready`` (``make check-alert``)
-     - Passes: 3 cycles; slack +660.9 ps (sensor to A) and +627.5 ps (A to ``tap_ready``) after the top's
-       clock tree, placement parasitics
+     - Passes: 3 cycles; slack +721.0 ps (sensor to A) and +781.8 ps (A to ``tap_ready``) at SS on the
+       routed top, extracted parasitics (``runs/checks.txt``)

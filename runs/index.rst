@@ -31,6 +31,10 @@ tmu_slice  dab5234  sign-off    +16.3     0         +5.7   ---       0    SIGNOF
 tmu        dab5234  5_2_cts     +4.7      0         +9.3   ---       ---  44,370, rows 53.1%
 tmu        dab5234  5_3_grt     +10.6     0         +9.5   0         ---  45,146, 2.6% SLVT
 tmu        dab5234  5_4_route   −24.6     −188      −3.5   ---       0    sign-off's timer, no ECO (scratch)
+tmu        4a3e445  6_final     +10.9     0         +5.0   ---       370  45,193, 2.8% SLVT, stage's reading
+tmu        4a3e445  sign-off    +11.0     0         −4.5   ---       0    SIGNOFF FAIL (hold, FF)
+tmu_flat   4a3e445  timing      +11.0     0         −0.4   ---       ---  102,309, 2.9% SLVT
+tmu_flat   4a3e445  sign-off    +11.0     0         −0.4   ---       ---  FAIL (no drc run)
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -58,6 +62,13 @@ same session reads +6.5 ps (``tmu_slice/backend.rst``, section Hold at FF). The 
 database with filler and without the finish stage's ECO, whose incremental route stopped on DRT-1231
 (``tmu/route_signoff_scratch.txt``); its DRC column is the router's count.
 
+The rows of ``4a3e445`` are the top's finish stage run again on the routed database of ``dab5234``
+(12 threads; stage report ``build/tmu/reports/6_final_corners.txt``, whose FF figures are read on the
+route stage's SPEF), its recorded sign-off run (``tmu/signoff.txt``; the DRC column there is sign-off's
+drc, the stage's is the router's markers), and the flat block merged from it and the slice
+(``tmu_flat/route.rst``).
+
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
-``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels).
+``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels),
+``tmu_flat/route.rst`` (flat block on routed levels).

@@ -170,3 +170,79 @@ at SS (20 endpoints; the worst from ``issue_select[62]`` to the request crossbar
 crossbar's drivers (0.335 to 0.360 ns). Clock slew passes (``clocks`` 16 of 16, after the leaf split), as do
 gatesim (24 of 24), lvs, routing, grid, power (78.74 mW at TT) and ir (1.27% VDD, 1.00% VSS at TT,
 ``ir.txt``).
+
+Finish stage at ``4a3e445``
+---------------------------
+
+The finish stage ran again on the same routed database (``build/tmu/6_final.log``, 12 threads), with
+the slew step reading the checker's report (it had read nothing). The Vt swaps, on the route stage's
+SPEF:
+
+=======================  =========  =================================
+Step                     Cells      After it
+=======================  =========  =================================
+setup                    152        setup +10.9 ps at SS
+hold                     5          hold −0.1 ps
+slew                     21         0 pins over the slew limit
+=======================  =========  =================================
+
+Hold below zero started the ECO: no setup or slew repair was needed, and hold repair put in 47
+buffers (+5.0 ps on the stage's reading). The incremental route stopped again in its third iteration
+with DRT-1231 at ``u_back/u_accumulate.g_slot[0].warp[1]$_DFF_P_/D``, the same pin as before. That
+pin's net (``u_back/crossbar_warp[1]``, from ``u_back/u_return_xbar/_4215_``) was destroyed and the
+route ran again (``route_eco``): 839 violations after its first iteration, 738 after its third.
+
+A scratch copy of the stage with the Vt swaps alone and no ECO (``build/scratch/tmu_vt``; not a flow
+stage) and a scratch sign-off run on it without drc, rtl, coverage and mutants
+(``build/signoff/tmu_vt``) read:
+
+* setup +10.95 ps at SS; hold −3.5 ps at FF in both modes, 7 of 13,657 endpoints, 11.5 ps in all, the
+  worst from the input ``fill_data[110]`` to the intake, which the Vt swaps cannot reach (the path
+  holds only the input buffer);
+* clocks 16 of 16, electrical (slew) 13 of 13, gatesim 24 of 24, bench 16 of 16, lvs, routing,
+  grid, ir, power and equiv pass;
+* ``levels`` fails: the slice's GDS was written again by its finish stage's rerun (same database),
+  and no slice run had judged the new file.
+
+The retried route ended after the router's 64 iterations with 370 markers of its own
+(``build/tmu/reports/6_final_drc.rpt``): 359 metal spacing, 289 of them on M2 and 70 on M1, most
+between the clock tree's root nets (``clknet_0_*``, double spacing by their non-default rule) and the
+VDD and VSS rails; 6 end-of-line keep-out, 3 shorts, 2 end-of-line spacing. The stage then filled and
+wrote ``6_final.odb`` (45,193 cells; setup +10.9 ps at SS on its own reading).
+
+Sign-off of the finish stage's database
+---------------------------------------
+
+``signoff run signoff/tmu.toml --out build/signoff/tmu -j 8 --record`` on ``6_final`` at ``4a3e445``
+(every check, drc included; 32 minutes): 27 checks pass, among them drc (3 of 3), routing (6 of 6:
+sign-off holds non-default-rule nets to the LEF's spacing), lvs, clocks (16 of 16), gatesim (24 of 24),
+bench (16 of 16), coverage, mutants, ir, power and rtl. Two fail:
+
+* ``slack``: hold −4.5 ps at FF in both modes, 8 of 13,657 endpoints, 17.0 ps in all, the worst from
+  the input ``fill_data[110]`` to the intake; setup +11.0 ps at SS;
+* ``levels``: the slice's new sign-off run (same database, rewritten GDS) had not finished when the
+  top's run read it.
+
+The finish stage had read +5.0 ps of hold at FF after its 47 hold buffers. Scratch sessions on
+``6_final`` traced the 9.5 ps to the port budgets: the flow's sessions read the SDC before the
+parasitics, so ``at_mean_arrival`` picks its register on an unannotated clock tree
+(``u_back/u_return_xbar/g_stage[4].lane[13]``, 198.5 ps at FF on the extracted routes), while sign-off
+reads the parasitics first and picks ``u_front.u_request_xbar/slice_req_frac[15]`` (187.4 ps). With one
+corner loaded or two, the flow's session read +6.7 ps on that path.
+
+Final ECO (``7_eco``)
+---------------------
+
+``flow/scripts/final_eco.tcl`` times hold at FF as sign-off does: the FF corner alone, the kit's cut
+resistances (``flow/scripts/cuts.tcl``), the SDC read after the extracted parasitics. On ``6_final``
+it read −4.5 ps at FF on ``fill_data[110]``, sign-off's figure, and hold repair to 5 ps put in 61
+buffers.
+
+* An earlier form at ``4817a27``, with both corners loaded and the SDC read first, read +4.6 ps at FF
+  and changed nothing; it confirmed that the cut resistances alone do not explain the gap.
+* The form at ``6a5e7bc`` extracted in the same session as its route. Extraction drops the router's
+  patches, so the incremental route's first iteration read 2,559,889 violations, and the session
+  crashed (exit 139) at its end (``build/tmu/7_eco.log`` of that run).
+* At ``8279c98`` the SPEF comes from a session of its own (``flow/scripts/extract_cuts.tcl``). That run
+  (``make tmu-eco FLOW_THREADS=6``) was routing at this record; its database is not judged, and the
+  finish stage's ``6_final`` stays the top's final database (``tmu_FINAL`` in ``flow/flow.mk``).

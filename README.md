@@ -9,17 +9,20 @@ macros and a droop-sensor black box.
 
 ![Top placement](runs/tmu/place.png)
 
-The design is **not signed off**. The slice partition passes sign-off (`SIGNOFF PASS tmu_slice`, clean build
-at `dab5234`). The top, on a floorplan recomputed from its measured area, is placed, clocked and globally
-routed without overflow in the clean build at `dab5234`, with the repairs that the first routed top
-called for moved ahead of the detailed route: a split of far clock leaves in the clock-tree stage, and
-slew, load and setup margins at global route (`runs/tmu/route.rst`). Its detailed route ends with 0
-violations; its finish stage (setup −24.6 ps at SS, hold −1.8 ps and 25 slew misses on the extracted
-routes; its ECO's incremental route stopped on a pin without an access point), GDS and sign-off, and
-the flat block's merge, timing and sign-off, are not finished at the figures below (see Closed and
-open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8 ps at FF,
-105 slew and 8 clock-slew misses in a scratch sign-off run before its finish stage
-(`runs/tmu/route_signoff_before_finish.txt`).
+The design is **not signed off**. Every level has a routed database, a GDS and a sign-off run:
+
+| Level | Sign-off run | Verdict | What fails |
+|---|---|---|---|
+| `tmu_slice` | every check, recorded (`runs/tmu_slice/signoff.txt`) | SIGNOFF PASS | — |
+| `tmu` | every check, recorded (`runs/tmu/signoff.txt`) | SIGNOFF FAIL | `slack`: hold −4.5 ps at FF, 8 input endpoints (`fill_data[110]` the worst); `levels` only by run order (passes alone) |
+| `tmu_flat` | every check but coverage, mutants, drc and record (`runs/tmu_flat/route.rst`) | SIGNOFF FAIL | `slack` (hold −0.42 ps at FF, `fill_data[110]`), `parasitics` (1,639 slice-port nets read apart), `rtl` (cause not found) |
+
+The top's hold misses come from the port budgets: the flow's sessions read the SDC before the
+parasitics and count the budgets from another register than sign-off does (11.1 ps later at FF), so the
+finish stage read +5.0 ps where sign-off reads −4.5 ps (`runs/tmu/route.rst`). A final ECO stage that
+times hold as sign-off does (`make tmu-eco`, `7_eco`) is written; its first run crashed and its second
+had not finished at this record (see Closed and open). Figures come from the clean build of `dab5234`
+with the finish stage of `4a3e445` on the top.
 
 ## Targets and results
 
@@ -33,19 +36,21 @@ open). The first routed top (`1321935`) read setup −39.8 ps at SS, hold −5.8
 | Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.3 ps (SS), hold +5.7 ps (FF, `fill_data[119]` input) | `dab5234`, clean build, `runs/tmu_slice/signoff.txt` |
 | Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `dab5234`, clean build, `make tmu-cts` (`runs/tmu/route.rst`) |
 | Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish stage's incremental route stopped on DRT-1231 | `dab5234`, clean build, `make tmu-gds` (`runs/tmu/route.rst`) |
+| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish ECO's incremental route ended with 370 router markers (non-default-rule spacing of clock roots to the rails), which sign-off's `routing` and `drc` do not count | `dab5234` route, finish `4a3e445` (`runs/tmu/route.rst`) |
 | Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
 | Top on the clean build's routed top without its ECO (scratch sign-off run, no drc) | ≥ 0; limits | setup −24.6 ps (SS, 20 endpoints), hold −3.5 ps (FF, 14 endpoints, `fill_data[110]` input), 25 pins over 0.32 ns of slew; clocks (clock slew) 16 of 16, gatesim 24 of 24, lvs, routing, grid, ir and power pass | `dab5234` route, `runs/tmu/route_signoff_scratch.txt` |
-| Top and flat sign-off | SIGNOFF PASS | not run in the clean build: the top's detailed route is not finished | — |
-| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); whole block 78.74 mW on the top's workload run, each slice counted at its own 12.35 mW (clean build's routed top without its ECO, scratch run) | slice `dab5234`, `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt` |
-| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT (sign-off, feed points of the top's bump map); top 1.27% VDD, 1.00% VSS at TT (sign-off's ir on the clean build's routed top without its ECO, scratch run) | slice `dab5234` sign-off, `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt` |
-| Sensor supply-pin drop | ≤ 2% | 1.51% VDD, 1.44% VSS (estimate on the placed top, not flat) | `runs/tmu/power_grid.rst` |
+| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: setup +11.0 ps (SS), hold −4.5 ps (FF, 8 endpoints, `fill_data[110]`); drc, routing, lvs, clocks, gatesim, bench, coverage, mutants, ir, power pass | finish `4a3e445`, `runs/tmu/signoff.txt`, `runs/tmu/worst_paths.txt` |
+| Flat sign-off (no drc, coverage, mutants, record) | SIGNOFF PASS | SIGNOFF FAIL: hold −0.42 ps (FF, `fill_data[110]`), parasitics (1,639 port nets), rtl | `runs/tmu_flat/route.rst` |
+| Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold −0.4 ps (func FF), +5.2 ps (shift FF); into the slices +163.1 ps setup, +16.5 ps hold | `make tmu_flat-timing`, `runs/tmu_flat/6_final_timing.txt` |
+| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 29.35 mW with the slices as blocks; flat block 77.68 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/route.rst` |
+| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.129% VDD, 0.919% VSS at TT (sign-off, the plan's bump map as `power.sources`); slice and top together 1.371% and 1.148% (`make check-ir-share`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/checks.txt` |
+| Sensor supply-pin drop | ≤ 2% | 0.84% VDD (5.91 mV), 0.80% VSS (5.61 mV), from the flat block's IR | `make check-sensor-drop`, `runs/checks.txt` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
 | Channels between slices | ≤ 12 um | 10.152 um | `8556652`, `runs/checks.txt` |
-| Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; blocked (after the clock tree; not yet in a routed database) | `8556652`, `runs/checks.txt` |
-| SLVT share | ≤ 28% a level | slice 3.0% (routed); top 1.4% (after the clock tree) | `8556652`, `runs/checks.txt` |
-| Alert path, sensor to flop A to `tap_ready` | one cycle each hop | +660.9 ps and +627.5 ps at SS (placement parasitics, ideal clocks, top after its clock tree) | `8556652`, `make check-alert`, `runs/checks.txt` |
+| Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; 0 of 46,399 routed signal nets have M1 to M3 metal over the sensor (routed top) | `runs/checks.txt` |
+| SLVT share | ≤ 28% a level | slice 3.0%, top 2.8%, flat 2.9% (routed) | `runs/checks.txt` |
+| Alert path, sensor to flop A to `tap_ready` | one cycle each hop | +721.0 ps and +781.8 ps at SS (routed top, extracted parasitics, propagated clocks); flat +659.8 ps | `make check-alert`, `runs/checks.txt`; `runs/tmu_flat/6_final_timing.txt` |
 | Coverage, top bench | 90% lines and branches | 100% (524 lines), 100% (162 branches) | `86d815c`, `make coverage` |
 | Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `315cba6` (bench) on the RTL of `86d815c`, `make mutants` |
 
@@ -63,10 +68,11 @@ failing test that calls for it. CI runs coverage from the freeze on.
 | Level | Planned cells | Synthesis (ORFS) | Placed | After the clock tree, or routed |
 |---|---|---|---|---|
 | `tmu_slice` | 22,000 | 13,328 (RVT 10,771, LVT 2,557) | 13,536 | 14,279 routed |
-| `tmu` (top logic) | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 44,479 after the tree (2,991 hold buffers) |
-| whole block | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 101,595 |
+| `tmu` (top logic) | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 45,193 routed (2.8% SLVT) |
+| whole block | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 102,309 routed (flat block) |
 
-Counts come from the release build at `8556652` (the RTL of the freeze). Cell counts leave out taps,
+Synthesis and placement counts come from the release build at `8556652` (the RTL of the freeze); routed
+counts from the clean build at `dab5234` (the top's finish stage at `4a3e445`, `make check-slvt`). Cell counts leave out taps,
 filler, the banks, the reorder-buffer macros, the sensor and the slices at the top.
 W = 16 and C = 12 credits a reorder-buffer bank. The plan's rule sets W by rate margin first (at least
 4%, 11.52 cycles a warp), then the top nearest 16,000 cells. With the pick that fits one cycle (refill at
@@ -82,8 +88,9 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
   (commit `d9952b4`): 100% of lines and branches, mutants 30 of 30 and 20 of 20.
 - `make check-fold`: the tile-index fold is checked exhaustively and fails on the obvious fold.
 - `make scan-flush`: a shift through every chain of a netlist. Passes on the signed-off slice's final
-  netlist (4 chains, clean build at `dab5234`) and on the top after its clock tree with the slice netlist
-  of `8556652` in each copy (25 chains) (`runs/tmu_slice/scan_flush.txt`, `runs/tmu/scan_flush.txt`).
+  netlist (4 chains, clean build at `dab5234`) and on the top's final netlist with the slice's final
+  netlist in each copy (25 chains, 1,510 shift cycles; finish stage at `4a3e445`)
+  (`runs/tmu_slice/scan_flush.txt`, `runs/tmu/scan_flush.txt`).
   `make reset-x`: a four-state simulation in Icarus in which no control output is unknown after reset;
   passes on both levels' netlists. `make netlist-selftest` shows both fail on planted faults.
 - Gate-level runs of the top (sign-off's `gatesim`): at power-up the top's registers hold random values
@@ -94,6 +101,8 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
   figures are unchanged. No recorded top sign-off run has gatesim yet.
 - Sign-off of the slice: `SIGNOFF PASS tmu_slice`, every check in both modes (clean build at `dab5234`,
   `runs/tmu_slice/signoff.txt`).
+- Sign-off of the top, every check in both modes, on its final database (`runs/tmu/signoff.txt`):
+  gatesim 24 of 24, bench 16 of 16, coverage, mutants, rtl and equiv pass; `slack` fails on hold at FF.
 - `make model`: Rumur models of the link and window (`doc/protocol_check.rst`); outside CI.
 - Mutants at `tmu` (`make mutants` at `315cba6`, RTL of the freeze `86d815c`): 29 of 30 in the
   whole-design draw, 20 of 20 in the control draw. The bankpattern run compares the edge at which each warp's
@@ -153,6 +162,9 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make early` | `signoff run --early`: slice on its placed database, top on its netlist |
 | `make checks` | every own check on the newest databases |
 | `make checks-selftest` | each own check fails on its planted bad input |
+| `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (not yet run to a database) |
+| `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
+| `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
 
 ## Closed and open
 
@@ -163,58 +175,50 @@ Closed:
 - RTL of both levels, with every memory, the sensor, scan ports and clock gates; RTL freeze at `86d815c`.
 - Top-level bench: 12 runs pass, with rate 11.74, latency 13 and alert stop 3; coverage 100% of lines and
   branches; mutants 29 of 30 and 20 of 20.
-- Window pick in one cycle: top placed at +38.1 ps at SS (`runs/tmu/place.rst`).
+- Window pick in one cycle: top placed at +38.1 ps at SS (`runs/tmu/place.rst`); routed at +11.0 ps at SS
+  on sign-off's timer (DR-9).
 - Constraints for `func` and `shift` at all three levels.
 - Slice: scan stitch, clock tree, route, GDS and `SIGNOFF PASS` (clean build at `dab5234`,
   `runs/tmu_slice/signoff.txt`); chain flush on its final netlist.
-- Top: floorplan to the plan, recomputed from the measured top area (45.9 um spine, 5.616 um end strips),
-  placement, scan stitch (25 chains, flushed at `8556652`), clock tree with positive setup and hold at SS
-  and FF on placement parasitics, global route without overflow with setup +10.6 ps at SS and hold +9.5 ps
-  at FF (clean build at `dab5234`), and detailed route with 0 violations on the first routed top at
-  `1321935` (`runs/tmu/route.rst`; DR-7).
-- Power grids to M9 with the plan's bump map, and the memories counted at the requirements' power.
-- Own checks of the floorplan and scan targets, Vt mix, utilisation, outline, channels, sensor halo and
-  alert path (`runs/checks.txt`).
+- Top: floorplan recomputed from the measured top area (45.9 um spine, 5.616 um end strips), placement,
+  scan stitch (25 chains), clock tree, global route without overflow (DR-7, `runs/tmu/congestion.png`),
+  detailed route, finish stage with Vt swaps and an ECO, GDS, and a full sign-off run recorded in both
+  modes in which every check but `slack` passes (`runs/tmu/signoff.txt`); chain flush on its final
+  netlist.
+- Flat block: merged routed layout and GDS, flat timing with extracted parasitics across both levels in
+  both modes, and a sign-off run (`runs/tmu_flat/route.rst`).
+- Power grids to M9 with the plan's bump map as `power.sources`; IR of each level and of the flat block.
+- Own checks on the routed databases: SLVT share, slice utilisation, outline, channels, sensor halo and
+  M1–M3 blockage, sensor supply-pin drop from the flat IR, IR shares, alert path, floorplan targets
+  (`runs/checks.txt`).
 
-Open:
+Open (signoff/pending lists each):
 
-- The top's finish stage, GDS and sign-off in the clean build are not finished. Its detailed route ended
-  with 0 violations; on the extracted routes setup read −24.6 ps at SS, hold −1.8 ps and 25 pins over
-  the slew limit. The finish stage's Vt-swap step (`flow/tmu/finish_settings.tcl`) swapped no cell, by a
-  fault: it undid any swap that left hold below zero, and hold was already below zero. The ECO then
-  repaired with 2 buffers, 19 Vt swaps and 52 hold buffers; its incremental route stopped 62 minutes in,
-  in its third iteration (457 violations after the second), with DRT-1231: a pin without an access
-  point (`u_back/u_accumulate.g_slot[0].warp[1]$_DFF_P_/D`). The stage gave no final database
-  (`runs/tmu/route.rst`). Commit `dc2e4f1` makes the finish stage destroy such a pin's net's wires and
-  route again, and fixes the Vt-swap step (compare with the slack that it started from; a scratch
-  session on the routed top swapped 152 cells for setup, −24.6 to +10.9 ps, and 5 for hold, −1.8 to
-  −0.1 ps; its slew step swapped no driver, cause not found). Neither has run on the top yet; both
-  rerun the finish stage of the slice (its inputs changed; no change of its result is expected) and
-  of the top.
-  On the first routed top (`1321935`) sign-off's timer read setup −39.8 ps at SS (window entry to the
-  request crossbar's valid, through an SDFHx1 and an INVx1 on long wires), hold −5.8 ps at FF
-  (`tap_data` to the intake), 105 pins over 0.32 ns of slew (placement buffers on long nets) and 8 clock
-  pins of the request crossbar's gated branch at 64.8 ps against 60 ps at TT. The clean build splits
-  the far leaves of that branch in its clock-tree stage (3 leaves, 6 sinks) and repairs at global route
-  with slew, load and setup margins; no sign-off run has judged the result yet.
-- Sign-off's `gatesim` of the top has passed only in scratch runs (24 of 24 on the first routed top and
-  on the clean build's routed top; see Verification), not yet in a recorded run.
-- The flat block has no merged routed layout, flat timing with extracted parasitics, clock report
-  (`make tmu_flat-clock`) or sign-off run. The flat merge, GDS and timing scripts are tried only on the
-  placed levels (`runs/tmu_flat/place.rst`).
-- Detailed routing of the top takes 3 h 54 min on 8 threads (first routed top), and an incremental route
-  of an ECO over two hours: most of the router's first iterations went to M2 end-of-line and short
-  violations at cell pins. On 12 threads the clean build's route took 3 h 12 min, its first iteration 38 minutes.
-- IR drop of the top: sign-off's `ir` read 1.27% VDD and 1.00% VSS at TT on the clean build's routed top
-  without its ECO (scratch run, `runs/tmu/ir.txt`); no recorded run yet. The drop at the sensor's pins is
-  an estimate on the placed top; the flat block's IR is not run. `make check-ir-share` and
-  `make check-sensor-drop` need those runs.
+- Top hold at FF: −4.5 ps on 8 input endpoints (`fill_data` to the intake), sign-off's `slack`. The
+  finish stage's sessions read the SDC before the parasitics, so `at_mean_arrival` picks its register on
+  an unannotated tree (`u_back/u_return_xbar/g_stage[4].lane[13]`, 198.5 ps at FF) where sign-off picks
+  `u_front.u_request_xbar/slice_req_frac[15]` (187.4 ps); the finish ECO's hold repair then stopped
+  9.5 ps short. `make tmu-eco` times hold at FF as sign-off does (it read −4.5 ps on `6_final`, sign-off's
+  figure, and put in 61 hold buffers). Its first run extracted in the routing session, which dropped the
+  router's patches: the incremental route read 2.56 million violations and crashed. The fix (extraction
+  in a session of its own, commit `8279c98`) is running; its database is not yet judged, so the finish
+  stage's database stays the top's final one.
+- Flat sign-off: `parasitics` fails on the 1,639 nets that join the top to a slice pin (the merge writes
+  their three parts as paths with no common point); `rtl` fails on 2,414 registers and 12 bank inputs,
+  cause not found; hold −0.42 ps at FF. The full flat run with drc, coverage, mutants and the record was
+  started after this record.
+- Flat timing in shift mode stops at `u_slice0`: no timed path leaves a slice for a top register in
+  shift mode, and `flow/tmu_flat/timing.tcl` requires one.
+- The flow's own stage reports at FF after an ECO are read on the route stage's SPEF:
+  `extract_parasitics` annotates one corner of a session with several (slice: +15.2 ps against
+  sign-off's +5.7 ps, `runs/tmu_slice/backend.rst`).
+- The finish ECO's incremental route on the top hit DRT-1231 (a pin without access point,
+  `u_back/u_accumulate.g_slot[0].warp[1]$_DFF_P_/D`) in two runs; destroying that net's wires and routing
+  again passed, and the route ended after 64 iterations with 370 router markers, which sign-off's
+  routing and drc do not count. The finish stage took 2 h 1 min on 12 threads.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
   tighten a locked limit (`signoff validate` refuses it). The shares of 1.0% (slice) and 2.0% (top) are held
-  by `make check-ir-share`; the slice's 0.242% meets its share.
+  by `make check-ir-share` (slice 0.242%, top 1.129%).
 - The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
 - One surviving mutant at `tmu`, the slice return register's load enable (see Verification).
-- The sensor's routing blockage is checked in the placed top only (`check-sensor-wires` needs a routed
-  database); the alert path's slack and the chain flush are from the top after its clock tree, not routed.
-- Hold at FF has little margin: the slice signs off at +5.7 ps (an input, `fill_data[119]`), and flat
-  timing of a block is 4 to 6 ps worse than the block alone.
+- Hold at FF has little margin: the slice signs off at +5.7 ps (an input, `fill_data[119]`).
