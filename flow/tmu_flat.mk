@@ -68,6 +68,19 @@ runs/tmu_flat/clock_tree.txt: $(TMU_FLAT_BUILD)/6_final.odb $(TMU_FLAT_BUILD)/6_
 .PHONY: tmu_flat-clock
 tmu_flat-clock: runs/tmu_flat/clock_tree.txt
 
+# the flat layout picture: cells, signal layers M2 to M4 and the straps
+TMU_FLAT_MACRO_LEFS = views/droop_sensor.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+runs/tmu_flat/route.png: $(TMU_FLAT_BUILD)/6_final.odb flow/scripts/picture.py
+	mkdir -p $(dir $@)
+	FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(TMU_FLAT_BUILD) FLOW_DEF_STAGE=6_final $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
+	  > $(TMU_FLAT_BUILD)/6_final_def.log 2>&1
+	klayout -zz -rd def_file=$(TMU_FLAT_BUILD)/6_final.def -rd macro_lefs="$(TMU_FLAT_MACRO_LEFS)" -rd routes=1 \
+	  -rd image_file=$@ -rd width=1600 -rd height=820 -r flow/scripts/picture.py > $(TMU_FLAT_BUILD)/route_picture.log 2>&1
+
+.PHONY: tmu_flat-picture
+tmu_flat-picture: runs/tmu_flat/route.png
+
 # sign-off's early checks on the merged database, and the whole run; drc
 # stays out while the rest does not pass
 TMU_FLAT_CHECKS = lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record

@@ -38,6 +38,26 @@ out of u_slice0" (FF): in shift mode no timed path leaves a slice for a top regi
 requires one. The shift figures across the slices' boundaries are therefore missing; the target
 fails (exit 2).
 
+Clock across both levels
+------------------------
+
+``make tmu_flat-clock`` (its recipe, run by hand beside another make; ``clock_tree.txt``): late
+arrival of the rising ``clk`` at each sink on the flat SPEF.
+
+==================  ===============  ===============  ===============  ===============
+Sinks               Mean, SS (ps)    Spread, SS (ps)  Mean, FF (ps)    Spread, FF (ps)
+==================  ===============  ===============  ===============  ===============
+top registers       371.4            74.8             218.8            70.8
+``u_slice0``        409.4            30.5             246.0            17.8
+``u_slice1``        376.2            30.6             216.2            17.8
+``u_slice2``        400.4            30.5             237.3            17.9
+``u_slice3``        376.5            30.6             216.4            18.0
+macros (21)         321.7            156.6            193.5            103.0
+==================  ===============  ===============  ===============  ===============
+
+The west copies' registers are clocked 33 ps (SS) and 30 ps (FF) after the east copies', and 38 ps
+after the top's registers at SS. The layout picture is ``route.png`` (``make tmu_flat-picture``).
+
 Flat sign-off
 -------------
 
