@@ -55,8 +55,8 @@ top registers       371.4            74.8             218.8            70.8
 macros (21)         321.7            156.6            193.5            103.0
 ==================  ===============  ===============  ===============  ===============
 
-The west copies' registers are clocked 33 ps (SS) and 30 ps (FF) after the east copies', and 38 ps
-after the top's registers at SS. The layout picture is ``route.png`` (``make tmu_flat-picture``).
+The west copies' registers are clocked 23.9 to 33.2 ps (SS) and 20.9 to 29.8 ps (FF) after the east
+copies', and ``u_slice0``'s 38.0 ps after the top's registers at SS. The layout picture is ``route.png`` (``make tmu_flat-picture``).
 
 Flat sign-off
 -------------
