@@ -34,7 +34,7 @@ tmu        dab5234  5_4_route   −24.6     −188      −3.5   ---       0    
 tmu        4a3e445  6_final     +10.9     0         +5.0   ---       370  45,193, 2.8% SLVT, stage's reading
 tmu        4a3e445  sign-off    +11.0     0         −4.5   ---       0    SIGNOFF FAIL (hold, FF)
 tmu_flat   4a3e445  timing      +11.0     0         −0.4   ---       ---  102,309, 2.9% SLVT
-tmu_flat   4a3e445  sign-off    +11.0     0         −0.4   ---       ---  FAIL (no drc run)
+tmu_flat   4a3e445  sign-off    +11.0     0         −0.4   ---       0    SIGNOFF FAIL (hold, parasitics, rtl)
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``

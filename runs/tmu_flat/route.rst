@@ -78,4 +78,21 @@ Three fail:
   ``u_back.u_rob.result_count[2][3]``) have no partner. The flat netlist is the top's and the slice's
   synthesised netlists side by side (``build/tmu_flat/1_synth.v``); the cause is not found.
 
-The full run with drc, coverage, mutants and the record is in the next section.
+Full flat sign-off
+------------------
+
+``signoff run signoff/tmu_flat.toml --out build/signoff/tmu_flat -j 8 --record`` on the same merge,
+every check (``signoff.txt``, ``worst_paths.txt``, ``ir.txt``; 38 minutes): 25 pass, drc (3 of 3; the
+deck on 79 of the die's 392 windows), coverage, mutants, lvs, routing, clocks, gatesim and ir among
+them; ``slack``, ``parasitics`` and ``rtl`` fail as above, with the same figures.
+
+===================  =================================
+Figure               Value
+===================  =================================
+setup, func, SS      +11.0 ps
+hold, func, FF       −0.4 ps (``fill_data[110]``)
+hold, shift, FF      −0.4 ps
+power, TT            77.68 mW on the workload run
+IR drop, TT          1.328% VDD (9.3 mV), 1.023% VSS
+sensor pins          0.84% VDD, 0.80% VSS (``make check-sensor-drop``)
+===================  =================================

@@ -15,7 +15,7 @@ The design is **not signed off**. Every level has a routed database, a GDS and a
 |---|---|---|---|
 | `tmu_slice` | every check, recorded (`runs/tmu_slice/signoff.txt`) | SIGNOFF PASS | — |
 | `tmu` | every check, recorded (`runs/tmu/signoff.txt`) | SIGNOFF FAIL | `slack`: hold −4.5 ps at FF, 8 input endpoints (`fill_data[110]` the worst); `levels` only by run order (passes alone) |
-| `tmu_flat` | every check but coverage, mutants, drc and record (`runs/tmu_flat/route.rst`) | SIGNOFF FAIL | `slack` (hold −0.42 ps at FF, `fill_data[110]`), `parasitics` (1,639 slice-port nets read apart), `rtl` (cause not found) |
+| `tmu_flat` | every check, recorded (`runs/tmu_flat/signoff.txt`) | SIGNOFF FAIL | `slack` (hold −0.42 ps at FF, `fill_data[110]`), `parasitics` (1,639 slice-port nets read apart), `rtl` (cause not found) |
 
 The top's hold misses come from the port budgets: the flow's sessions read the SDC before the
 parasitics and count the budgets from another register than sign-off does (11.1 ps later at FF), so the
@@ -40,10 +40,10 @@ with the finish stage of `4a3e445` on the top.
 | Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
 | Top on the clean build's routed top without its ECO (scratch sign-off run, no drc) | ≥ 0; limits | setup −24.6 ps (SS, 20 endpoints), hold −3.5 ps (FF, 14 endpoints, `fill_data[110]` input), 25 pins over 0.32 ns of slew; clocks (clock slew) 16 of 16, gatesim 24 of 24, lvs, routing, grid, ir and power pass | `dab5234` route, `runs/tmu/route_signoff_scratch.txt` |
 | Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: setup +11.0 ps (SS), hold −4.5 ps (FF, 8 endpoints, `fill_data[110]`); drc, routing, lvs, clocks, gatesim, bench, coverage, mutants, ir, power pass | finish `4a3e445`, `runs/tmu/signoff.txt`, `runs/tmu/worst_paths.txt` |
-| Flat sign-off (no drc, coverage, mutants, record) | SIGNOFF PASS | SIGNOFF FAIL: hold −0.42 ps (FF, `fill_data[110]`), parasitics (1,639 port nets), rtl | `runs/tmu_flat/route.rst` |
+| Flat sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: hold −0.42 ps (FF, `fill_data[110]`), parasitics (1,639 port nets), rtl; drc, lvs, routing, clocks, gatesim, ir pass | `runs/tmu_flat/signoff.txt`, `runs/tmu_flat/route.rst` |
 | Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold −0.4 ps (func FF), +5.2 ps (shift FF); into the slices +163.1 ps setup, +16.5 ps hold | `make tmu_flat-timing`, `runs/tmu_flat/6_final_timing.txt` |
 | Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 29.35 mW with the slices as blocks; flat block 77.68 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/route.rst` |
-| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.129% VDD, 0.919% VSS at TT (sign-off, the plan's bump map as `power.sources`); slice and top together 1.371% and 1.148% (`make check-ir-share`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/checks.txt` |
+| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.129% VDD, 0.919% VSS at TT; flat block 1.328% VDD, 1.023% VSS (sign-off, the plan's bump map as `power.sources`); slice and top together 1.371% and 1.148% (`make check-ir-share`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/tmu_flat/ir.txt`, `runs/checks.txt` |
 | Sensor supply-pin drop | ≤ 2% | 0.84% VDD (5.91 mV), 0.80% VSS (5.61 mV), from the flat block's IR | `make check-sensor-drop`, `runs/checks.txt` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
@@ -205,8 +205,7 @@ Open (signoff/pending lists each):
   stage's database stays the top's final one.
 - Flat sign-off: `parasitics` fails on the 1,639 nets that join the top to a slice pin (the merge writes
   their three parts as paths with no common point); `rtl` fails on 2,414 registers and 12 bank inputs,
-  cause not found; hold −0.42 ps at FF. The full flat run with drc, coverage, mutants and the record was
-  started after this record.
+  cause not found; hold −0.42 ps at FF. Every other check passes in the recorded run, drc included.
 - Flat timing in shift mode stops at `u_slice0`: no timed path leaves a slice for a top register in
   shift mode, and `flow/tmu_flat/timing.tcl` requires one.
 - The flow's own stage reports at FF after an ECO are read on the route stage's SPEF:
