@@ -7,7 +7,7 @@ summed at the top and returned as whole warps of RGBA8 results on the east edge.
 copies of one hardened slice partition (`tmu_slice`, four 256x32 banks each), four 64x64 reorder-buffer
 macros and a droop-sensor black box.
 
-![Top placement](runs/tmu/place.png)
+![Flat block, routed: the top and four slice copies](runs/tmu_flat/route.png)
 
 The design is **not signed off**. Every level has a routed database, a GDS and a sign-off run:
 
