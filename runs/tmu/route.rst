@@ -244,5 +244,7 @@ buffers.
   patches, so the incremental route's first iteration read 2,559,889 violations, and the session
   crashed (exit 139) at its end (``build/tmu/7_eco.log`` of that run).
 * At ``8279c98`` the SPEF comes from a session of its own (``flow/scripts/extract_cuts.tcl``). That run
-  (``make tmu-eco FLOW_THREADS=6``) was routing at this record; its database is not judged, and the
+  (``make tmu-eco FLOW_THREADS=6``) read −4.5 ps at FF before its repair and put in 61 hold buffers; its
+  incremental route read 423 violations after its first iteration (39 minutes) and 192 after its
+  second (33 minutes), and was still routing at this record. Its database is not judged, and the
   finish stage's ``6_final`` stays the top's final database (``tmu_FINAL`` in ``flow/flow.mk``).
