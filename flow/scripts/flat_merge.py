@@ -365,6 +365,53 @@ for copy in copy_names:
     for inst in slice_block.getInsts():
         module.addInst(block.findInst(prefix + inst.getName()))
 
+# the first point of a decoded wire that lies on a layer inside a box; a
+# via's point lies on both of its layers, and the path goes on in the other
+def point_in(steps, placement, box, layer_name):
+    x1, y1, x2, y2 = box
+    layer = None
+    point = None
+    for step in steps:
+        kind = step[0]
+        if kind == "start":
+            layer = step[2].getName() if step[2] is not None else None
+            continue
+        if kind in ("point", "point_ext"):
+            point = placement.point(step[2], step[3]) if placement else (step[2], step[3])
+            layers = (layer,)
+        elif kind in ("via", "tech_via"):
+            bottom, top = step[2].getBottomLayer().getName(), step[2].getTopLayer().getName()
+            layers = (bottom, top)
+            layer = top if layer == bottom else bottom
+        else:
+            continue
+        if point and layer_name in layers and x1 <= point[0] <= x2 and y1 <= point[1] <= y2:
+            return point
+    return None
+
+
+# The pin's metal as a path from the top's wire end to the slice's wire
+# end, so that extraction reads one connected net: the router's paths join
+# only where their points coincide. The pin's whole shape stays as a patch.
+def join_on_pin(encoder, layer, box, top_end, slice_end):
+    x1, y1, x2, y2 = box
+    if top_end and slice_end and top_end != slice_end:
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(*top_end)
+        if top_end[0] != slice_end[0] and top_end[1] != slice_end[1]:
+            encoder.addPoint(slice_end[0], top_end[1])
+        encoder.addPoint(*slice_end)
+    x, y = slice_end or top_end or ((x1 + x2) // 2, (y1 + y2) // 2)
+    encoder.newPath(layer, "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addRect(x1 - x, y1 - y, x2 - x, y2 - y)
+    if top_end and slice_end:
+        return "joined"
+    return "no top wire on the pin" if slice_end else "no slice wire on the pin" if top_end else "no wire on the pin"
+
+
+pin_joins = {}
+unjoined = []
 for name, parts in signal_parts.items():
     net = block.findNet(name)
     top_steps = top_wires.get(name)
@@ -384,13 +431,20 @@ for name, parts in signal_parts.items():
             encode(encoder, steps, placement, prefix, layer_rule)
         for bterm in bterms:
             for layer, x1, y1, x2, y2 in pin_shapes.get(bterm.getName(), []):
-                x1, y1, x2, y2 = placement.box(x1, y1, x2, y2)
-                x, y = (x1 + x2) // 2, (y1 + y2) // 2
-                encoder.newPath(layer_of(layer), "ROUTED")
-                encoder.addPoint(x, y)
-                encoder.addRect(x1 - x, y1 - y, x2 - x, y2 - y)
+                box = placement.box(x1, y1, x2, y2)
+                top_end = point_in(top_steps or [], None, box, layer.getName())
+                slice_end = point_in(steps or [], placement, box, layer.getName())
+                outcome = join_on_pin(encoder, layer_of(layer), box, top_end, slice_end)
+                pin_joins[outcome] = pin_joins.get(outcome, 0) + 1
+                if outcome != "joined" and len(unjoined) < 10:
+                    unjoined.append("%s/%s (%s)" % (copy, bterm.getName(), outcome))
     encoder.end()
 
+
+for outcome, count in sorted(pin_joins.items()):
+    print("slice pins: %d %s" % (count, outcome))
+for pin in unjoined:
+    print("  not joined: " + pin)
 
 # supply wires: each copy's straps and rails join the top's supply nets
 def copy_supply(placement, net, target):
