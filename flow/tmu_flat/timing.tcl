@@ -39,6 +39,35 @@ if {$spef ne ""} {
   source $platform/setRC.tcl
 }
 read_sdc flow/sdc/tmu_flat_$mode.sdc
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift every register behind a clock gate, the slices' chain ends among
+# them, would go untimed. The shift sessions therefore hold the scan
+# flip-flops' SE at 1 and each gate's SE at 0 with its enable free, so that
+# the gate's clock passes as in functional mode. In the RTL scan_en reaches
+# only the clock gates; the layout's stitch takes it to the scan flip-flops.
+proc pins_named {ref_pattern pin_name} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ $ref_pattern"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq $pin_name} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+if {$mode eq "shift"} {
+  set scan_enables [pins_named SDF* SE]
+  set gate_enables [pins_named ICG* SE]
+  if {[llength $scan_enables] == 0 || [llength $gate_enables] == 0} {
+    stop "$mode $corner: [llength $scan_enables] scan flip-flops and [llength $gate_enables] clock gates"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  set_case_analysis 0 $gate_enables
+  puts "shift: SE held at 1 on [llength $scan_enables] scan flip-flops, at 0 on [llength $gate_enables] clock gates"
+}
 if {$spef ne ""} {
   read_spef $spef
   set_propagated_clock [all_clocks]
