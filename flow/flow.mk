@@ -21,10 +21,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# each level's final routed database; the top's last ECO (make tmu-eco,
-# 7_eco) has not yet run to a database, so the finish stage's stands
+# each level's final routed database; the top's is its last ECO (make
+# tmu-eco, 7_eco), which times hold at FF as sign-off does
 tmu_slice_FINAL := 6_final
-tmu_FINAL := 6_final
+tmu_FINAL := 7_eco
 
 # one level's stages; $(1) level, $(2) synthesis inputs, $(3) floorplan
 # inputs, $(4) macro LEFs and $(5) height of the layout picture

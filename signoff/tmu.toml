@@ -8,8 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/tmu/1_synth.v"
-odb = "$build/tmu/6_final.odb"
-gds = "$build/tmu/6_final.gds"
+odb = "$build/tmu/7_eco.odb"
+gds = "$build/tmu/7_eco.gds"
 
 # the four slices, hardened: views of the slice's own layout
 [[macro]]

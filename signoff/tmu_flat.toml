@@ -58,6 +58,15 @@ scheme = "synchroniser"
 from = ["*u_alert*alert_captured*"]
 reason = "flop A reaches ALERT_NOW through a two-flop ring_clk synchroniser"
 
+# Yosys maps the reorder buffer's 16 five-bit counts to two 40-bit words, so
+# the netlist's names result_count[0][*] and result_count[1][*] fall on the
+# RTL's counts of tags 0 and 1. The flat check matches registers by name
+# across both levels and loses its partners there; the top's own check
+# passes with the same netlist. * stands for both hierarchy separators.
+[[retimed]]
+registers = ["u_back*u_rob*result_count*"]
+reason = "synthesis maps the count array of tmu_rob to two 40-bit words named result_count[0] and result_count[1], whose bit names fall on other counts of the RTL"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
