@@ -44,7 +44,7 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.hash
 
 # the layout streamed with the cells' and macros' GDS; the klayout
 # technology finds its LEFs from the DEF's folder
-$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/7_eco.gds: $(FLOW_BUILD)/$(1)/%.gds: $(FLOW_BUILD)/$(1)/%.odb $(3)
+$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/7_eco.gds $(FLOW_BUILD)/$(1)/8_ports.gds: $(FLOW_BUILD)/$(1)/%.gds: $(FLOW_BUILD)/$(1)/%.odb $(3)
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(2) \
 	  --reference-dir $(FLOW_BUILD)/$(1)
@@ -118,6 +118,33 @@ $(FLOW_BUILD)/tmu/7_eco.odb: $(FLOW_BUILD)/tmu/7_eco.hash $(FLOW_BUILD)/tmu/6_fi
 
 .PHONY: tmu-eco
 tmu-eco: $(FLOW_BUILD)/tmu/7_eco.odb
+
+# the slice's views with each input's routed wire load, from the slice's
+# final database extracted as sign-off extracts it
+$(FLOW_BUILD)/tmu_slice/6_final_cuts.spef: $(FLOW_BUILD)/tmu_slice/6_final.odb flow/scripts/extract_cuts.tcl flow/scripts/cuts.tcl
+	FLOW_EXTRACT_STAGE=6_final $(tmu_slice_STAGE) flow/scripts/extract_cuts.tcl > $(FLOW_BUILD)/tmu_slice/6_final_cuts.log 2>&1
+
+TMU_SLICE_LOADED = $(FLOW_BUILD)/tmu_slice/views/loaded
+$(TMU_SLICE_LOADED)/input_loads.tsv: $(FLOW_BUILD)/tmu_slice/6_final_cuts.spef $(FLOW_BUILD)/tmu_slice/views.hash \
+  flow/scripts/loaded_views.py
+	python3 flow/scripts/loaded_views.py $< $(TMU_SLICE_LOADED) \
+	  $(foreach corner,ss tt ff,$(FLOW_BUILD)/tmu_slice/views/tmu_slice_$(corner).lib) > $(TMU_SLICE_LOADED).log 2>&1
+
+# the top's slice ports' ECO on its final ECO: a buffer beside each heavy
+# or shared slice input
+TMU_PORT_SCRIPTS = flow/scripts/port_eco.tcl flow/scripts/eco.tcl flow/scripts/cuts.tcl flow/scripts/extract_cuts.tcl \
+  flow/tmu/finish_settings.tcl
+$(FLOW_BUILD)/tmu/8_ports.hash: $(FLOW_BUILD)/tmu/7_eco.odb $(TMU_SLICE_LOADED)/input_loads.tsv FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(tmu_BACKEND) $(TMU_PORT_SCRIPTS))
+
+$(FLOW_BUILD)/tmu/7_eco_cuts.spef: $(FLOW_BUILD)/tmu/8_ports.hash
+	FLOW_EXTRACT_STAGE=7_eco $(tmu_STAGE) flow/scripts/extract_cuts.tcl > $(FLOW_BUILD)/tmu/7_eco_cuts.log 2>&1
+
+$(FLOW_BUILD)/tmu/8_ports.odb: $(FLOW_BUILD)/tmu/8_ports.hash $(FLOW_BUILD)/tmu/7_eco_cuts.spef
+	FLOW_ECO_STAGE=8_ports FLOW_ECO_INPUT=7_eco $(tmu_STAGE) flow/scripts/port_eco.tcl > $(FLOW_BUILD)/tmu/8_ports.log 2>&1
+
+.PHONY: tmu-port-eco
+tmu-port-eco: $(FLOW_BUILD)/tmu/8_ports.odb
 
 # the banks have no GDS of their own
 $(eval $(call backend_level,tmu_slice,$(TMU_SLICE_MACROS),,fakeram.*,600))

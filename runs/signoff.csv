@@ -5,38 +5,38 @@ tmu,bench_peak_warp_cycles,8
 tmu,bench_taps_end_ns,6681
 tmu,bench_taps_start_ns,4120
 tmu,bench_warp_cycles,11.74
-tmu,cell_area_um2,6403.94
+tmu,cell_area_um2,6408.39
 tmu,core_area_um2,37389.1
 tmu,die_area_um2,37389.1
 tmu,excepted_endpoints,88
 tmu,exceptions,14
-tmu,hold_slack_ns,-0.004503
+tmu,hold_slack_ns,0.005073
 tmu,max_delays_ns,1
 tmu,period_ns,1
-tmu,power_mw,29.3515
-tmu,setup_slack_ns,0.011048
+tmu,power_mw,78.7604
+tmu,setup_slack_ns,0.011032
 tmu,synth_cells,40850
 tmu,timed_endpoints,27712
-tmu,wire_length_um,437909
+tmu,wire_length_um,438686
 tmu_flat,bench_alert_stop_cycles,3
 tmu_flat,bench_latency_cycles,13
 tmu_flat,bench_peak_warp_cycles,8
 tmu_flat,bench_taps_end_ns,6681
 tmu_flat,bench_taps_start_ns,4120
 tmu_flat,bench_warp_cycles,11.74
-tmu_flat,cell_area_um2,13141.5
+tmu_flat,cell_area_um2,13146
 tmu_flat,core_area_um2,37389.1
 tmu_flat,die_area_um2,37389.1
 tmu_flat,excepted_endpoints,88
 tmu_flat,exceptions,14
-tmu_flat,hold_slack_ns,-0.000423
+tmu_flat,hold_slack_ns,0.005071
 tmu_flat,max_delays_ns,1
 tmu_flat,period_ns,1
-tmu_flat,power_mw,77.6833
-tmu_flat,setup_slack_ns,0.011049
+tmu_flat,power_mw,78.5961
+tmu_flat,setup_slack_ns,0.011032
 tmu_flat,synth_cells,94162
 tmu_flat,timed_endpoints,40904
-tmu_flat,wire_length_um,764342
+tmu_flat,wire_length_um,765361
 tmu_slice,cell_area_um2,1684.4
 tmu_slice,core_area_um2,5585.66
 tmu_slice,die_area_um2,5721.89

@@ -243,8 +243,24 @@ buffers.
 * The form at ``6a5e7bc`` extracted in the same session as its route. Extraction drops the router's
   patches, so the incremental route's first iteration read 2,559,889 violations, and the session
   crashed (exit 139) at its end (``build/tmu/7_eco.log`` of that run).
-* At ``8279c98`` the SPEF comes from a session of its own (``flow/scripts/extract_cuts.tcl``). That run
-  (``make tmu-eco FLOW_THREADS=6``) read −4.5 ps at FF before its repair and put in 61 hold buffers; its
-  incremental route read 423 violations after its first iteration (39 minutes) and 192 after its
-  second (33 minutes), and was still routing at this record. Its database is not judged, and the
-  finish stage's ``6_final`` stays the top's final database (``tmu_FINAL`` in ``flow/flow.mk``).
+* At ``8279c98`` the SPEF comes from a session of its own (``flow/scripts/extract_cuts.tcl``). A first
+  run on 6 threads read −4.5 ps at FF before its repair and was ended by the machine's stop in its
+  route's third iteration.
+* The run of record (``make tmu-eco FLOW_THREADS=12``, scripts of ``8279c98``, on ``6_final`` of
+  ``4a3e445``; 56 minutes) read −4.5 ps at FF before its repair (``reports/7_eco_input_hold.txt``), put
+  in 61 hold buffers (61 endpoints below the 5 ps margin, 122 nets routed again) and routed them.
+
+=========  ==========  ==========
+Iteration  Violations  Time
+=========  ==========  ==========
+0          423         17.9 min
+1          192         19.5 min
+2          184         6.9 min
+3          4           5.8 min
+4          0           0.7 min
+=========  ==========  ==========
+
+The route ended with 0 router markers, where the finish stage's route had ended with 370 (clock-root
+spacing to the rails); the cause of the difference was not traced. On its own extraction (no cut
+resistances) the stage reads hold +5.1 ps at FF and setup +252.4 ps at FF; 45,254 cells, 2.8% SLVT.
+``7_eco`` is the top's final database (``tmu_FINAL`` in ``flow/flow.mk``, ``signoff/tmu.toml``).

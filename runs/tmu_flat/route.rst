@@ -1,18 +1,64 @@
 Flat block from the routed levels
 =================================
 
+Final ECO of the top (``7_eco``)
+--------------------------------
+
+The top's final ECO (``build/tmu/7_eco.odb``) and four copies of the routed slice
+(``build/tmu_slice/6_final.odb``) merged by ``flow/scripts/flat_merge.py`` at ``d9a64c9``
+(``make tmu_flat-merge tmu_flat-gds``): 2,048 slice pins joined to their top wires, 80 with no top wire
+(``ret_data`` bit 16 of each partial, which the top does not read).
+
+Three changes since the run on the finish stage's database below:
+
+* Merge (``d9a64c9``): the top's wire ended on a slice pin at another point than the slice's wire began,
+  and the router's paths join only where their points coincide. The merge now writes the pin's metal as
+  a path from the one end to the other. With it, sign-off's ``parasitics`` passes 3 of 3 items on the
+  merge of ``6_final`` (a scratch run with ``--only parasitics``) and on this merge.
+* ``rtl``: Yosys maps the reorder buffer's sixteen 5-bit counts (``result_count`` in ``rtl/tmu_rob.sv``)
+  to two 40-bit words named ``result_count[0][0..39]`` and ``result_count[1][0..39]``. Their bit names
+  fall on the RTL's counts of tags 0 and 1, so the flat check, which matches registers by name across
+  both levels, lost the partners of 379 RTL registers, among them ``slice_reset_n[1..3]`` (synthesis kept
+  one register for the four), and with them the 12 bank ``ce_in`` inputs of slices 1 to 3. A
+  ``[[retimed]]`` entry in ``signoff/tmu_flat.toml`` names the counts; ``rtl`` then passes (a scratch run
+  with ``--only rtl`` proved 9,821 of 9,837 points, the other 16 on random runs, and this run).
+* Flat timing in shift (``01dc282``): OpenSTA passes no clock edge through an ICG whose SE is held at 1,
+  so every register behind a clock gate was untimed in shift, the slices' chain ends among them. The
+  shift sessions hold the scan flip-flops' SE at 1 and the gates' SE at 0 with the enable free.
+
+Full sign-off of this merge (``signoff.txt``, ``worst_paths.txt``, ``ir.txt``; ``signoff run
+signoff/tmu_flat.toml --out build/signoff/tmu_flat -j 7 --record`` at ``cf9373f``, 41 minutes beside the
+top's run): SIGNOFF FAIL, 26 checks pass, two fail.
+
+* ``electrical``: 450 pins over the 320 ps slew limit at SS (246 at TT, 213 at FF), the worst
+  ``u_slice1/input42/A`` at 1.462 ns; 5 drivers over their capacitance limit, ``place4682/Y`` 119.2 fF
+  (at most 92.16). Most of the pins are the slices' own input and hold buffers on the fill nets. The
+  slice's views (``write_timing_model``) give an input only its cells' pin capacitance, 0.52 fF on
+  ``fill_data[122]``, where the routed slice carries 14.41 fF of wire behind that pin
+  (``flow/scripts/loaded_views.py`` on the slice's extraction: 252 inputs, 0.08 to 14.41 fF, mean
+  1.57 fF). Each fill net reaches all four slices: on ``fill_data[121]`` the top alone reads 61.7 fF and
+  7,968 ohm, the flat block 90.4 fF and 13,743 ohm. The merge of ``6_final`` passed ``electrical``
+  only because those nets were read apart.
+* ``clocks``: port skew 50.24 ps at SS in func (at most 50): ``u_slice0/g_bank[3].access_multiples[27]``,
+  a chain end on a ``scan_out`` port, at 402.6 ps against the port registers' mean of 352.4 ps. The top's
+  tree delivers ``u_slice0``'s clock later than the other copies' (clock record below).
+
+Every other check passes: slack (setup +11.0 ps at SS, hold +5.1 ps at FF, both modes), parasitics,
+rtl, drc (3 of 3; the deck on 79 of 392 windows), lvs, routing, gatesim (24 of 24), bench, coverage,
+mutants, power (78.60 mW at TT) and ir (1.329% VDD, 1.024% VSS at TT).
+
+Earlier: on the finish stage's database (``4a3e445``)
+-----------------------------------------------------
+
 The routed top (``build/tmu/6_final.odb``, finish stage at ``4a3e445``) and four copies of the routed
-slice (``build/tmu_slice/6_final.odb``, clean build) merged by ``flow/scripts/flat_merge.py`` into
-``build/tmu_flat/6_final.odb``, and the top's GDS with the slice's layout in its four places into
-``build/tmu_flat/6_final.gds`` (``make tmu_flat-merge tmu_flat-gds``, logs
-``build/tmu_flat/6_final_merge.log`` and ``6_final_gds.log``).
+slice merged by the merge before ``d9a64c9``.
 
 * Merge: 604,926 instances (filler and taps included) and 102,656 nets; copies ``u_slice0`` R0,
   ``u_slice1`` MY, ``u_slice2`` MX, ``u_slice3`` R180.
 * Cells: 102,309 standard cells less filler and taps, 2,972 SLVT (2.9%; ``make check-slvt``).
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make tmu_flat-timing``: one session a mode and corner, the flat SPEF from ``flow/tmu_flat/extract.tcl``
 (the kit's cut resistances), the SDC read after the parasitics, propagated clocks. Figures from
@@ -39,7 +85,7 @@ requires one. The shift figures across the slices' boundaries are therefore miss
 fails (exit 2).
 
 Clock across both levels
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make tmu_flat-clock`` (its recipe, run by hand beside another make; ``clock_tree.txt``): late
 arrival of the rising ``clk`` at each sink on the flat SPEF.
@@ -59,7 +105,7 @@ The west copies' registers are clocked 23.9 to 33.2 ps (SS) and 20.9 to 29.8 ps 
 copies', and ``u_slice0``'s 38.0 ps after the top's registers at SS. The layout picture is ``route.png`` (``make tmu_flat-picture``).
 
 Flat sign-off
--------------
+~~~~~~~~~~~~~
 
 ``signoff run signoff/tmu_flat.toml --out build/signoff/tmu_flat -j 4 --only`` every check but
 coverage, mutants, drc and record (38 minutes, beside the top's run): 22 pass, among them lvs, routing,
@@ -79,7 +125,7 @@ Three fail:
   synthesised netlists side by side (``build/tmu_flat/1_synth.v``); the cause is not found.
 
 Full flat sign-off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/tmu_flat.toml --out build/signoff/tmu_flat -j 8 --record`` on the same merge,
 every check (``signoff.txt``, ``worst_paths.txt``, ``ir.txt``; 38 minutes): 25 pass, drc (3 of 3; the

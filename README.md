@@ -9,20 +9,21 @@ macros and a droop-sensor black box.
 
 ![Flat block, routed: the top and four slice copies](runs/tmu_flat/route.png)
 
-The design is **not signed off**. Every level has a routed database, a GDS and a sign-off run:
+The design is **not signed off** as a whole: the slice and the top sign off; the flat block does not.
+Every level has a routed database, a GDS and a recorded sign-off run:
 
 | Level | Sign-off run | Verdict | What fails |
 |---|---|---|---|
 | `tmu_slice` | every check, recorded (`runs/tmu_slice/signoff.txt`) | SIGNOFF PASS | — |
-| `tmu` | every check, recorded (`runs/tmu/signoff.txt`) | SIGNOFF FAIL | `slack`: hold −4.5 ps at FF, 8 input endpoints (`fill_data[110]` the worst); `levels` only by run order (passes alone) |
-| `tmu_flat` | every check, recorded (`runs/tmu_flat/signoff.txt`) | SIGNOFF FAIL | `slack` (hold −0.42 ps at FF, `fill_data[110]`), `parasitics` (1,639 slice-port nets read apart), `rtl` (cause not found) |
+| `tmu` | every check, recorded (`runs/tmu/signoff.txt`) | SIGNOFF PASS | — |
+| `tmu_flat` | every check, recorded (`runs/tmu_flat/signoff.txt`) | SIGNOFF FAIL | `electrical` (450 slice input pins over the slew limit at SS, 5 drivers over their capacitance limit), `clocks` (port skew 50.24 ps of 50 at SS) |
 
-The top's hold misses come from the port budgets: the flow's sessions read the SDC before the
-parasitics and count the budgets from another register than sign-off does (11.1 ps later at FF), so the
-finish stage read +5.0 ps where sign-off reads −4.5 ps (`runs/tmu/route.rst`). A final ECO stage that
-times hold as sign-off does (`make tmu-eco`, `7_eco`) is written; its first run crashed and its second
-had not finished at this record (see Closed and open). Figures come from the clean build of `dab5234`
-with the finish stage of `4a3e445` on the top.
+The top's final database is its final ECO (`7_eco`, `make tmu-eco`): hold buffers put in where sign-off
+reads hold, with the SDC read after the parasitics (`runs/tmu/route.rst`). The flat block's `electrical`
+failure comes from the slice's timing views, which give each input only its cells' pin capacitance
+(0.52 fF on `fill_data[122]`) where the routed slice has up to 14.41 fF of wire behind the pin; the
+fill nets reach all four slices (`runs/tmu_flat/route.rst`). Figures come from the clean build of
+`dab5234`, the top's finish stage at `4a3e445` and its final ECO, with sign-off runs at `cf9373f`.
 
 ## Targets and results
 
@@ -36,14 +37,14 @@ with the finish stage of `4a3e445` on the top.
 | Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.3 ps (SS), hold +5.7 ps (FF, `fill_data[119]` input) | `dab5234`, clean build, `runs/tmu_slice/signoff.txt` |
 | Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `dab5234`, clean build, `make tmu-cts` (`runs/tmu/route.rst`) |
 | Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish ECO's incremental route ended with 370 router markers (non-default-rule spacing of clock roots to the rails), which sign-off's `routing` and `drc` do not count | `dab5234` route, finish `4a3e445` (`runs/tmu/route.rst`) |
+| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish ECO's route ended with 370 router markers (clock roots' spacing to the rails), which sign-off's `routing` and `drc` do not count; the final ECO's route ended with 0 after 5 iterations (51 min, 12 threads) | `dab5234` route, finish `4a3e445`, final ECO (`runs/tmu/route.rst`) |
 | Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
 | Top on the clean build's routed top without its ECO (scratch sign-off run, no drc) | ≥ 0; limits | setup −24.6 ps (SS, 20 endpoints), hold −3.5 ps (FF, 14 endpoints, `fill_data[110]` input), 25 pins over 0.32 ns of slew; clocks (clock slew) 16 of 16, gatesim 24 of 24, lvs, routing, grid, ir and power pass | `dab5234` route, `runs/tmu/route_signoff_scratch.txt` |
-| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: setup +11.0 ps (SS), hold −4.5 ps (FF, 8 endpoints, `fill_data[110]`); drc, routing, lvs, clocks, gatesim, bench, coverage, mutants, ir, power pass | finish `4a3e445`, `runs/tmu/signoff.txt`, `runs/tmu/worst_paths.txt` |
-| Flat sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: hold −0.42 ps (FF, `fill_data[110]`), parasitics (1,639 port nets), rtl; drc, lvs, routing, clocks, gatesim, ir pass | `runs/tmu_flat/signoff.txt`, `runs/tmu_flat/route.rst` |
+| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +11.0 ps (SS), hold +5.1 ps (FF); drc, routing, lvs, clocks, gatesim, bench, coverage, mutants, rtl, ir, power pass | final ECO `7_eco`, sign-off at `cf9373f`, `runs/tmu/signoff.txt`, `runs/tmu/worst_paths.txt` |
+| Flat sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: electrical (450 slice input pins over 320 ps of slew at SS, worst 1.462 ns; 5 drivers over their capacitance limit), clocks (port skew 50.24 ps at SS); slack (setup +11.0 ps SS, hold +5.1 ps FF), parasitics, rtl, drc, lvs, routing, gatesim, ir pass | merge of `7_eco`, sign-off at `cf9373f`, `runs/tmu_flat/signoff.txt`, `runs/tmu_flat/route.rst` |
 | Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold −0.4 ps (func FF), +5.2 ps (shift FF); into the slices +163.1 ps setup, +16.5 ps hold | `make tmu_flat-timing`, `runs/tmu_flat/6_final_timing.txt` |
-| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 29.35 mW with the slices as blocks; flat block 77.68 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/route.rst` |
-| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.129% VDD, 0.919% VSS at TT; flat block 1.328% VDD, 1.023% VSS (sign-off, the plan's bump map as `power.sources`); slice and top together 1.371% and 1.148% (`make check-ir-share`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/tmu_flat/ir.txt`, `runs/checks.txt` |
+| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 78.76 mW, of which the four slices 49.40 mW at the figure of their own run; flat block 78.60 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`) |
+| Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.268% VDD, 1.003% VSS at TT; flat block 1.329% VDD, 1.024% VSS (sign-off, the plan's bump map as `power.sources`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`); shares by `make check-ir-share`, `runs/checks.txt` |
 | Sensor supply-pin drop | ≤ 2% | 0.84% VDD (5.91 mV), 0.80% VSS (5.61 mV), from the flat block's IR | `make check-sensor-drop`, `runs/checks.txt` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
