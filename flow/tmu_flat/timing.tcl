@@ -66,6 +66,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $scan_enables
   set_case_analysis 0 $gate_enables
+  # SE at 1 selects SI; the scan flip-flops' Liberty checks D whatever SE
+  # holds, so the D checks go, as sign-off's shift mode has none
+  set_disable_timing -from CLK -to D [get_lib_cells */SDF*]
   puts "shift: SE held at 1 on [llength $scan_enables] scan flip-flops, at 0 on [llength $gate_enables] clock gates"
 }
 if {$spef ne ""} {
