@@ -35,6 +35,9 @@ tmu        4a3e445  6_final     +10.9     0         +5.0   ---       370  45,193
 tmu        4a3e445  sign-off    +11.0     0         −4.5   ---       0    SIGNOFF FAIL (hold, FF)
 tmu_flat   4a3e445  timing      +11.0     0         −0.4   ---       ---  102,309, 2.9% SLVT
 tmu_flat   4a3e445  sign-off    +11.0     0         −0.4   ---       0    SIGNOFF FAIL (hold, parasitics, rtl)
+tmu        cf9373f  7_eco       ---       ---       +5.1   ---       0    45,254, 2.8% SLVT, stage's reading at FF
+tmu        cf9373f  sign-off    +11.0     0         +5.1   ---       0    SIGNOFF PASS
+tmu_flat   cf9373f  sign-off    +11.0     0         +5.1   ---       0    SIGNOFF FAIL (electrical, clocks)
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -67,6 +70,11 @@ The rows of ``4a3e445`` are the top's finish stage run again on the routed datab
 route stage's SPEF), its recorded sign-off run (``tmu/signoff.txt``; the DRC column there is sign-off's
 drc, the stage's is the router's markers), and the flat block merged from it and the slice
 (``tmu_flat/route.rst``).
+
+The rows of ``cf9373f`` are the top's final ECO (``7_eco``, ``make tmu-eco`` on 12 threads with the
+scripts of ``8279c98``, on ``6_final`` of ``4a3e445``; the stage reads hold at FF on its own extraction
+and does not time setup at SS), its recorded sign-off run (``tmu/signoff.txt``) and the flat block
+merged from it by the merge of ``d9a64c9`` (``tmu_flat/signoff.txt``, ``tmu_flat/route.rst``).
 
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),

@@ -264,3 +264,31 @@ The route ended with 0 router markers, where the finish stage's route had ended 
 spacing to the rails); the cause of the difference was not traced. On its own extraction (no cut
 resistances) the stage reads hold +5.1 ps at FF and setup +252.4 ps at FF; 45,254 cells, 2.8% SLVT.
 ``7_eco`` is the top's final database (``tmu_FINAL`` in ``flow/flow.mk``, ``signoff/tmu.toml``).
+
+Sign-off of the final ECO
+-------------------------
+
+``signoff run signoff/tmu.toml --out build/signoff/tmu -j 7 --record`` on ``7_eco`` at ``cf9373f``
+(every check; 36 minutes beside the flat block's run): SIGNOFF PASS, 29 checks pass
+(``signoff.txt``, ``worst_paths.txt``, ``ir.txt``). Setup +11.0 ps at SS (``free[6]`` of the window to
+a pair register), hold +5.1 ps at FF in both modes (into a reorder-buffer macro's write data), drc (3 of
+3), routing, lvs, clocks (16 of 16), gatesim (24 of 24), bench (16 of 16), coverage, mutants, rtl, equiv,
+power 78.76 mW at TT (of which 49.40 mW are the four slices at the 12.35 mW of their own run), IR 1.268%
+VDD and 1.003% VSS at TT. Scan flush on ``7_eco.v`` with the slice's final netlist: 25 chains pass
+(``scan_flush.txt``). Clock at SS (``route_clock_tree.txt``): registers 371.1 ps mean, 74.8 ps spread;
+the slices' clock pins ``u_slice0`` 215.1 ps, ``u_slice1`` 181.8 ps, ``u_slice2`` 206.1 ps, ``u_slice3``
+181.9 ps. ``route_timing.txt`` stays the finish stage's: the final ECO's own report times FF only.
+
+Slice ports' ECO (``8_ports``), first run
+-----------------------------------------
+
+The flat block fails ``electrical`` on the fill nets (``runs/tmu_flat/route.rst``). ``make
+tmu-port-eco`` (``flow/scripts/port_eco.tcl``) times the top with the slice's views loaded with each
+input's wire (``flow/scripts/loaded_views.py``): at SS it read 32 slew and 5 capacitance misses on
+``7_eco``, where the plain views read none. Resizing the drivers alone (``repair_design``, a scratch
+session) left 21 slew misses, so the stage puts a BUFx2 beside each slice input on a net that reaches
+two or more slices or carries more than 3 fF inside the slice: 594 buffers, legalised within 3.6 um.
+Its incremental route read 26,510 violations at 60% of its first iteration, 28 minutes in, against 423
+after the whole first iteration of the final ECO; the run was stopped there. The buffers stand in the
+rows along the slices' inner edges, where every top wire to a slice pin arrives. The stage is not part
+of the top's final database.
