@@ -48,7 +48,7 @@ coverage:
 signoff:
 	$(MAKE) macro-views tmu_slice-gds
 	$(MAKE) tmu-layout
-	$(MAKE) tmu_flat-gds
+	$(MAKE) tmu_flat-merge tmu_flat-gds
 	-$(SIGNOFF) run signoff/tmu_slice.toml --out build/signoff/tmu_slice -j $(JOBS)
 	-$(SIGNOFF) run signoff/tmu.toml --out build/signoff/tmu -j $(JOBS)
 	-$(SIGNOFF) run signoff/tmu_flat.toml --out build/signoff/tmu_flat -j $(JOBS)

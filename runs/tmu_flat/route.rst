@@ -43,6 +43,25 @@ top's run): SIGNOFF FAIL, 26 checks pass, two fail.
   a chain end on a ``scan_out`` port, at 402.6 ps against the port registers' mean of 352.4 ps. The top's
   tree delivers ``u_slice0``'s clock later than the other copies' (clock record below).
 
+Clock across both levels on this merge (``make tmu_flat-clock``, ``clock_tree.txt``), late arrival
+of the rising ``clk``:
+
+==================  ===============  ===============  ===============  ===============
+Sinks               Mean, SS (ps)    Spread, SS (ps)  Mean, FF (ps)    Spread, FF (ps)
+==================  ===============  ===============  ===============  ===============
+top registers       371.1            74.8             218.6            70.7
+``u_slice0``        419.4            30.5             253.6            17.8
+``u_slice1``        386.0            30.6             223.7            17.9
+``u_slice2``        410.5            30.5             244.9            17.9
+``u_slice3``        386.4            30.6             223.9            18.0
+macros (21)         329.3            166.8            199.2            110.8
+==================  ===============  ===============  ===============  ===============
+
+The copies' registers read 10.0 ps later at SS than on the merge of ``6_final``, whose clock-pin nets
+were read apart. The west copies (``u_slice0``, ``u_slice2``) are clocked 24.1 to 33.4 ps after the
+east copies at SS; the top's tree reaches their clock pins 24.2 to 33.3 ps later (``runs/tmu/
+route_clock_tree.txt``), which the top's own sign-off, timing the slice by its view, passes.
+
 Every other check passes: slack (setup +11.0 ps at SS, hold +5.1 ps at FF, both modes), parasitics,
 rtl, drc (3 of 3; the deck on 79 of 392 windows), lvs, routing, gatesim (24 of 24), bench, coverage,
 mutants, power (78.60 mW at TT) and ir (1.329% VDD, 1.024% VSS at TT).

@@ -45,13 +45,13 @@ fill nets reach all four slices (`runs/tmu_flat/route.rst`). Figures come from t
 | Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold −0.4 ps (func FF), +5.2 ps (shift FF); into the slices +163.1 ps setup, +16.5 ps hold | `make tmu_flat-timing`, `runs/tmu_flat/6_final_timing.txt` |
 | Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 78.76 mW, of which the four slices 49.40 mW at the figure of their own run; flat block 78.60 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`) |
 | Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.268% VDD, 1.003% VSS at TT; flat block 1.329% VDD, 1.024% VSS (sign-off, the plan's bump map as `power.sources`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`); shares by `make check-ir-share`, `runs/checks.txt` |
-| Sensor supply-pin drop | ≤ 2% | 0.84% VDD (5.91 mV), 0.80% VSS (5.61 mV), from the flat block's IR | `make check-sensor-drop`, `runs/checks.txt` |
+| Sensor supply-pin drop | ≤ 2% | 0.85% VDD (5.94 mV), 0.81% VSS (5.64 mV), from the flat block's IR | `make check-sensor-drop` at `ffe8d86`, `runs/checks.txt` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
 | Channels between slices | ≤ 12 um | 10.152 um | `8556652`, `runs/checks.txt` |
-| Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; 0 of 46,399 routed signal nets have M1 to M3 metal over the sensor (routed top) | `runs/checks.txt` |
-| SLVT share | ≤ 28% a level | slice 3.0%, top 2.8%, flat 2.9% (routed) | `runs/checks.txt` |
-| Alert path, sensor to flop A to `tap_ready` | one cycle each hop | +721.0 ps and +781.8 ps at SS (routed top, extracted parasitics, propagated clocks); flat +659.8 ps | `make check-alert`, `runs/checks.txt`; `runs/tmu_flat/6_final_timing.txt` |
+| Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; 0 of 46,460 routed signal nets have M1 to M3 metal over the sensor (routed top `7_eco`) | `runs/checks.txt` |
+| SLVT share | ≤ 28% a level | slice 3.0%, top 2.8% (`7_eco`), flat 2.9% (routed) | `make check-slvt` at `ffe8d86`, `runs/checks.txt` |
+| Alert path, sensor to flop A to `tap_ready` | one cycle each hop | +721.0 ps and +781.8 ps at SS (routed top `7_eco`, extracted parasitics, propagated clocks); flat +659.8 ps | `make check-alert` at `ffe8d86`, `runs/checks.txt`; `runs/tmu_flat/6_final_timing.txt` |
 | Coverage, top bench | 90% lines and branches | 100% (524 lines), 100% (162 branches) | `86d815c`, `make coverage` |
 | Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `315cba6` (bench) on the RTL of `86d815c`, `make mutants` |
 
@@ -69,8 +69,8 @@ failing test that calls for it. CI runs coverage from the freeze on.
 | Level | Planned cells | Synthesis (ORFS) | Placed | After the clock tree, or routed |
 |---|---|---|---|---|
 | `tmu_slice` | 22,000 | 13,328 (RVT 10,771, LVT 2,557) | 13,536 | 14,279 routed |
-| `tmu` (top logic) | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 45,193 routed (2.8% SLVT) |
-| whole block | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 102,309 routed (flat block) |
+| `tmu` (top logic) | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 45,254 routed (2.8% SLVT) |
+| whole block | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 102,370 routed (flat block) |
 
 Synthesis and placement counts come from the release build at `8556652` (the RTL of the freeze); routed
 counts from the clean build at `dab5234` (the top's finish stage at `4a3e445`, `make check-slvt`). Cell counts leave out taps,
@@ -89,8 +89,8 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
   (commit `d9952b4`): 100% of lines and branches, mutants 30 of 30 and 20 of 20.
 - `make check-fold`: the tile-index fold is checked exhaustively and fails on the obvious fold.
 - `make scan-flush`: a shift through every chain of a netlist. Passes on the signed-off slice's final
-  netlist (4 chains, clean build at `dab5234`) and on the top's final netlist with the slice's final
-  netlist in each copy (25 chains, 1,510 shift cycles; finish stage at `4a3e445`)
+  netlist (4 chains, clean build at `dab5234`) and on the top's final netlist (`7_eco.v`) with the
+  slice's final netlist in each copy (25 chains, 1,510 shift cycles; run at `01dc282`)
   (`runs/tmu_slice/scan_flush.txt`, `runs/tmu/scan_flush.txt`).
   `make reset-x`: a four-state simulation in Icarus in which no control output is unknown after reset;
   passes on both levels' netlists. `make netlist-selftest` shows both fail on planted faults.
@@ -102,8 +102,11 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
   figures are unchanged. No recorded top sign-off run has gatesim yet.
 - Sign-off of the slice: `SIGNOFF PASS tmu_slice`, every check in both modes (clean build at `dab5234`,
   `runs/tmu_slice/signoff.txt`).
-- Sign-off of the top, every check in both modes, on its final database (`runs/tmu/signoff.txt`):
-  gatesim 24 of 24, bench 16 of 16, coverage, mutants, rtl and equiv pass; `slack` fails on hold at FF.
+- Sign-off of the top: `SIGNOFF PASS tmu`, every check in both modes, on its final ECO (`7_eco`, run at
+  `cf9373f`, `runs/tmu/signoff.txt`): gatesim 24 of 24, bench 16 of 16, coverage, mutants, rtl, equiv and
+  drc pass.
+- Sign-off of the flat block, every check in both modes (`runs/tmu_flat/signoff.txt`): 26 checks pass,
+  slack, parasitics, rtl and drc among them; `electrical` and `clocks` fail (see Open).
 - `make model`: Rumur models of the link and window (`doc/protocol_check.rst`); outside CI.
 - Mutants at `tmu` (`make mutants` at `315cba6`, RTL of the freeze `86d815c`): 29 of 30 in the
   whole-design draw, 20 of 20 in the control draw. The bankpattern run compares the edge at which each warp's
@@ -163,7 +166,9 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make early` | `signoff run --early`: slice on its placed database, top on its netlist |
 | `make checks` | every own check on the newest databases |
 | `make checks-selftest` | each own check fails on its planted bad input |
-| `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (not yet run to a database) |
+| `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
+| `make tmu-port-eco` | the slice ports' ECO on `7_eco`: the slice's views loaded with each input's wire, a buffer beside each shared or heavy slice input (`8_ports`; its first run was stopped, not part of the final database) |
+| `make tmu_flat-clock`, `make runs/tmu_flat/route.png` | flat clock report across both levels; flat layout picture |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
 
@@ -183,11 +188,14 @@ Closed:
   `runs/tmu_slice/signoff.txt`); chain flush on its final netlist.
 - Top: floorplan recomputed from the measured top area (45.9 um spine, 5.616 um end strips), placement,
   scan stitch (25 chains), clock tree, global route without overflow (DR-7, `runs/tmu/congestion.png`),
-  detailed route, finish stage with Vt swaps and an ECO, GDS, and a full sign-off run recorded in both
-  modes in which every check but `slack` passes (`runs/tmu/signoff.txt`); chain flush on its final
-  netlist.
-- Flat block: merged routed layout and GDS, flat timing with extracted parasitics across both levels in
-  both modes, and a sign-off run (`runs/tmu_flat/route.rst`).
+  detailed route, finish stage with Vt swaps and an ECO, final ECO that times hold as sign-off does
+  (61 hold buffers, route with 0 violations), GDS, and `SIGNOFF PASS` in both modes (setup +11.0 ps at
+  SS, hold +5.1 ps at FF; `runs/tmu/signoff.txt`); chain flush on its final netlist.
+- Flat block: merged routed layout and GDS in which every top-to-slice net reads as one net
+  (`parasitics` passes), flat timing with extracted parasitics across both levels in both modes
+  (`runs/tmu_flat/6_final_timing.txt`), a clock report across both levels, and a recorded sign-off run
+  in which 26 checks pass (`runs/tmu_flat/route.rst`). `rtl` passes with a `[[retimed]]` entry for the
+  reorder buffer's counts, which synthesis packs into two words.
 - Power grids to M9 with the plan's bump map as `power.sources`; IR of each level and of the flat block.
 - Own checks on the routed databases: SLVT share, slice utilisation, outline, channels, sensor halo and
   M1–M3 blockage, sensor supply-pin drop from the flat IR, IR shares, alert path, floorplan targets
@@ -195,30 +203,29 @@ Closed:
 
 Open (signoff/pending lists each):
 
-- Top hold at FF: −4.5 ps on 8 input endpoints (`fill_data` to the intake), sign-off's `slack`. The
-  finish stage's sessions read the SDC before the parasitics, so `at_mean_arrival` picks its register on
-  an unannotated tree (`u_back/u_return_xbar/g_stage[4].lane[13]`, 198.5 ps at FF) where sign-off picks
-  `u_front.u_request_xbar/slice_req_frac[15]` (187.4 ps); the finish ECO's hold repair then stopped
-  9.5 ps short. `make tmu-eco` times hold at FF as sign-off does (it read −4.5 ps on `6_final`, sign-off's
-  figure, and put in 61 hold buffers). Its first run extracted in the routing session, which dropped the
-  router's patches: the incremental route read 2.56 million violations and crashed. The fix (extraction
-  in a session of its own, commit `8279c98`) is running; its database is not yet judged, so the finish
-  stage's database stays the top's final one.
-- Flat sign-off: `parasitics` fails on the 1,639 nets that join the top to a slice pin (the merge writes
-  their three parts as paths with no common point); `rtl` fails on 2,414 registers and 12 bank inputs,
-  cause not found; hold −0.42 ps at FF. Every other check passes in the recorded run, drc included.
-- Flat timing in shift mode stops at `u_slice0`: no timed path leaves a slice for a top register in
-  shift mode, and `flow/tmu_flat/timing.tcl` requires one.
+- Flat `electrical`: 450 pins over the 320 ps slew limit at SS (the worst `u_slice1/input42/A`,
+  1.462 ns) on 117 of the 136 fill nets, and 5 drivers over their capacitance limit (119.2 fF of
+  92.16). The slice's views give each input only its cells' pin capacitance (0.52 fF on
+  `fill_data[122]`) where the routed slice carries up to 14.41 fF of wire behind the pin, and each fill
+  net reaches all four slices from one top buffer. The top alone reads no miss. The port ECO
+  (`make tmu-port-eco`: loaded views, a buffer beside each shared or heavy slice input, 594 buffers)
+  was stopped at 26,510 route violations in its first iteration; the buffers crowd the rows along the
+  slices' inner edges. What is left to try: views with each input's wire load (`flow/scripts/
+  loaded_views.py`) from the top's synthesis on, so that placement and repair size and spread the fill
+  drivers; or one fill register a slice in the RTL, called for by this report.
+- Flat `clocks`: port skew 50.24 ps of 50 at SS in func, on `u_slice0`'s chain end at a `scan_out`
+  port. The top's tree reaches the west copies' clock pins 24.2 to 33.3 ps after the east copies'; the
+  top's own check passes on the slice's view.
 - The flow's own stage reports at FF after an ECO are read on the route stage's SPEF:
   `extract_parasitics` annotates one corner of a session with several (slice: +15.2 ps against
-  sign-off's +5.7 ps, `runs/tmu_slice/backend.rst`).
-- The finish ECO's incremental route on the top hit DRT-1231 (a pin without access point,
-  `u_back/u_accumulate.g_slot[0].warp[1]$_DFF_P_/D`) in two runs; destroying that net's wires and routing
-  again passed, and the route ended after 64 iterations with 370 router markers, which sign-off's
-  routing and drc do not count. The finish stage took 2 h 1 min on 12 threads.
+  sign-off's +5.7 ps, `runs/tmu_slice/backend.rst`). The final ECO reads the SDC after the parasitics
+  and one corner a session; the finish stage does not.
+- The top's finish stage took 2 h 1 min on 12 threads; its route ended with 370 router markers, which
+  sign-off's routing and drc do not count; the final ECO's route ended with none.
 - IR-drop shares (review case R2-5): the locked limits give 3% to each level, and a configuration cannot
   tighten a locked limit (`signoff validate` refuses it). The shares of 1.0% (slice) and 2.0% (top) are held
-  by `make check-ir-share` (slice 0.242%, top 1.129%).
+  by `make check-ir-share` (slice 0.242%, top 1.268%).
 - The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
 - One surviving mutant at `tmu`, the slice return register's load enable (see Verification).
-- Hold at FF has little margin: the slice signs off at +5.7 ps (an input, `fill_data[119]`).
+- Hold at FF has little margin: the slice signs off at +5.7 ps (an input, `fill_data[119]`), the top at
+  +5.1 ps.
