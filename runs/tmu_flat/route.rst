@@ -43,6 +43,30 @@ top's run): SIGNOFF FAIL, 26 checks pass, two fail.
   a chain end on a ``scan_out`` port, at 402.6 ps against the port registers' mean of 352.4 ps. The top's
   tree delivers ``u_slice0``'s clock later than the other copies' (clock record below).
 
+Flat timing on this merge (``make tmu_flat-timing`` at ``ffe8d86``, ``6_final_timing.txt``; one
+session a mode and corner on the flat SPEF, the SDC read after it, propagated clocks): every item passes.
+
+======================================  ============  ==============================================
+Check                                   Slack         Worst path
+======================================  ============  ==============================================
+setup, func, SS                         +11.0 ps      window ``free[6]`` to a pair register
+hold, func, FF                          +5.1 ps       return crossbar to its stage 4 (SI)
+setup into the slices, func, SS         +108.3 ps     ``slice_fill_data[122]`` to ``u_slice1``
+setup out of the slices, func, SS       +99.5 ps      ``u_slice0`` chain end to ``scan_out[1]``
+hold into the slices, func, FF          +16.4 ps      ``slice_req_valid[2]`` to ``u_slice0``
+hold out of the slices, func, FF        +51.6 ps      ``u_slice3`` to the return crossbar
+flop A to ``tap_ready``, func           +659.8 ps setup at SS, +93.3 ps hold at FF
+hold, shift, SS / FF                    +17.5 ps / +5.0 ps (``scan_in[22]`` to the reorder buffer)
+setup into and out of the slices,       +7,609.1 ps / +7,579.0 ps
+shift, SS
+hold into and out of the slices,        +30.7 ps / +117.8 ps
+shift, FF
+======================================  ============  ==============================================
+
+Setup into the slices fell from +163.1 ps to +108.3 ps at SS against the merge of ``6_final``: the fill
+nets now carry the slices' wire. The shift sessions hold the scan flip-flops' SE at 1 and the gates'
+SE at 0, and leave out the scan flip-flops' D checks (``flow/tmu_flat/timing.tcl``).
+
 Clock across both levels on this merge (``make tmu_flat-clock``, ``clock_tree.txt``), late arrival
 of the rising ``clk``:
 

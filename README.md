@@ -42,7 +42,7 @@ fill nets reach all four slices (`runs/tmu_flat/route.rst`). Figures come from t
 | Top on the clean build's routed top without its ECO (scratch sign-off run, no drc) | ≥ 0; limits | setup −24.6 ps (SS, 20 endpoints), hold −3.5 ps (FF, 14 endpoints, `fill_data[110]` input), 25 pins over 0.32 ns of slew; clocks (clock slew) 16 of 16, gatesim 24 of 24, lvs, routing, grid, ir and power pass | `dab5234` route, `runs/tmu/route_signoff_scratch.txt` |
 | Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +11.0 ps (SS), hold +5.1 ps (FF); drc, routing, lvs, clocks, gatesim, bench, coverage, mutants, rtl, ir, power pass | final ECO `7_eco`, sign-off at `cf9373f`, `runs/tmu/signoff.txt`, `runs/tmu/worst_paths.txt` |
 | Flat sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: electrical (450 slice input pins over 320 ps of slew at SS, worst 1.462 ns; 5 drivers over their capacitance limit), clocks (port skew 50.24 ps at SS); slack (setup +11.0 ps SS, hold +5.1 ps FF), parasitics, rtl, drc, lvs, routing, gatesim, ir pass | merge of `7_eco`, sign-off at `cf9373f`, `runs/tmu_flat/signoff.txt`, `runs/tmu_flat/route.rst` |
-| Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold −0.4 ps (func FF), +5.2 ps (shift FF); into the slices +163.1 ps setup, +16.5 ps hold | `make tmu_flat-timing`, `runs/tmu_flat/6_final_timing.txt` |
+| Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold +5.1 ps (func FF), +5.0 ps (shift FF); into the slices +108.3 ps setup (SS), +16.4 ps hold (FF); out of them +99.5 ps setup, +51.6 ps hold | `make tmu_flat-timing` at `ffe8d86` on the merge of `7_eco`, `runs/tmu_flat/6_final_timing.txt` |
 | Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 78.76 mW, of which the four slices 49.40 mW at the figure of their own run; flat block 78.60 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`) |
 | Static IR drop | 3% a rail, shared 1.0% slice, 2.0% top | slice 0.242% VDD, 0.229% VSS at TT; top 1.268% VDD, 1.003% VSS at TT; flat block 1.329% VDD, 1.024% VSS (sign-off, the plan's bump map as `power.sources`) | `runs/tmu_slice/ir.txt`, `runs/tmu/ir.txt`, `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`); shares by `make check-ir-share`, `runs/checks.txt` |
 | Sensor supply-pin drop | ≤ 2% | 0.85% VDD (5.94 mV), 0.81% VSS (5.64 mV), from the flat block's IR | `make check-sensor-drop` at `ffe8d86`, `runs/checks.txt` |
