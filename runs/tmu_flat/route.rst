@@ -55,12 +55,14 @@ setup into the slices, func, SS         +108.3 ps     ``slice_fill_data[122]`` t
 setup out of the slices, func, SS       +99.5 ps      ``u_slice0`` chain end to ``scan_out[1]``
 hold into the slices, func, FF          +16.4 ps      ``slice_req_valid[2]`` to ``u_slice0``
 hold out of the slices, func, FF        +51.6 ps      ``u_slice3`` to the return crossbar
-flop A to ``tap_ready``, func           +659.8 ps setup at SS, +93.3 ps hold at FF
-hold, shift, SS / FF                    +17.5 ps / +5.0 ps (``scan_in[22]`` to the reorder buffer)
-setup into and out of the slices,       +7,609.1 ps / +7,579.0 ps
-shift, SS
-hold into and out of the slices,        +30.7 ps / +117.8 ps
-shift, FF
+setup, flop A to ``tap_ready``, SS      +659.8 ps     ``u_alert.intake_stop`` to the intake
+hold, flop A to ``tap_ready``, FF       +93.3 ps      the same path
+hold, shift, SS                         +17.5 ps      ``scan_in[22]`` to the reorder buffer (SI)
+hold, shift, FF                         +5.0 ps       ``scan_in[22]`` to the reorder buffer (SI)
+setup into the slices, shift, SS        +7,609.1 ps   ``scan_in[5]`` to ``u_slice1``
+setup out of the slices, shift, SS      +7,579.0 ps   ``u_slice0`` chain end to ``scan_out[1]``
+hold into the slices, shift, FF         +30.7 ps      ``scan_in[11]`` to ``u_slice2``
+hold out of the slices, shift, FF       +117.8 ps     ``u_slice3`` chain end to ``scan_out[14]``
 ======================================  ============  ==============================================
 
 Setup into the slices fell from +163.1 ps to +108.3 ps at SS against the merge of ``6_final``: the fill
@@ -117,14 +119,16 @@ setup into the slices, func, SS         +163.1 ps     request crossbar to ``u_sl
 setup out of the slices, func, SS       +126.0 ps     ``u_slice0`` chain end to ``scan_out[3]``
 hold into the slices, func, FF          +16.5 ps      ``slice_fill_valid[0]`` to ``u_slice0``
 hold out of the slices, func, FF        +34.4 ps      ``u_slice3`` to the return crossbar
-flop A to ``tap_ready``, func, SS/FF    +659.8 ps / +93.3 ps (hold)
+flop A to ``tap_ready``, func, SS       +659.8 ps     setup
+flop A to ``tap_ready``, func, FF       +93.3 ps      hold
 setup, shift, SS                        +121.9 ps     ``rst_n`` to the reset synchroniser
-hold, shift, SS / FF                    +17.5 ps / +5.2 ps
+hold, shift, SS                         +17.5 ps
+hold, shift, FF                         +5.2 ps
 ======================================  ============  ======================================
 
-The shift sessions stop at ``u_slice0`` with "no setup path out of u_slice0" (SS) and "no hold path
-out of u_slice0" (FF): in shift mode no timed path leaves a slice for a top register, and the script
-requires one. The shift figures across the slices' boundaries are therefore missing; the target
+The shift sessions stopped at ``u_slice0`` with "no setup path out of u_slice0" (SS) and "no hold path
+out of u_slice0" (FF): behind a clock gate whose SE was held at 1 no register was timed (fixed at
+``01dc282``, above). The shift figures across the slices' boundaries are therefore missing; the target
 fails (exit 2).
 
 Clock across both levels
