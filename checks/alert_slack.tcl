@@ -30,8 +30,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set_propagated_clock [all_clocks]
+  # extract_parasitics alone leaves the timer without wires (report_net
+  # reads 0.00 fF of wire), so the extraction goes through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $database]_alert.spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted parasitics, propagated clocks"
 } else {
   estimate_parasitics -placement

@@ -44,7 +44,7 @@ $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.hash
 
 # the layout streamed with the cells' and macros' GDS; the klayout
 # technology finds its LEFs from the DEF's folder
-$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/7_eco.gds $(FLOW_BUILD)/$(1)/8_ports.gds: $(FLOW_BUILD)/$(1)/%.gds: $(FLOW_BUILD)/$(1)/%.odb $(3)
+$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/7_eco.gds: $(FLOW_BUILD)/$(1)/%.gds: $(FLOW_BUILD)/$(1)/%.odb $(3)
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(2) \
 	  --reference-dir $(FLOW_BUILD)/$(1)
@@ -76,12 +76,23 @@ runs/$(1)/congestion.png runs/$(1)/congestion.txt &: $(FLOW_BUILD)/$(1)/5_3_grt.
 	$(FLOW_PYTHON) flow/scripts/congestion.py $(FLOW_BUILD)/$(1)/reports/5_3_grt_congestion.csv \
 	  runs/$(1)/congestion.png runs/$(1)/congestion.txt
 
-# the worst setup path, then the worst hold path at FF and at SS
-runs/$(1)/route_timing.txt: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb
+# the final database extracted as sign-off extracts it, in a session of
+# its own, for the level's reports and timing views
+$(FLOW_BUILD)/$(1)/$($(1)_FINAL)_cuts.spef: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb flow/scripts/extract_cuts.tcl flow/scripts/cuts.tcl
+	FLOW_EXTRACT_STAGE=$($(1)_FINAL) $$($(1)_STAGE) flow/scripts/extract_cuts.tcl > $(FLOW_BUILD)/$(1)/$($(1)_FINAL)_cuts.log 2>&1
+
+# the final database's timing on that extraction, one corner a session
+$(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_SS.txt $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_FF.txt: \
+  $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_%.txt: $(FLOW_BUILD)/$(1)/$($(1)_FINAL)_cuts.spef flow/scripts/report_extracted.tcl
+	FLOW_REPORT_STAGE=$($(1)_FINAL) FLOW_CORNER=$$* $$($(1)_STAGE) flow/scripts/report_extracted.tcl \
+	  > $(FLOW_BUILD)/$(1)/$($(1)_FINAL)_report_$$*.log 2>&1
+
+# the worst setup path at SS, then the worst hold path at FF and at SS
+runs/$(1)/route_timing.txt: $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_SS.txt $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_FF.txt
 	mkdir -p $$(dir $$@)
 	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_timing.txt > $$@
-	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_corners.txt >> $$@
-	sed -n '/Corner: SS/,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_corners.txt | sed -n '1,/slack (/p' >> $$@
+	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_FF.txt >> $$@
+	sed -n '1,/slack (/p' $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_SS.txt >> $$@
 
 # the routed layout picture: cells, signal layers M2 to M4 and the straps
 runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb flow/scripts/picture.py
@@ -91,7 +102,7 @@ runs/$(1)/route.png: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).odb flow/scripts/picture.p
 	klayout -zz -rd def_file=$(FLOW_BUILD)/$(1)/$($(1)_FINAL).def -rd macro_lefs="$(2)" -rd routes=1 -rd image_file=$$@ \
 	  -rd width=1600 -rd height=$(5) -r flow/scripts/picture.py > $(FLOW_BUILD)/$(1)/route_picture.log 2>&1
 
-.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-route-clock-report $(1)-backend-runs $(1)-layout
+.PHONY: $(1)-stitch $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-clock-report $(1)-route-clock-report $(1)-backend-runs $(1)-layout $(1)-final-report
 $(1)-stitch: $(FLOW_BUILD)/$(1)/5_1_stitch.odb
 $(1)-cts: $(FLOW_BUILD)/$(1)/5_2_cts.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/5_3_grt.odb
@@ -99,6 +110,7 @@ $(1)-route: $(FLOW_BUILD)/$(1)/5_4_route.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/6_final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/6_final.gds
 $(1)-layout: $(FLOW_BUILD)/$(1)/$($(1)_FINAL).gds
+$(1)-final-report: $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_SS.txt $(FLOW_BUILD)/$(1)/reports/$($(1)_FINAL)_FF.txt
 $(1)-clock-report: $(FLOW_BUILD)/$(1)/reports/5_2_cts_clock.txt
 $(1)-route-clock-report: runs/$(1)/route_clock_tree.txt
 $(1)-backend-runs: runs/$(1)/clock_tree.txt runs/$(1)/route_clock_tree.txt runs/$(1)/congestion.png runs/$(1)/route_timing.txt runs/$(1)/route.png
@@ -118,33 +130,6 @@ $(FLOW_BUILD)/tmu/7_eco.odb: $(FLOW_BUILD)/tmu/7_eco.hash $(FLOW_BUILD)/tmu/6_fi
 
 .PHONY: tmu-eco
 tmu-eco: $(FLOW_BUILD)/tmu/7_eco.odb
-
-# the slice's views with each input's routed wire load, from the slice's
-# final database extracted as sign-off extracts it
-$(FLOW_BUILD)/tmu_slice/6_final_cuts.spef: $(FLOW_BUILD)/tmu_slice/6_final.odb flow/scripts/extract_cuts.tcl flow/scripts/cuts.tcl
-	FLOW_EXTRACT_STAGE=6_final $(tmu_slice_STAGE) flow/scripts/extract_cuts.tcl > $(FLOW_BUILD)/tmu_slice/6_final_cuts.log 2>&1
-
-TMU_SLICE_LOADED = $(FLOW_BUILD)/tmu_slice/views/loaded
-$(TMU_SLICE_LOADED)/input_loads.tsv: $(FLOW_BUILD)/tmu_slice/6_final_cuts.spef $(FLOW_BUILD)/tmu_slice/views.hash \
-  flow/scripts/loaded_views.py
-	python3 flow/scripts/loaded_views.py $< $(TMU_SLICE_LOADED) \
-	  $(foreach corner,ss tt ff,$(FLOW_BUILD)/tmu_slice/views/tmu_slice_$(corner).lib) > $(TMU_SLICE_LOADED).log 2>&1
-
-# the top's slice ports' ECO on its final ECO: a buffer beside each heavy
-# or shared slice input
-TMU_PORT_SCRIPTS = flow/scripts/port_eco.tcl flow/scripts/eco.tcl flow/scripts/cuts.tcl flow/scripts/extract_cuts.tcl \
-  flow/tmu/finish_settings.tcl
-$(FLOW_BUILD)/tmu/8_ports.hash: $(FLOW_BUILD)/tmu/7_eco.odb $(TMU_SLICE_LOADED)/input_loads.tsv FORCE
-	$(call flow_stamp,$(filter-out FORCE,$^) $(tmu_BACKEND) $(TMU_PORT_SCRIPTS))
-
-$(FLOW_BUILD)/tmu/7_eco_cuts.spef: $(FLOW_BUILD)/tmu/8_ports.hash
-	FLOW_EXTRACT_STAGE=7_eco $(tmu_STAGE) flow/scripts/extract_cuts.tcl > $(FLOW_BUILD)/tmu/7_eco_cuts.log 2>&1
-
-$(FLOW_BUILD)/tmu/8_ports.odb: $(FLOW_BUILD)/tmu/8_ports.hash $(FLOW_BUILD)/tmu/7_eco_cuts.spef
-	FLOW_ECO_STAGE=8_ports FLOW_ECO_INPUT=7_eco $(tmu_STAGE) flow/scripts/port_eco.tcl > $(FLOW_BUILD)/tmu/8_ports.log 2>&1
-
-.PHONY: tmu-port-eco
-tmu-port-eco: $(FLOW_BUILD)/tmu/8_ports.odb
 
 # the banks have no GDS of their own
 $(eval $(call backend_level,tmu_slice,$(TMU_SLICE_MACROS),,fakeram.*,600))

@@ -63,7 +63,7 @@ $(FLOW_BUILD)/$(1)/4_gpl.odb: $(FLOW_BUILD)/$(1)/4_gpl.hash
 	$$($(1)_STAGE) flow/scripts/global_place.tcl > $(FLOW_BUILD)/$(1)/4_gpl.log 2>&1
 
 $(FLOW_BUILD)/$(1)/5_dpl.hash: $(FLOW_BUILD)/$(1)/4_gpl.odb FORCE
-	$$(call flow_stamp,$$< $$($(1)_COMMON) flow/scripts/detail_place.tcl)
+	$$(call flow_stamp,$$< $$($(1)_COMMON) flow/scripts/detail_place.tcl flow/scripts/port_buffers.tcl)
 
 $(FLOW_BUILD)/$(1)/5_dpl.odb: $(FLOW_BUILD)/$(1)/5_dpl.hash
 	$$($(1)_STAGE) flow/scripts/detail_place.tcl > $(FLOW_BUILD)/$(1)/5_dpl.log 2>&1
@@ -106,13 +106,15 @@ TMU_SLICE_MACROS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 $(eval $(call flow_level,tmu_slice,$(TMU_SLICE_RTL),flow/tmu_slice/floorplan.tcl flow/tmu_slice/pdn.tcl flow/tmu_slice/pins.tcl,$(TMU_SLICE_MACROS),600))
 
 # the slice's abstract and timing models for the top, one corner a session;
-# views of a stage with a clock tree keep its arcs
+# views of a stage with a clock tree keep its arcs, and views of the routed
+# slice read its extraction, so that each input's capacitance holds its wire
 TMU_SLICE_VIEW_STAGE ?= 6_final
 TMU_SLICE_VIEW_CLOCK_TREE ?= 1
 TMU_SLICE_VIEWS = $(addprefix $(FLOW_BUILD)/tmu_slice/views/,tmu_slice.lef tmu_slice_ss.lib tmu_slice_tt.lib tmu_slice_ff.lib)
+TMU_SLICE_VIEW_SPEF = $(if $(filter 6_final,$(TMU_SLICE_VIEW_STAGE)),$(FLOW_BUILD)/tmu_slice/6_final_cuts.spef)
 
-$(FLOW_BUILD)/tmu_slice/views.hash: $(FLOW_BUILD)/tmu_slice/$(TMU_SLICE_VIEW_STAGE).odb FORCE
-	$(call flow_stamp,$< $(tmu_slice_COMMON) flow/scripts/write_views.tcl)
+$(FLOW_BUILD)/tmu_slice/views.hash: $(FLOW_BUILD)/tmu_slice/$(TMU_SLICE_VIEW_STAGE).odb $(TMU_SLICE_VIEW_SPEF) FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(tmu_slice_COMMON) flow/scripts/write_views.tcl)
 
 $(TMU_SLICE_VIEWS) &: $(FLOW_BUILD)/tmu_slice/views.hash
 	for corner in SS TT FF; do \

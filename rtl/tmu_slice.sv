@@ -125,6 +125,11 @@ module tmu_slice (
       .ret_valid(ret_valid[b]),
       .ret_data (ret_data[68*b +: 68])
     );
+
+    // a bank's partials change only with their valid; reset loads zero, so
+    // the check starts one edge after reset ends
+    ret_data_holds: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(rst_n) && !ret_valid[b] |-> $stable(ret_data[68*b +: 68]));
   end
 
   // the top issues a fill only when no read of this slice is in the same cycle

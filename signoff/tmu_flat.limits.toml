@@ -1,10 +1,10 @@
 # Limits of the assembled Indus-TMU block read flat (tmu_flat), from the Indus-TMU requirements.
 kind = "block"
 kit = "asap7"
-cells = 208000                     # ceiling: twice the planned 104,000 cells of the whole block (section 1)
+cells = 95000                      # planned cells of the whole block: four slices of 13,500 and 41,000 of top logic; size allows 1.5 times
 
 [limits]
-ir_drop_pct = 3.0                  # static IR drop per rail (section 4)
+ir_drop_pct = 3.0                  # static IR drop per rail, both levels together (section 4)
 
 [routing]
 top_layer = "M7"                   # the top routes up to M7 (section 4)
@@ -93,3 +93,9 @@ max = 20
 [[goal]]
 figure = "bench_alert_stop_cycles" # clock edges from the sensor's alert to the first edge without tap intake
 max = 3
+
+# Outline (section 4): 2:1, west to east, from the slices at 54% utilization at RTL freeze
+# with 10.152 um channels and the spine that the top's area needs (273.672 x 136.620 um).
+[[goal]]
+figure = "die_area_um2"
+max = 37390.0

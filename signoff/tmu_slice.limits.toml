@@ -2,10 +2,10 @@
 # The slice's port budgets are derived from the top and stand in signoff/tmu_slice.toml.
 kind = "block"
 kit = "asap7"
-cells = 44000                      # ceiling: twice the planned 22,000 cells of one slice (section 1)
+cells = 13500                      # planned cells of one slice, corrected from the first synthesis at W = 16 (13,328); size allows 1.5 times
 
 [limits]
-ir_drop_pct = 3.0                  # static IR drop per rail (section 4)
+ir_drop_pct = 1.0                  # the slice's share of the 3% static IR drop per rail; the top holds 2.0% (section 4: the levels' drops add)
 
 [routing]
 top_layer = "M6"                   # slices route on M1 to M6 (section 4)
@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 1.0                    # core clock 1.0 GHz (section 3)
 uncertainty_ns = [0.008, 0.030]
+
+# Outline (section 4): the slice at 54% utilization at RTL freeze, as placed.
+[[goal]]
+figure = "die_area_um2"
+max = 5722.0

@@ -1,4 +1,7 @@
 source flow/$level/backend_settings.tcl
+if {![info exists setup_repair_options]} {
+  set setup_repair_options {}
+}
 
 # a database after the clock tree, with the slow corner for setup and the
 # slow and fast corners for hold; macros have one view, read at both

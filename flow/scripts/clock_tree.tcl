@@ -25,7 +25,7 @@ detailed_placement
 read_clocked_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $clock_tree_setup_margin -repair_tns $setup_repair_share
+repair_timing -setup {*}$setup_repair_options -setup_margin $clock_tree_setup_margin -repair_tns $setup_repair_share
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement
 check_placement -verbose

@@ -59,8 +59,5 @@ save_stage 7_eco
 write_def $level_build/7_eco.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $level_build/7_eco.v
 
-# hold on the ECO's own extraction, counted without filler
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-remove_fillers
-report_stage 7_eco
-report_hold 7_eco
+# the stage's timing comes from its own extraction, one corner a session
+# (flow/scripts/report_extracted.tcl)

@@ -30,7 +30,7 @@ if {$slow || $fast || $slews > 0} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -setup {*}$setup_repair_options -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
   set locked [lock_unchanged $snapshot]
   detailed_placement
@@ -54,8 +54,5 @@ save_stage 6_final
 write_def $level_build/6_final.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $level_build/6_final.v
 
-# timing on the extracted routes, counted without filler
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-remove_fillers
-report_stage 6_final
-report_corners 6_final
+# the stage's timing comes from its own extraction, one corner a session
+# (flow/scripts/report_extracted.tcl)

@@ -18,7 +18,7 @@ if {[info exists route_slew_margin]} {
 repair_design {*}$design_margins
 reroute_moved
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $setup_repair_share
+repair_timing -setup {*}$setup_repair_options -setup_margin $route_setup_margin -repair_tns $setup_repair_share
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 reroute_moved
 

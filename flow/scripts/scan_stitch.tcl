@@ -80,10 +80,16 @@ proc drive_scan_out {port last} {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     error "$port is not driven by its port buffer"
   }
-  set input [[$driver getInst] findITerm A]
+  # the port buffer is held at its pin (flow/scripts/port_buffers.tcl)
+  # and is let go only while its input moves
+  set buffer [$driver getInst]
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
   set tie_net [$input getNet]
   $input disconnect
   $input connect [[$last findITerm QN] getNet]
+  $buffer setDoNotTouch $held
   if {[llength [$tie_net getITerms]] == 1} {
     set tie [[$tie_net getFirstOutput] getInst]
     odb::dbInst_destroy $tie

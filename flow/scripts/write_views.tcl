@@ -19,9 +19,13 @@ if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
 
-# parasitics extracted from the routes once there are routes
+# Parasitics of a routed stage come from its extraction in a session of its
+# own (flow/scripts/extract_cuts.tcl). extract_parasitics here would leave
+# the timer without wires: the first views gave fill_data[122] its cells'
+# 0.52 fF where its routed net carries 14.41 fF, and every arc lacked its
+# wire delay.
 if {[grt::have_detailed_routes]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $level_build/${stage}_cuts.spef
 } else {
   estimate_parasitics -placement
 }

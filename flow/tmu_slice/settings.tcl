@@ -16,6 +16,14 @@ set macro_halo 1.0
 # ports on the spine edge, inner half, clear of the channel edge
 set port_edge_clearance 10.0
 
+# every port's buffer stands at its pin, so that the top's drivers see the
+# same load in all four placements
+set port_buffers_at_pins 1
+
+# gate cloning would copy a held port buffer onto its port net (ODB-0373
+# on req_corner[7] in the first such run), so setup repair does without it
+set setup_repair_options {-skip_gate_cloning}
+
 # placement; repair aims this far above zero slack
 set setup_margin 40
 set place_density 0.62
