@@ -9,11 +9,9 @@ RTL_FROZEN ?= 0
 CHECKS_SLICE_DATABASE ?=
 CHECKS_TOP_DATABASE ?=
 CHECKS_IR ?= build/signoff/tmu_flat/ir
-CHECKS_SLICE_REPORT ?= build/signoff/tmu_slice/report.json
-CHECKS_TOP_REPORT ?= build/signoff/tmu/report.json
 
 CHECKS = check-slvt check-utilisation check-outline check-channels check-sensor-halo \
-  check-sensor-wires check-sensor-drop check-ir-share check-alert check-floorplan
+  check-sensor-wires check-sensor-drop check-alert check-floorplan
 
 .PHONY: checks checks-selftest $(CHECKS)
 
@@ -62,12 +60,6 @@ check-sensor-wires:
 check-sensor-drop:
 	@mkdir -p $(CHECKS_BUILD)
 	@set -o pipefail; python3 checks/sensor_drop.py --ir $(CHECKS_IR) 2>&1 | tee $(CHECKS_BUILD)/sensor_drop.log
-
-# needs the sign-off runs of the slice and the top; fails without them
-check-ir-share:
-	@mkdir -p $(CHECKS_BUILD)
-	@set -o pipefail; python3 checks/ir_share.py --slice $(CHECKS_SLICE_REPORT) --top $(CHECKS_TOP_REPORT) 2>&1 \
-	  | tee $(CHECKS_BUILD)/ir_share.log
 
 # the whole timing report goes to the log, the verdicts to the screen
 check-alert:

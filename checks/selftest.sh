@@ -94,14 +94,6 @@ expect drop_high '^FAIL sensor_drop: u_sensor/VDD on VDD' python3 checks/sensor_
 expect drop_low '^PASS sensor_drop: u_sensor/VDD on VDD' python3 checks/sensor_drop.py --ir tests/cases/checks/sensor_drop_low
 expect drop_missing '^FAIL sensor_drop: no IR results' python3 checks/sensor_drop.py --ir $cases/no_such_run/ir
 
-# 6b IR shares of the slice and the top
-expect ir_share_high '^FAIL ir_share: tmu_slice VDD drop 1.300%' \
-  python3 checks/ir_share.py --slice tests/cases/checks/ir_share_high/tmu_slice.json --top tests/cases/checks/ir_share_high/tmu.json
-expect ir_share_low '^PASS ir_share: tmu VDD drop 1.900%' \
-  python3 checks/ir_share.py --slice tests/cases/checks/ir_share_low/tmu_slice.json --top tests/cases/checks/ir_share_low/tmu.json
-expect ir_share_missing '^FAIL ir_share: no sign-off report of tmu_slice' \
-  python3 checks/ir_share.py --slice $cases/no_such_run/report.json --top tests/cases/checks/ir_share_low/tmu.json
-
 # 7 alert path slack
 plant_alert far $top
 expect alert_far '^FAIL alert_slack: flop A to the tap_ready register: .*setup slack -' \

@@ -3,12 +3,11 @@ Own checks
 
 The ``signoff`` command judges the function, timing, layout, power grid and IR drop of every level. Some
 targets of the Indus-TMU requirements lie outside it: the Vt mix, the slice utilisation, the outline
-ratio, the channel widths, the sensor's keep-out, the drop at the sensor's supply pins, the IR shares of
-the levels, the slack of the alert path, and the floorplan and scan settings that the requirements
-(section "Verification and sign-off") hold the placed design to in CI. The scripts in ``checks/`` judge
-these on the databases that the flow writes. No script repeats a check of ``signoff``. The limits are
-constants in the scripts, each with the section of the requirements that sets it, because the locked
-limits files have no key for them.
+ratio, the channel widths, the sensor's keep-out, the drop at the sensor's supply pins, the slack of the
+alert path, and the floorplan and scan settings that the requirements (section "Verification and
+sign-off") hold the placed design to in CI. The scripts in ``checks/`` judge these on the databases that
+the flow writes. No script repeats a check of ``signoff``. The limits are constants in the scripts, each
+with the section of the requirements that sets it, because the locked limits files have no key for them.
 
 Each check reads the newest stage database of its level, which is the file ``build/LEVEL/N_NAME.odb`` with
 the highest stage number *N*, unless a database is named. It prints one ``PASS`` or ``FAIL`` line for each
@@ -22,11 +21,11 @@ Running
   table run one check. Each writes its output to ``build/checks/``.
 * ``make checks-selftest`` runs every check on its bad input (``checks/selftest.sh``). It passes only if each
   check fails with its own ``FAIL`` line and exit status 1. A crash, or a failure of another part of the same
-  check, does not count. Seven controls repair one part of a bad input and must pass it. The run takes about
+  check, does not count. Six controls repair one part of a bad input and must pass it. The run takes about
   3 minutes with 4 threads.
 * ``RTL_FROZEN=1`` holds the slice to the utilisation limit at RTL freeze. ``CHECKS_SLICE_DATABASE``,
-  ``CHECKS_TOP_DATABASE``, ``CHECKS_IR``, ``CHECKS_SLICE_REPORT`` and ``CHECKS_TOP_REPORT`` name other
-  inputs. ``CHECKS_LEVELS`` lists the levels whose Vt mix is counted (default ``tmu_slice tmu tmu_flat``).
+  ``CHECKS_TOP_DATABASE`` and ``CHECKS_IR`` name other inputs. ``CHECKS_LEVELS`` lists the levels whose Vt
+  mix is counted (default ``tmu_slice tmu tmu_flat``).
 
 Definitions
 -----------
@@ -44,10 +43,6 @@ Definitions
   sensor to flop A and flop A to the ``tap_ready`` register, setup at SS with the flow's libraries and
   functional constraints. A placed database gets parasitics estimated from the placement and ideal clocks.
   A routed one gets parasitics extracted with the kit's rules and propagated clocks.
-* The IR shares are read from the items ``drop/VDD`` and ``drop/VSS`` of the ``ir`` check in the
-  ``report.json`` of the slice's and the top's sign-off runs (``build/signoff/tmu_slice/`` and
-  ``build/signoff/tmu/``). The locked limits give each level the whole 3%, and a sign-off configuration
-  cannot tighten a limit that a locked file sets, so the shares are judged here.
 * The drop at the sensor is read from the voltage files that the ``ir`` check of the ``tmu_flat`` sign-off
   run writes (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The drop on each rail is taken against
   the supply of the sensor's typical Liberty (0.7 V), which is the corner of that check.
@@ -108,13 +103,6 @@ Checks
      - ``sensor_drop.py``
      - ``sensor_drop_high``, hand-written voltage files, gave 21 mV (3.0%) on ``VDD``. A missing run
        fails with "no IR results".
-   * - IR shares
-     - ``check-ir-share``
-     - On each rail, at most 1.0% of the supply in the slice's sign-off run and 2.0% in the top's, so that
-       the two levels' drops add to at most 3% (section 4, and review case R2-5).
-     - ``ir_share.py``
-     - ``ir_share_high``, hand-written reports, gave 1.300% on the slice's ``VDD``. A missing run fails with
-       "no sign-off report".
    * - Alert path slack
      - ``check-alert``
      - Setup slack not negative at SS from the sensor to flop A and from flop A to the ``tap_ready``

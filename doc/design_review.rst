@@ -126,8 +126,10 @@ Findings
      - Medium
      - Budgets: 1.0% from the slice's M6 pins to its cells, 2.0% from the M9 feed points to the slice pins
        and top cells. Each level's sign-off holds its share.
-     - Sign-off check ``ir`` at ``tmu_slice``, ``tmu`` and ``tmu_flat``
-     - Open: the locked limits give 3% to each level; the shares are checked by an own script once IR runs exist
+     - Sign-off check ``ir`` at ``tmu_slice``, ``tmu`` and ``tmu_flat``, against the locked ``ir_drop_pct``
+       of 1.0%, 2.0% and 3.0%
+     - Within the shares on the recorded runs, which judged 3%: slice 0.242%, top 1.268%, flat block
+       1.329% ``VDD`` at TT; the next run of each level judges its share
    * - R2-6
      - The ring node stays in reset for about 8 ns after ``rst_n`` rises and drops a word sent then.
      - High

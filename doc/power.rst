@@ -10,20 +10,30 @@ Limits
 ------
 
 Static drop is judged on each rail, as a share of the supply (the Indus-TMU requirements, sections 2
-and 4, and the design review's case R2-5).
+and 4, and the design review's case R2-5). The two levels' drops add, so the 3% of the requirements is
+shared out between them. Each share is the locked limit ``ir_drop_pct`` of its level, and sign-off's
+``ir`` check holds it.
 
 ==================================  ========  ==================================================
 Path                                Limit     Judged by
 ==================================  ========  ==================================================
-slice: M6 pins to cells and banks   1.0%      sign-off ``ir`` of ``tmu_slice``; ``make check-ir-share``
-top: bumps to slice pins and cells  2.0%      sign-off ``ir`` of ``tmu``; ``make check-ir-share``
-block: bumps to every cell          3%        sign-off ``ir`` of ``tmu_flat``
+slice: M6 pins to cells and banks   1.0%      sign-off ``ir`` of ``tmu_slice``
+top: bumps to slice pins and cells  2.0%      sign-off ``ir`` of ``tmu``
+block: bumps to every cell          3.0%      sign-off ``ir`` of ``tmu_flat``
 sensor supply pins                  2%        ``make check-sensor-drop`` on the ``tmu_flat`` run
 ==================================  ========  ==================================================
 
-The two levels' drops add, so the 3% of the requirements is shared out between them. The locked limits
-hold 3% at every level, and a configuration cannot tighten a limit that a locked file sets, so the shares
-are judged by an own script from the two sign-off reports.
+The recorded sign-off runs judged every level against 3%. Their drops at TT are within the shares:
+
+=========  ==========  ==========  =================================================
+Level      ``VDD``     ``VSS``     Run
+=========  ==========  ==========  =================================================
+tmu_slice  0.242%      0.229%      sign-off of the clean build at ``dab5234``
+tmu        1.268%      1.003%      sign-off of the final ECO ``7_eco`` at ``cf9373f``
+tmu_flat   1.329%      1.024%      sign-off of the merge of ``7_eco`` at ``cf9373f``
+=========  ==========  ==========  =================================================
+
+The next sign-off run of each level judges its drop against its share.
 
 Power figures for IR analysis
 -----------------------------
