@@ -24,6 +24,11 @@ scan swap, the four banks, and the taps. The block outline then follows from the
 The slice height has a floor of the bank height (42.0 um) plus the 1 um halos and the two-row core
 margins. At the current RTL the floor does not bind.
 
+The locked limits hold both outlines as goals on sign-off's ``die_area_um2``: the slice at most
+5,722 um² and the top and the flat block at most 37,390 um². The outlines below give 5,721.9 um² and
+37,389.1 um². The first cut, before synthesis, was a die of 282 × 141 um (39,762 um²) with slices of
+136 × 50.5 um.
+
 =============================  ==================  =============================================
 Item                           Figure              Rule
 =============================  ==================  =============================================

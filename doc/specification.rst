@@ -140,7 +140,7 @@ Window and pick
   compare off the insertion path. The cycle model does not yet have this cycle.
 
 Sizing. The plan sets W to the value in 4 to 16 that meets 12 cycles per warp on the incoherent workload
-with at least 4% margin (11.52 cycles) and brings the top nearest 16,000 cells. With refill at the next
+with at least 4% margin (11.52 cycles) and brings the top nearest its first-cut size of 16,000 cells. With refill at the next
 edge and credit checked on the picks, no W in the range has that margin: W = 16 gives 11.73 cycles in the
 model (2.3% margin; worst seed 11.76), so W = 16, the largest the requirements allow. The model's figures and the synthesis counts are in the README.
 
@@ -214,12 +214,45 @@ The workload that sets ``warp_cycles`` and the power figures:
   own contents, so it takes bank cycles and does not change results.
 * At least 200 warps are run.
 
+Sizes and budgets
+-----------------
+
+The plan's sizes were corrected at RTL freeze from the first synthesis. The locked limits of each level
+hold them: ``cells``, which sign-off's ``size`` allows up to 1.5 times, ``ir_drop_pct``, the level's share
+of the static drop, and a goal on ``die_area_um2``.
+
+===============  ==================  ======================  ==========================================
+Item             Plan                First cut               Judged by
+===============  ==================  ======================  ==========================================
+slice cells      13,500              22,000                  ``size`` of ``tmu_slice``, at most 20,250
+top cells        41,000              16,000                  ``size`` of ``tmu``, at most 61,500
+block cells      95,000              104,000                 ``size`` of ``tmu_flat``, at most 142,500
+slice outline    at most 5,722 um²   about 6,870 um²         goal ``die_area_um2`` of ``tmu_slice``
+block outline    at most 37,390 um²  39,762 um² (282 × 141)  goal ``die_area_um2`` of ``tmu`` and
+                                                             ``tmu_flat``
+slice IR drop    1.0% a rail                                 ``ir`` of ``tmu_slice``
+top IR drop      2.0% a rail                                 ``ir`` of ``tmu``
+block IR drop    3.0% a rail         3% a rail               ``ir`` of ``tmu_flat``
+===============  ==================  ======================  ==========================================
+
+* Cells. The first cut was the estimate of the Indus-TMU requirements (section 1), made while the window
+  was planned at 8 taps. The first synthesis at W = 16 gave 13,328 cells in the slice and 40,850 in the
+  top: the slice is smaller and the top larger than first planned. The plan takes 13,500 and 41,000, and
+  4 × 13,500 + 41,000 = 95,000 for the block.
+* Outline. The slice holds its content at 54% utilisation, and the block is 2:1 with the spine that the
+  top's measured area needs (floorplan document, section Block outline). The slice is 126.144 × 45.360 um
+  (5,721.9 um²) and the block 273.672 × 136.620 um (37,389.1 um²). The goals hold these outlines.
+* IR drop. The drops of the two levels add, so the 3% of the requirements is shared out: 1.0% from the
+  slice's M6 pins to its cells and banks, 2.0% from the bumps to the slice pins and the top's cells.
+  These are now the locked limits, and each level's sign-off holds its share. The limits locked before
+  gave every level the whole 3%, and an own script held the shares. The sensor's supply pins are held
+  to 2% by an own check.
+
 Power and IR drop
 -----------------
 
-The supply, the bump map, the power grids of the slice and the top, the power figures for IR analysis and
-the share of the IR-drop limit that each level holds are specified in the power document
-(``doc/power.rst``).
+The supply, the bump map, the power grids of the slice and the top and the power figures for IR analysis
+are specified in the power document.
 
 Review table
 ------------

@@ -48,6 +48,7 @@ fill nets reach all four slices (`runs/tmu_flat/route.rst`). Figures come from t
 | Sensor supply-pin drop | ≤ 2% | 0.85% VDD (5.94 mV), 0.81% VSS (5.64 mV), from the flat block's IR | `make check-sensor-drop` at `ffe8d86`, `runs/checks.txt` |
 | Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
+| Outline area (locked goal `die_area_um2`) | slice ≤ 5,722 um²; top and flat block ≤ 37,390 um² | slice 126.144 × 45.360 um (5,721.9 um²); block 37,389.1 um²; not yet judged by sign-off | floorplan runs (`make tmu_slice-floorplan tmu-floorplan`); sign-off's `goals` in the next run of each level |
 | Channels between slices | ≤ 12 um | 10.152 um | `8556652`, `runs/checks.txt` |
 | Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; 0 of 46,460 routed signal nets have M1 to M3 metal over the sensor (routed top `7_eco`) | `runs/checks.txt` |
 | SLVT share | ≤ 28% a level | slice 3.0%, top 2.8% (`7_eco`), flat 2.9% (routed) | `make check-slvt` at `ffe8d86`, `runs/checks.txt` |
@@ -66,20 +67,32 @@ failing test that calls for it. CI runs coverage from the freeze on.
 
 ## Size
 
-| Level | Planned cells | Synthesis (ORFS) | Placed | After the clock tree, or routed |
-|---|---|---|---|---|
-| `tmu_slice` | 22,000 | 13,328 (RVT 10,771, LVT 2,557) | 13,536 | 14,279 routed |
-| `tmu` (top logic) | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 45,254 routed (2.8% SLVT) |
-| whole block | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 102,370 routed (flat block) |
+| Level | Planned cells (locked `cells`) | First cut | Synthesis (ORFS) | Placed | After the clock tree, or routed |
+|---|---|---|---|---|---|
+| `tmu_slice` | 13,500 | 22,000 | 13,328 (RVT 10,771, LVT 2,557) | 13,536 | 14,279 routed |
+| `tmu` (top logic) | 41,000 | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 45,254 routed (2.8% SLVT) |
+| whole block | 95,000 | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 102,370 routed (flat block) |
+
+The first cut is the estimate of the requirements, made while the window was planned at 8 taps. The
+first synthesis at W = 16 gave 13,328 slice cells and 40,850 top cells: the slice is smaller and the top
+larger than first planned. The plan now takes 13,500 for the slice, 41,000 for the top and 95,000 for the
+block, and the locked limits hold these as `cells`; sign-off's `size` allows 1.5 times each (20,250,
+61,500 and 142,500). The synthesised block is 0.9% under the corrected 95,000.
 
 Synthesis and placement counts come from the release build at `8556652` (the RTL of the freeze); routed
 counts from the clean build at `dab5234` (the top's finish stage at `4a3e445`, `make check-slvt`). Cell counts leave out taps,
 filler, the banks, the reorder-buffer macros, the sensor and the slices at the top.
 W = 16 and C = 12 credits a reorder-buffer bank. The plan's rule sets W by rate margin first (at least
-4%, 11.52 cycles a warp), then the top nearest 16,000 cells. With the pick that fits one cycle (refill at
-the next edge, credit checked on the picks) no W in 4 to 16 has 4% margin: W = 16 gives 11.73 cycles
-(2.3% margin), W = 15 gives 11.91 and W = 14 gives 12.13. W = 16 is the only size with any margin. The slice
-is smaller than planned and the top larger; the whole block is 9.5% under the plan's total.
+4%, 11.52 cycles a warp), then the top nearest its first-cut 16,000 cells. With the pick that fits one
+cycle (refill at the next edge, credit checked on the picks) no W in 4 to 16 has 4% margin: W = 16 gives
+11.73 cycles (2.3% margin), W = 15 gives 11.91 and W = 14 gives 12.13. W = 16 is the only size with any
+margin.
+
+Outlines (locked goals on `die_area_um2`): the slice at most 5,722 um² and the top and the flat block at
+most 37,390 um². The slice is 126.144 × 45.360 um (5,721.9 um²) and the block 273.672 × 136.620 um
+(37,389.1 um²), from the floorplan runs (`make tmu_slice-floorplan tmu-floorplan`). The first cut was a
+die of 282 × 141 um (39,762 um²). No recorded sign-off run has judged these goals yet; the next run of
+each level does.
 
 ## Verification
 
