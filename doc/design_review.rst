@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reading only. The reviewers had the requirements and the
 plan, worked concrete cases through them, and reported only faults they could show. A second reading of
-the plan added the cases R2-1 to R2-6. Every finding below changed the specification or is answered by
-a test or run. No requirement was eased.
+the plan added the cases R2-1 to R2-6. The cases R3-1 to R3-4 came from the layouts and sign-off runs of
+the three levels, and changed the slice boundary and the top's clock delivery. Every finding below
+changed the specification or is answered by a test or run. No requirement was eased.
 
 Findings
 --------
@@ -136,6 +137,50 @@ Findings
      - ``ring_in_ready`` and ``ring_out_ready`` added; a sender holds each word until it is taken.
      - Bench run ``reset``
      - Passes
+   * - R3-1
+     - The slice's timing views were kinder than its layout. ``write_views`` extracted parasitics with
+       ``extract_parasitics`` in its own session, which leaves OpenSTA without wire (``report_net`` reads
+       0.00 fF of wire). The views gave ``fill_data[122]`` 0.52 fF where the routed slice carries 14.93 fF
+       (read back through its SPEF), and every arc lacked its wire delay. The flat block then read 450 pins
+       over 320 ps of slew at SS on 117 of the 136 fill nets (worst ``u_slice1/input42/A``, 1.462 ns) and
+       5 drivers over their capacitance limit (119.2 fF of 92.16 fF).
+     - High
+     - The views read the SPEF of the slice's own extraction (``flow/scripts/write_views.tcl``). Every
+       slice port's buffer is placed at its pin and held there (``flow/scripts/port_buffers.tcl``).
+     - The slice's views (``make tmu_slice-views``); the flat sign-off's ``electrical``
+       (``make tmu_flat-signoff``)
+     - Open: 526 port buffers within 1.77 um of their pins in the first run. The views' loads and the
+       flat ``electrical`` figures come from those runs, still to come
+   * - R3-2
+     - The top's clock tree did not balance the four slice clock pins. The west copies were clocked
+       24.2 to 33.3 ps after the east copies at SS, and the flat block read a port skew of 50.24 ps
+       against 50 ps at SS in ``func`` (``u_slice0``'s chain end on a ``scan_out`` port).
+     - High
+     - The four slice clock pins are driven from one point near the die centre with matched branches
+       (``flow/tmu/clock_tree.tcl``).
+     - ``make tmu_flat-clock``; the flat sign-off's ``clocks``. Target: the four pins within 10 ps of
+       each other at SS and at FF, and port skew at least 10 ps inside the limit
+     - Open: the figures come from those runs, still to come
+   * - R3-3
+     - The flow's own reports after an ECO read stale or absent parasitics, by the cause of R3-1. The
+       finish stage read hold -11.0 ps at FF on the old slice where sign-off read +5.7 ps.
+     - Medium
+     - Each routed stage's report comes from its own extraction, read back by ``read_spef``, one corner a
+       session (``flow/scripts/report_extracted.tcl``).
+     - ``make LEVEL-final-report`` against the level's sign-off
+     - Passes: on the signed-off slice it read setup +16.3 ps at SS and hold +5.7 ps at FF, equal to
+       sign-off's to 0.1 ps
+   * - R3-4
+     - The surviving mutant at ``tmu``, the load enable of ``u_slice3``'s bank-0 return register stuck at 1
+       (``rtl/tmu_slice_return.sv``), breaks the rule that ``ret_data`` holds while ``ret_valid`` is low.
+     - Low
+     - The assertion ``ret_data_holds`` stands at the slice's return port (``rtl/tmu_slice.sv``). With the
+       change made by hand, all 12 bench runs fail on it (a scratch run outside the mutant draw). Sign-off's
+       mutant runs simulate the RTL as Yosys reads it, without assertions, and the top registers a slice's
+       data only with its valid. So the mutant changes no top output, and it still survives at ``tmu``.
+     - Sign-off's ``mutants`` at ``tmu`` (``make mutants``)
+     - Open: 29 of 30 caught in the whole-design draw (at least 26) and 20 of 20 in the control draw;
+       this mutant is the one survivor (sign-off's ``mutants`` on the RTL of ``8617ac4``)
 
 Known risks
 -----------

@@ -131,8 +131,11 @@ each level does.
     `ret_data` holds while `ret_valid` is low). The top's return crossbar registers a slice's data only
     with its valid, so no top output changes, and sign-off's bench may not look inside the design. The
     slice's own bench compares `ret_data` in every cycle; with this change made by hand its traffic run
-    fails with 10 `ret_data` mismatches (a scratch run outside the mutant draw). The top has no test
-    that kills it.
+    fails with 10 `ret_data` mismatches (a scratch run outside the mutant draw). The assertion
+    `ret_data_holds` now stands at the slice's return port (review case R3-4), and with the change made
+    by hand all 12 runs of the top bench fail on it (a scratch run). Sign-off's mutant runs simulate the
+    RTL as Yosys reads it, without assertions, so the mutant still survives at `tmu`: 29 of 30 caught
+    (at least 26) and 20 of 20 in the control draw (sign-off's `mutants` on the RTL of `8617ac4`).
   - The pick model covers runs from an idle block without fills; the workload, fillorder and random runs
     are not compared with it. It fixes two orders that the specification leaves open (taps of one beat are
     older in lane-position order; results reaching one write queue at one edge queue in issue-slot order),
@@ -180,7 +183,6 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make checks` | every own check on the newest databases |
 | `make checks-selftest` | each own check fails on its planted bad input |
 | `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
-| `make tmu-port-eco` | the slice ports' ECO on `7_eco`: the slice's views loaded with each input's wire, a buffer beside each shared or heavy slice input (`8_ports`; its first run was stopped, not part of the final database) |
 | `make tmu_flat-clock`, `make runs/tmu_flat/route.png` | flat clock report across both levels; flat layout picture |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
@@ -213,6 +215,10 @@ Closed:
 - Own checks on the routed databases: SLVT share, slice utilisation, outline, channels, sensor halo and
   M1–M3 blockage, sensor supply-pin drop from the flat IR, alert path, floorplan targets
   (`runs/checks.txt`).
+- The flow's own reports after an ECO (review case R3-3): each routed stage's report comes from its own
+  extraction read back by `read_spef`, one corner a session (`make LEVEL-final-report`). On the
+  signed-off slice it read setup +16.3 ps at SS and hold +5.7 ps at FF, equal to sign-off's to 0.1 ps.
+  Before, the finish stage read hold -11.0 ps at FF on the old slice where sign-off read +5.7 ps.
 - IR-drop shares (review case R2-5): the locked limits hold 1.0% at the slice, 2.0% at the top and 3.0%
   at the flat block, and sign-off's `ir` judges each level against its share. The recorded drops are
   within the shares (slice 0.242%, top 1.268%, flat block 1.329% `VDD` at TT).
@@ -223,19 +229,18 @@ Open (signoff/pending lists each):
   1.462 ns) on 117 of the 136 fill nets, and 5 drivers over their capacitance limit (119.2 fF of
   92.16). The slice's views give each input only its cells' pin capacitance (0.52 fF on
   `fill_data[122]`) where the routed slice carries up to 14.41 fF of wire behind the pin, and each fill
-  net reaches all four slices from one top buffer. The top alone reads no miss. The port ECO
-  (`make tmu-port-eco`: loaded views, a buffer beside each shared or heavy slice input, 594 buffers)
-  was stopped at 26,510 route violations in its first iteration; the buffers crowd the rows along the
-  slices' inner edges. What is left to try: views with each input's wire load (`flow/scripts/
-  loaded_views.py`) from the top's synthesis on, so that placement and repair size and spread the fill
-  drivers; or one fill register a slice in the RTL, called for by this report.
+  net reaches all four slices from one top buffer. The top alone reads no miss. A port ECO with 594
+  buffers beside the slice inputs was stopped at 26,510 route violations in its first iteration and has
+  left the flow. The fix at the cause (review case R3-1): the views read the slice's own extraction, and
+  every slice port's buffer is placed at its pin and held there (526 buffers within 1.77 um of their
+  pins in the first run). The figures come from the slice's views and the flat sign-off's
+  `electrical`, still to run.
 - Flat `clocks`: port skew 50.24 ps of 50 at SS in func, on `u_slice0`'s chain end at a `scan_out`
   port. The top's tree reaches the west copies' clock pins 24.2 to 33.3 ps after the east copies'; the
-  top's own check passes on the slice's view.
-- The flow's own stage reports at FF after an ECO are read on the route stage's SPEF:
-  `extract_parasitics` annotates one corner of a session with several (slice: +15.2 ps against
-  sign-off's +5.7 ps, `runs/tmu_slice/backend.rst`). The final ECO reads the SDC after the parasitics
-  and one corner a session; the finish stage does not.
+  top's own check passes on the slice's view. The fix (review case R3-2) drives the four slice clock
+  pins from one point near the die centre with matched branches; the target is the four pins within
+  10 ps at SS and FF and port skew at least 10 ps inside the limit. The figures come from
+  `make tmu_flat-clock` and the flat sign-off's `clocks`, still to run.
 - The top's finish stage took 2 h 1 min on 12 threads; its route ended with 370 router markers, which
   sign-off's routing and drc do not count; the final ECO's route ended with none.
 - The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
