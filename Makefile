@@ -5,10 +5,10 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci check-fold bench mutants coverage early tmu-early-synth ci-checks signoff
+.PHONY: ci check-fold bench mutants coverage function early tmu-early-synth tmu_flat-early-synth ci-checks signoff
 
 # tests run in CI; coverage since the RTL freeze
-ci: check-fold bench mutants coverage early ci-checks
+ci: check-fold function early ci-checks
 
 # CI does not route the slice, so the top there reads the placed slice's views
 ifeq ($(MAKECMDGOALS),ci)
@@ -17,12 +17,16 @@ TMU_SLICE_VIEW_CLOCK_TREE ?=
 export TMU_SLICE_VIEW_STAGE TMU_SLICE_VIEW_CLOCK_TREE
 endif
 
-# sign-off's early constraint runs: the slice on its placed database, the top on its
-# synthesised netlist (its placement is not part of CI)
-early: macro-views tmu_slice-early tmu-early-synth
+# sign-off's early constraint runs on every level: the slice on its placed
+# database, the top and the flat block on their synthesised netlists, since
+# CI places neither
+early: macro-views tmu_slice-early tmu-early-synth tmu_flat-early-synth
 
 tmu-early-synth: build/tmu/1_synth.v
 	$(SIGNOFF) run signoff/tmu.toml --early $< --out build/tmu/signoff_early_synth -j $(JOBS)
+
+tmu_flat-early-synth: build/tmu_flat/1_synth.v
+	$(SIGNOFF) run signoff/tmu_flat.toml --early $< --out build/tmu_flat/signoff_early_synth -j $(JOBS)
 
 # own checks that hold the slice's placement and the top's floorplan to the floorplan and scan targets
 ci-checks: tmu-scan
@@ -40,6 +44,12 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run signoff/tmu.toml --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# CI's bench, coverage and mutants in one sign-off run, whose checks run
+# side by side on the cores; as three runs one after another they took 6 to
+# 7 minutes of CI
+function:
+	$(SIGNOFF) run signoff/tmu.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # Every level from a clean checkout to GDS and sign-off, then the own checks
 # and netlist simulations; hours, outside CI. The top reads the routed

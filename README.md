@@ -166,10 +166,11 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: fold check, bench, mutants, coverage, early runs, floorplan checks |
+| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks |
 | `make check-fold` | exhaustive check of the tile-index fold, and its failure on the obvious fold |
 | `make bench` | `signoff run signoff/tmu.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | mutant draw and coverage at `tmu` |
+| `make function` | `signoff run signoff/tmu.toml --only lock,design,bench,coverage,mutants`, the checks side by side (CI) |
 | `make rate` | cycle model sweep of W and credits |
 | `make model` | Rumur models of the link and window (about 5 minutes) |
 | `make tmu_slice-place` | slice: synthesis, floorplan, scan swap, global and detailed placement |
@@ -179,7 +180,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make signoff` | every level from a clean checkout to GDS, sign-off, own checks and netlist simulations (hours) |
 | `make scan-flush LEVEL=...`, `make reset-x LEVEL=...` | chain flush and four-state reset simulation on a level's netlist |
 | `make macro-views` | the memories' Liberty without power, for sign-off's power and IR |
-| `make early` | `signoff run --early`: slice on its placed database, top on its netlist |
+| `make early` | `signoff run --early`: slice on its placed database, top and flat block on their synthesised netlists |
 | `make checks` | every own check on the newest databases |
 | `make checks-selftest` | each own check fails on its planted bad input |
 | `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
