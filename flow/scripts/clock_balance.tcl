@@ -131,35 +131,6 @@ proc register_mean {clock} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Each detached clock pin of a hardened block gets a buffer of its own
-# beside it, fed from the tap that lands the block's registers on the mean
-# arrival of the level's registers: the block's insertion delay and the
-# buffer's own delay earlier.
-proc attach_by_arrival {detached clock buffer buffer_delay} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer]
-  set mean [register_mean $clock]
-  set taps [tree_taps]
-  foreach entry $detached {
-    lassign $entry iterm net
-    lassign [$iterm getAvgXY] ok x y
-    set insertion [block_insertion [[[$iterm getInst] getMaster] getName]]
-    set need [expr {$mean - $insertion - $buffer_delay}]
-    set tap [nearest_tap $taps $need [list $x $y]]
-    set name clkbuf_block_[llength [$block getInsts]]
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    [$inst findITerm A] connect $tap
-    [$inst findITerm Y] connect $leaf
-    $iterm connect $leaf
-    puts [format "%s/%s on %s from %s: registers at %.0f ps, block insertion %.0f ps, tap wanted at %.0f ps" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$tap getName] $mean $insertion $need]
-  }
-}
-
 # A leaf clock net whose sinks lie far from its buffer reads a slow edge at
 # the far sinks (the top's fill_clk leaves: 67 um, 64.8 ps against 60 ps at
 # TT). Sinks beyond the reach move to a copy of the buffer placed at their
@@ -225,4 +196,88 @@ proc split_far_leaves {reach} {
     incr count
   }
   return $count
+}
+
+# a clock buffer of the level's own at a place (dbu), on a new clock net
+proc clock_hub_buffer {name buffer x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# late arrival (ps) at a database pin, after the timer has caught up with
+# the edits
+proc iterm_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set arrival [late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  if {$arrival eq {}} {
+    error "iterm_arrival: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $arrival
+}
+
+# The detached clock pins of hardened blocks that sit symmetric about a
+# point (the top's four slices) get one hub: a root buffer on the line of
+# symmetry, this far (um) from the pins' centre, and one column buffer at
+# the centre height of each column of pins, which drives the pins above and
+# below it over equal wires. The root then moves to the tap that lands the
+# blocks' registers on the mean arrival of the level's registers.
+proc attach_by_hub {detached clock buffer root_offset} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set insertion [block_insertion [[[[lindex $detached 0 0] getInst] getMaster] getName]]
+  set mean [register_mean $clock]
+  set need [expr {$mean - $insertion}]
+  set taps [tree_taps]
+
+  set columns [dict create]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $detached {
+    lassign $entry iterm net
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend columns $x $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $detached]}]
+  set centre_y [expr {$sum_y / [llength $detached]}]
+
+  set root [clock_hub_buffer clkbuf_slice_hub $buffer $centre_x [expr {$centre_y + int($root_offset * $units)}]]
+  set root_net [[$root findITerm Y] getNet]
+  set index 0
+  dict for {x iterms} $columns {
+    set column [clock_hub_buffer clkbuf_slice_column_$index $buffer $x $centre_y]
+    [$column findITerm A] connect $root_net
+    foreach iterm $iterms {
+      $iterm connect [[$column findITerm Y] getNet]
+    }
+    incr index
+  }
+
+  # the root's tap: first the one wanted for a hub delay of zero, then the
+  # one wanted for the hub's delay as timed on that first one
+  set root_input [$root findITerm A]
+  $root_input connect [nearest_tap $taps $need [$root getLocation]]
+  estimate_parasitics -placement
+  set pins {}
+  foreach entry $detached {
+    lappend pins [iterm_arrival [lindex $entry 0]]
+  }
+  set hub_delay [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] - [iterm_arrival $root_input]}]
+  $root_input disconnect
+  set tap [nearest_tap $taps [expr {$need - $hub_delay}] [$root getLocation]]
+  $root_input connect $tap
+  estimate_parasitics -placement
+  puts [format "slice hub from %s: registers at %.0f ps, block insertion %.0f ps, pins wanted at %.0f ps, hub delay %.0f ps" \
+    [$tap getName] $mean $insertion $need $hub_delay]
+  foreach entry $detached {
+    set iterm [lindex $entry 0]
+    puts [format "  %s/%s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [iterm_arrival $iterm]]
+  }
 }

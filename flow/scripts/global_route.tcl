@@ -3,8 +3,14 @@ source flow/scripts/backend.tcl
 open_stage_corners 5_2_cts
 read_clocked_constraints
 
-# the share of each layer's tracks kept back for the detailed router
+# the share of each layer's tracks kept back for the detailed router; a
+# level may keep back more on some layers
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
+if {[info exists layer_adjustments]} {
+  dict for {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 set congestion $level_build/reports/5_3_grt_congestion.rpt
 global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing

@@ -8,13 +8,13 @@ set scan_band 5.0
 # Clock tree: strong buffers, wires on M5. Every macro leaves the tree
 # while it is built, since the tree builder clocked the macro tree's sinks
 # hundreds of ps apart. The reorder-buffer macros and the sensor then get a
-# buffer of their own beside a clock gate; each slice gets one on the tap
-# that lands its registers on the top's mean, using the slice's insertion
-# delay from its Liberty and this delay (ps) for the buffer
+# buffer of their own beside a clock gate. The four slices hang on one hub
+# whose root stands this far (um) north of their clock pins' centre, clear
+# of the sensor and its halo (the die centre +3.0 um to +5.0 um)
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_detached_masters {fakeregfile_64x64 droop_sensor tmu_slice}
-set clock_buffer_delay 25
+set slice_hub_offset 6.5
 
 # leaf sinks beyond this reach (um) from their buffer move to a copy of it
 set clock_leaf_reach 50
@@ -40,6 +40,12 @@ set setup_repair_share 0
 # long wires; repair at global route aims above both by these margins
 # (ps, per cent)
 set routing_adjustment 0.25
+
+# The first detailed route took 3 h 12 min (12 threads): its first pass
+# left 30,309 violations, 18,344 of them on M2 (eolKeepOut 10,143, short
+# 2,662), where global route had used 50% of the tracks and M7 5%. More of
+# M2 and M3 is kept back, so that global routes climb to M4 and above
+set layer_adjustments {M2 0.45 M3 0.35}
 set route_setup_margin 40
 set route_slew_margin 20
 

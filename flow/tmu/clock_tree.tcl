@@ -25,5 +25,8 @@ balance_gates clk $gate_tolerance
 # slew at TT (limit 60 ps)
 puts "clock leaves split: [split_far_leaves $clock_leaf_reach]"
 
-# slices where their registers meet the mean of the top's
-attach_by_arrival $slices clk $clock_root_buffer $clock_buffer_delay
+# the four slices from one hub at the die centre, with matched branches,
+# where their registers meet the mean of the top's; a buffer beside each
+# slice, fed from the nearest tap, clocked the west copies 24 to 33 ps
+# after the east copies at SS
+attach_by_hub $slices clk $clock_root_buffer $slice_hub_offset
