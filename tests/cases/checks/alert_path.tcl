@@ -33,6 +33,14 @@ if {$::env(CHECK_CASE) eq "far"} {
     $inst setLocation $x [lindex [$inst getLocation] 1]
     set west [expr {!$west}]
   }
+  # moved cells leave their routes behind, and the extraction of such a
+  # database does not read back (STA-1670), so the planted database is a
+  # placed one, timed on placement parasitics
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 } else {
   [[sta::sta_to_db_inst [[$end pin] instance]] findITerm D] disconnect
 }
