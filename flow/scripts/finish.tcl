@@ -30,8 +30,15 @@ if {$slow || $fast || $slews > 0} {
   set snapshot [placement_snapshot]
   global_route -start_incremental
   repair_design
-  repair_timing -setup {*}$setup_repair_options -setup_margin $eco_setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+  # each repair only where its check fails: setup repair's rebuffering on
+  # the incremental global routes stopped the slice's finish stage with
+  # RSZ-0074 where setup had 4.4 ps to spare
+  if {$slow} {
+    repair_timing -setup {*}$setup_repair_options -setup_margin $eco_setup_margin -repair_tns 100
+  }
+  if {$fast} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+  }
   set locked [lock_unchanged $snapshot]
   detailed_placement
   unlock $locked

@@ -48,6 +48,12 @@ if {![info exists ::block_views]} {
 set_load 4 [all_outputs]
 set_load 8 [get_ports res_*]
 
+# The slice's views give its inputs no slew limit, and each input meets a
+# port buffer whose limit is the cells' 320 ps; the top alone read 645 ps at
+# u_slice1/fill_data[0], which only the flat block failed. Every pin is
+# held to the cells' limit.
+set_max_transition 320 [current_design]
+
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -39,6 +39,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# the slice's views give its inputs no slew limit, where each input meets
+# a port buffer with the cells' 320 ps, so every pin is held to it
+set_max_transition 320 [current_design]
+
 # the tester's share of the shift cycle
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
