@@ -90,3 +90,19 @@ tmu_flat-early: $(TMU_FLAT_BUILD)/$(TMU_FLAT_STAGE).odb
 
 tmu_flat-signoff: $(TMU_FLAT_BUILD)/6_final.odb $(TMU_FLAT_BUILD)/6_final.gds $(TMU_FLAT_BUILD)/1_synth.v
 	signoff run signoff/tmu_flat.toml --out $(FLOW_BUILD)/signoff/tmu_flat -j 4 $(if $(TMU_FLAT_DRC),,--only $(TMU_FLAT_CHECKS))
+
+# load and slew at the slice inputs as the top alone and the flat block
+# read them, at SS; they agree within 10% when the slice's views are true
+TMU_BOUNDARY = $(TMU_FLAT_BUILD)/boundary
+.PHONY: check-boundary
+check-boundary: $(FLOW_BUILD)/tmu/$(tmu_FINAL).odb $(FLOW_BUILD)/tmu/$(tmu_FINAL)_cuts.spef \
+  $(TMU_FLAT_BUILD)/6_final.odb $(TMU_FLAT_BUILD)/6_final.spef flow/tmu_flat/boundary.tcl checks/boundary_loads.py
+	mkdir -p $(TMU_BOUNDARY) runs/tmu_flat
+	BOUNDARY_DATABASE=$(FLOW_BUILD)/tmu/$(tmu_FINAL).odb BOUNDARY_SPEF=$(FLOW_BUILD)/tmu/$(tmu_FINAL)_cuts.spef \
+	BOUNDARY_CORNER=SS BOUNDARY_OUTPUT=$(TMU_BOUNDARY)/top.tsv FLOW_LEVEL=tmu FLOW_LEVEL_BUILD=$(FLOW_BUILD)/tmu \
+	  $(FLOW_OPENROAD) flow/tmu_flat/boundary.tcl > $(TMU_BOUNDARY)/top.log 2>&1
+	BOUNDARY_TOP=$(TMU_BOUNDARY)/top.tsv BOUNDARY_DATABASE=$(TMU_FLAT_BUILD)/6_final.odb BOUNDARY_SPEF=$(TMU_FLAT_BUILD)/6_final.spef \
+	BOUNDARY_CORNER=SS BOUNDARY_OUTPUT=$(TMU_BOUNDARY)/flat.tsv \
+	  $(TMU_FLAT_OPENROAD) flow/tmu_flat/boundary.tcl > $(TMU_BOUNDARY)/flat.log 2>&1
+	set -o pipefail; python3 checks/boundary_loads.py $(TMU_BOUNDARY)/top.tsv $(TMU_BOUNDARY)/flat.tsv \
+	  | tee runs/tmu_flat/boundary_loads.txt
