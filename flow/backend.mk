@@ -36,7 +36,7 @@ $(FLOW_BUILD)/$(1)/5_4_route.odb: $(FLOW_BUILD)/$(1)/5_4_route.hash
 
 # filler, the final database, its DEF and netlist
 $(FLOW_BUILD)/$(1)/6_final.hash: $(FLOW_BUILD)/$(1)/5_4_route.odb FORCE
-	$$(call flow_stamp,$$< $$($(1)_BACKEND) flow/scripts/finish.tcl flow/scripts/eco.tcl \
+	$$(call flow_stamp,$$< $$($(1)_BACKEND) flow/scripts/finish.tcl flow/scripts/eco.tcl flow/scripts/port_buffers.tcl \
 	  $$(wildcard flow/$(1)/finish_settings.tcl))
 
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.hash

@@ -1,6 +1,7 @@
 source flow/scripts/open.tcl
 source flow/scripts/backend.tcl
 source flow/scripts/eco.tcl
+source flow/scripts/port_buffers.tcl
 open_stage_corners 5_4_route
 read_clocked_constraints
 foreach corner {SS FF} {
@@ -52,6 +53,7 @@ if {$slow || $fast || $slews > 0} {
 # wires that are already routed
 filler_placement $filler_cells
 check_placement -verbose
+puts "port buffers let go: [release_port_buffers]"
 global_connect
 
 # the final database, its DEF for the GDS and the netlist for the flush

@@ -73,3 +73,17 @@ proc hold_port_buffers {} {
   }
   puts [format "port buffers held: %d, farthest %.2f um from its pin" [llength $buffers] $farthest]
 }
+
+# global_connect skips the supply pins of a dont_touch instance, so the
+# held buffers are let go before it (the first held slice had 507 port
+# buffers on no supply net)
+proc release_port_buffers {} {
+  set count 0
+  foreach entry [port_buffers] {
+    lassign $entry bterm inst
+    $inst setDoNotTouch 0
+    [$bterm getNet] setDoNotTouch 0
+    incr count
+  }
+  return $count
+}
