@@ -15,7 +15,7 @@ CHECKS_TOP_REPORT ?= build/signoff/tmu/report.json
 CHECKS = check-slvt check-utilisation check-outline check-channels check-sensor-halo \
   check-sensor-wires check-sensor-drop check-ir-share check-alert check-floorplan
 
-.PHONY: checks checks-selftest $(CHECKS)
+.PHONY: checks checks-selftest check-handoff-model $(CHECKS)
 
 # every check runs; the target fails if any of them failed
 checks:
@@ -83,6 +83,13 @@ check-floorplan:
 	  $(CHECKS_PYTHON) checks/floorplan_targets.py --level tmu_slice $(CHECKS_SLICE_DATABASE) || status=1; \
 	  $(CHECKS_PYTHON) checks/floorplan_targets.py --level tmu $(CHECKS_TOP_DATABASE) || status=1; \
 	  exit $$status ) 2>&1 | tee $(CHECKS_BUILD)/floorplan_targets.log
+
+# the hand-off timing model against the flat block's layout, SS and FF;
+# it needs the models (make handoff) and, once a corner, a session on the
+# flat block; not part of make checks, whose checks judge the design
+check-handoff-model: $(HANDOFF_MODELS)
+	@mkdir -p $(CHECKS_BUILD)
+	@set -o pipefail; bash checks/model_check.sh SS FF 2>&1 | tee $(CHECKS_BUILD)/handoff_model.log
 
 # every check must fail on its bad input (tests/cases/checks)
 checks-selftest:

@@ -119,5 +119,16 @@ done
 plant layers_legal $top
 expect layers_legal '^PASS floorplan_targets: routing layers:' $python_check checks/floorplan_targets.py $planted
 
+# 9 hand-off timing model against the flat block's layout, SS: one setup
+# arc made 20 ps longer, and the model as written
+planted=$cases/model_late_setup/tmu_ss.lib
+mkdir -p $(dirname $planted)
+python3 tests/cases/checks/model_arc.py build/handoff/tmu_ss.lib $planted > $cases/model_late_setup.plant.log 2>&1
+cp build/handoff/tmu_ss_early.lib $(dirname $planted)/
+expect model_late_setup '^FAIL handoff_model: SS setup of inputs: .*worst difference -(1[89]|2[0-9])\.[0-9] ps' \
+  env CHECK_MODELS=$(dirname $planted) CHECK_OUT=$(dirname $planted) bash checks/model_check.sh SS
+expect model_as_written '^PASS handoff_model: SS setup of inputs' \
+  env CHECK_OUT=$cases/model_as_written bash checks/model_check.sh SS
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

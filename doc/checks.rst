@@ -136,6 +136,19 @@ Checks
        sensor 1 um east, ``layers_high`` layers up to M8 and ``scan_plain`` one SDFH flip-flop swapped back
        to DFFHQN.
 
+   * - Hand-off timing model
+     - ``check-handoff-model``
+     - Every port's setup and hold slack, and every output's late and early clock-to-output, on the
+       block's timing model in a wrapper netlist within 5 ps of the flat block on its extraction, at SS
+       and FF (the integration note, section Timing model). Both sides must time the same ports.
+     - ``model_check.sh``, ``model_ports.tcl``, ``model_compare.py``
+     - ``model_late_setup``, the SS model with the first input's setup arc 20 ps longer. The model as
+       written is the control.
+
+The model check reads the views of ``make handoff`` and is not part of ``make checks``, whose checks
+judge the design. Its session on the flat block takes about 2.5 minutes a corner, and its table is kept
+until the flat database, its extraction or the check's scripts change.
+
 The bad inputs are made by ``tests/cases/checks/plant.py``, which plants one fault in a copy of the newest
 stage database, by ``alert_path.tcl`` for the alert path, and by ``sensor_alone.py``, which builds a block of
 the sensor alone from its LEF. The voltage files of the drop check are written by hand. All copies go to
