@@ -110,10 +110,16 @@ $(HANDOFF)/droop_sensor%: views/droop_sensor%
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# netlist, parasitics and each mode's SDC read back together
-$(HANDOFF)/readback.txt: $(HANDOFF)/tmu.v $(HANDOFF)/tmu.spef $(HANDOFF)/tmu_slice.spef $(HANDOFF_BLOCK_SDC) \
-  flow/handoff/readback.tcl
+# the GDS, the abstracts and the libraries read back, then the netlist,
+# parasitics and each mode's SDC together
+$(HANDOFF)/readback.txt: $(HANDOFF)/tmu.gds $(HANDOFF)/tmu.lef $(HANDOFF_MODELS) $(HANDOFF_SENSOR) $(HANDOFF)/tmu.v \
+  $(HANDOFF)/tmu.spef $(HANDOFF)/tmu_slice.spef $(HANDOFF_BLOCK_SDC) flow/handoff/readback.tcl flow/handoff/readback_views.tcl \
+  flow/handoff/readback_gds.py
 	rm -f $@.new
+	$(FLOW_PYTHON) flow/handoff/readback_gds.py $(HANDOFF)/tmu.gds tmu > $(HANDOFF)/readback_gds.log 2>&1; \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF)/readback_gds.log >> $@.new || echo "FAIL handoff_readback: gds did not run" >> $@.new
+	HANDOFF_VIEWS=$(HANDOFF) $(HANDOFF_OPENROAD) flow/handoff/readback_views.tcl > $(HANDOFF)/readback_views.log 2>&1; \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF)/readback_views.log >> $@.new || echo "FAIL handoff_readback: views did not run" >> $@.new
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_MODE=$$mode HANDOFF_NETLIST=$(HANDOFF)/tmu.v HANDOFF_TOP_SPEF=$(HANDOFF)/tmu.spef \
 	  HANDOFF_SLICE_SPEF=$(HANDOFF)/tmu_slice.spef HANDOFF_SDC=$(HANDOFF)/tmu_$$mode.sdc \
