@@ -79,4 +79,5 @@ merged from it by the merge of ``d9a64c9`` (``tmu_flat/signoff.txt``, ``tmu_flat
 Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
 ``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels),
-``tmu_flat/route.rst`` (flat block on routed levels).
+``tmu_flat/route.rst`` (flat block on routed levels), ``tmu_flat/handoff.rst`` (hand-off views and the
+timing model's check).

@@ -137,7 +137,7 @@ is smaller than planned and the top larger; the whole block is 9.5% under the pl
 | `checks/` | the project's own checks of targets that `signoff` does not measure |
 | `signoff/` | sign-off configurations; `*.limits.toml` are locked |
 | `designs/` | design descriptions for `signoff` |
-| `doc/` | specification, interface specification, design review, floorplan, constraints, checks |
+| `doc/` | specification, interface specification, design review, floorplan, constraints, checks, integration |
 | `runs/` | layout pictures, worst-path excerpts, run table and records (`runs/index.rst`) |
 
 ## Tools
@@ -168,6 +168,8 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make checks-selftest` | each own check fails on its planted bad input |
 | `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
 | `make tmu-port-eco` | the slice ports' ECO on `7_eco`: the slice's views loaded with each input's wire, a buffer beside each shared or heavy slice input (`8_ports`; its first run was stopped, not part of the final database) |
+| `make handoff` | the hand-off views for chip integration into `build/handoff/`: GDS, abstract, timing model, netlist, SPEF, SDC, slice budgets, sensor views (`doc/integration.rst`) |
+| `make check-handoff-model` | the block's timing model against the flat block's layout at SS and FF |
 | `make tmu_flat-clock`, `make runs/tmu_flat/route.png` | flat clock report across both levels; flat layout picture |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
@@ -197,6 +199,11 @@ Closed:
   in which 26 checks pass (`runs/tmu_flat/route.rst`). `rtl` passes with a `[[retimed]]` entry for the
   reorder buffer's counts, which synthesis packs into two words.
 - Power grids to M9 with the plan's bump map as `power.sources`; IR of each level and of the flat block.
+- Hand-off views for chip integration (`make handoff`): GDS, abstract, timing model a corner with an
+  early library for hold, hierarchical netlist, each level's SPEF, each mode's SDC, the slice's budgets
+  and the sensor's views, all read back; the model is within 3.1 ps of the flat block at every port at
+  SS and FF (`make check-handoff-model`, `runs/tmu_flat/handoff.rst`). The integration note is
+  `doc/integration.rst`.
 - Own checks on the routed databases: SLVT share, slice utilisation, outline, channels, sensor halo and
   M1–M3 blockage, sensor supply-pin drop from the flat IR, IR shares, alert path, floorplan targets
   (`runs/checks.txt`).
