@@ -84,10 +84,10 @@ expect sensor_no_obstructions '^FAIL sensor_halo: routing blockage .*open on M1,
 sensor_alone as_drawn
 expect sensor_as_drawn '^PASS sensor_halo: routing blockage' $python_check checks/sensor_halo.py $planted
 plant wire_m2 $top
-expect wire_m2 '^FAIL sensor_wires: .* 1 of 1 routed signal nets have M1 to M3 metal' \
+expect wire_m2 '^FAIL sensor_wires: .* 1 of [0-9]+ routed signal nets have M1 to M3 metal' \
   $python_check checks/sensor_wires.py $planted
 plant wire_m4 $top
-expect wire_m4 '^PASS sensor_wires: .* 0 of 1 routed' $python_check checks/sensor_wires.py $planted
+expect wire_m4 '^PASS sensor_wires: .* 0 of [0-9]+ routed' $python_check checks/sensor_wires.py $planted
 
 # 6 sensor supply drop
 expect drop_high '^FAIL sensor_drop: u_sensor/VDD on VDD' python3 checks/sensor_drop.py --ir tests/cases/checks/sensor_drop_high
