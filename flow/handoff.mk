@@ -19,6 +19,14 @@ HANDOFF_VIEWS = $(HANDOFF)/tmu.gds $(HANDOFF)/tmu.lef $(HANDOFF)/tmu_pins.txt $(
   $(HANDOFF)/tmu_slice.spef $(HANDOFF_BLOCK_SDC) $(HANDOFF_SLICE_SDC) $(HANDOFF)/tmu_slice_budgets.txt $(HANDOFF_SENSOR) \
   $(HANDOFF)/readback.txt
 
+# An extraction that is missing, or older than its database, stops the
+# hand-off with the target that writes it; make signoff does not write
+# the top's. $(1) the SPEF, $(2) its database.
+define handoff_extraction
+	@test -e $(1) || { echo "handoff: no $(1); make $(1) writes it"; exit 1; }
+	@test ! $(2) -nt $(1) || { echo "handoff: $(1) is older than $(2); make $(1) writes it again"; exit 1; }
+endef
+
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@cat $(HANDOFF)/readback.txt
@@ -48,6 +56,7 @@ $(HANDOFF)/tmu_pins.txt: $(HANDOFF)/tmu.lef flow/handoff/pin_table.py
 # corner a session, in turn, since each session holds the flat block; a
 # late library and an early one (the corner's minimum library) a corner
 $(HANDOFF)/model.hash: FORCE
+	$(call handoff_extraction,$(HANDOFF_FLAT).spef,$(HANDOFF_FLAT).odb)
 	$(call flow_stamp,$(HANDOFF_FLAT).odb $(HANDOFF_FLAT).spef flow/handoff/model.tcl flow/handoff/model_edit.py \
 	  $(FLOW_SCRIPTS) flow/tmu_flat/settings.tcl flow/sdc/tmu_flat_func.sdc flow/sdc/tmu_func.sdc \
 	  $(wildcard views/droop_sensor_*.lib))
@@ -72,6 +81,8 @@ $(HANDOFF)/tmu.v: $(HANDOFF)/netlist.hash
 # each level's extraction with the kit's cut resistances; ASAP7 has one
 # set of extraction rules, so one SPEF serves every corner
 $(HANDOFF)/spef.hash: FORCE
+	$(call handoff_extraction,$(HANDOFF_TOP)_cuts.spef,$(HANDOFF_TOP).odb)
+	$(call handoff_extraction,$(HANDOFF_SLICE)_cuts.spef,$(HANDOFF_SLICE).odb)
 	$(call flow_stamp,$(HANDOFF_TOP)_cuts.spef $(HANDOFF_SLICE)_cuts.spef)
 
 $(HANDOFF)/tmu.spef $(HANDOFF)/tmu_slice.spef &: $(HANDOFF)/spef.hash
@@ -80,6 +91,7 @@ $(HANDOFF)/tmu.spef $(HANDOFF)/tmu_slice.spef &: $(HANDOFF)/spef.hash
 
 # each mode's constraints, written from a session on the final database
 $(HANDOFF)/block_sdc.hash: FORCE
+	$(call handoff_extraction,$(HANDOFF_FLAT).spef,$(HANDOFF_FLAT).odb)
 	$(call flow_stamp,$(HANDOFF_FLAT).odb $(HANDOFF_FLAT).spef flow/handoff/sdc.tcl $(FLOW_SCRIPTS) \
 	  $(foreach mode,$(HANDOFF_MODES),flow/sdc/tmu_flat_$(mode).sdc flow/sdc/tmu_$(mode).sdc))
 
@@ -91,6 +103,7 @@ $(HANDOFF_BLOCK_SDC) &: $(HANDOFF)/block_sdc.hash
 	done
 
 $(HANDOFF)/slice_sdc.hash: FORCE
+	$(call handoff_extraction,$(HANDOFF_SLICE)_cuts.spef,$(HANDOFF_SLICE).odb)
 	$(call flow_stamp,$(HANDOFF_SLICE).odb $(HANDOFF_SLICE)_cuts.spef flow/handoff/sdc.tcl $(FLOW_SCRIPTS) \
 	  $(foreach mode,$(HANDOFF_MODES),flow/sdc/tmu_slice_$(mode).sdc))
 
