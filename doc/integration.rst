@@ -7,7 +7,8 @@ handed over as one flat block with one outline, one set of pins and one timing m
 what the GPU top needs to place, connect, time and power it.
 
 The views are written by ``make handoff`` into ``build/handoff/`` from the final databases of the three
-levels. Figures below marked *run* come from the hand-off views of the flat block merged from the top's
+levels and their extractions, in about 13 minutes with ``make -j2``. It stops if an extraction is missing
+or older than its database. Figures below marked *run* come from the hand-off views of the flat block merged from the top's
 final ECO (``7_eco``) and the slice's final database, the databases of the sign-off runs at commit
 ``cf9373f`` in the run table (Runs). They change when those databases are rebuilt. The files named
 with each figure are written by ``make handoff`` and hold the current values.
@@ -315,7 +316,7 @@ measured in the routed top          2.000 um of halo on each side; 0 of 46,460 r
                                     with M1 to M3 metal over it (own checks at ``ffe8d86``)
 ``alert``                           150 ps after the rising edge of ``clk``, every corner
 ``en``                              setup 30 ps, hold 20 ps to ``clk``
-``thr_droop[7:0]``, ``thr_temp``    no timing arc; held static by the ring registers ``THR_DROOP``
+``thr_droop``, ``thr_temp``         no timing arc; held static by the ring registers ``THR_DROOP``
                                     (0x1) and ``THR_TEMP`` (0x2), reset 0xFF, which ignore writes
                                     while ``SENSOR_EN`` = 1
 draw                                1 mA, its Liberty's leakage of 1 mA × the corner's supply
@@ -384,7 +385,7 @@ These views rest on typical-only or abstract views, and figures from them are es
 Open items
 ----------
 
-* The flat block does not sign off (signoff/pending). ``electrical``: 450 slice input pins over the
+* The flat block does not sign off, and both misses stand in sign-off's pending list. ``electrical``: 450 slice input pins over the
   320 ps slew limit at SS on 117 of the 136 fill nets, and 5 drivers over their capacitance limit.
   ``clocks``: port skew 50.24 ps of 50 at SS in ``func``, on ``u_slice0``'s chain end at a ``scan_out``
   port. Their fixes change the final databases, and ``make handoff`` then writes the views again.
@@ -392,8 +393,8 @@ Open items
   the netlist and SPEFs.
 * The model's checks are scalars at the characterisation slew. An input driven with another slew
   shifts its first stage's delay, which the model does not follow.
-* Timers that keep one arc for a pin pair cannot hold the early and the late clock-to-output in one
-  library, so the early library stands beside the late one.
+* OpenSTA reads one clock-to-output arc for a pin pair: a second arc in the same library was not read
+  on the run. The early clock-to-output therefore stands in a library of its own beside the late one.
 * The top's M9 straps reach 9 nm past the north and south edges in ``tmu.gds`` (its extent is (0, −0.009)
   to (273.672, 136.629) um on the run, ``readback.txt``). The abstract's shapes end at the outline.
 * The power document's top grid table and the floorplan document's top grid table give M8 and M9 strap

@@ -7,7 +7,7 @@ import sys
 # outline's. A second library, for the timer's early (hold) analysis,
 # holds each output's early clock-to-output: the late table moved by the
 # output's early arrival less its late one (flow/handoff/model.tcl).
-# Timers keep one arc for a pin pair, so early and late arcs cannot share
+# OpenSTA reads one arc for a pin pair, so early and late arcs cannot share
 # a library; the early library is read as the corner's minimum library.
 parser = argparse.ArgumentParser()
 parser.add_argument("model", help="the model as write_timing_model wrote it")

@@ -42,8 +42,8 @@ Two causes were found.
   a wrapper). The GPU top's own driver then adds it again: setup is pessimistic and hold optimistic by
   that delay. The model writer now gives each data input the slew that the driver gave it and removes
   the driver.
-* The model has one clock-to-output arc an output, the late one, and a timer keeps one arc for a pin
-  pair, so a second arc in the same library is not read. On ``res_valid`` the late path starts at the
+* The model has one clock-to-output arc an output, the late one, and OpenSTA reads one arc for a pin
+  pair: a second, early arc in the same library left the check's figures unchanged. On ``res_valid`` the late path starts at the
   core reset synchroniser and the early one at the result register: 412.8 ps against 639.7 ps at SS.
   ``make handoff`` now writes an early library a corner, with each output's table moved by its early
   arrival less its late one, to be read as the corner's minimum library.
