@@ -84,10 +84,10 @@ expect sensor_no_obstructions '^FAIL sensor_halo: routing blockage .*open on M1,
 sensor_alone as_drawn
 expect sensor_as_drawn '^PASS sensor_halo: routing blockage' $python_check checks/sensor_halo.py $planted
 plant wire_m2 $top
-expect wire_m2 '^FAIL sensor_wires: .* 1 of 1 routed signal nets have M1 to M3 metal' \
+expect wire_m2 '^FAIL sensor_wires: .* 1 of [0-9]+ routed signal nets have M1 to M3 metal' \
   $python_check checks/sensor_wires.py $planted
 plant wire_m4 $top
-expect wire_m4 '^PASS sensor_wires: .* 0 of 1 routed' $python_check checks/sensor_wires.py $planted
+expect wire_m4 '^PASS sensor_wires: .* 0 of [0-9]+ routed' $python_check checks/sensor_wires.py $planted
 
 # 6 sensor supply drop
 expect drop_high '^FAIL sensor_drop: u_sensor/VDD on VDD' python3 checks/sensor_drop.py --ir tests/cases/checks/sensor_drop_high
@@ -110,6 +110,17 @@ for fault in pin_east:pins macro_turned:'macro orientation' slice_unmirrored:'sl
 done
 plant layers_legal $top
 expect layers_legal '^PASS floorplan_targets: routing layers:' $python_check checks/floorplan_targets.py $planted
+
+# 9 hand-off timing model against the flat block's layout, SS: one setup
+# arc made 20 ps longer, and the model as written
+planted=$cases/model_late_setup/tmu_ss.lib
+mkdir -p $(dirname $planted)
+python3 tests/cases/checks/model_arc.py build/handoff/tmu_ss.lib $planted > $cases/model_late_setup.plant.log 2>&1
+cp build/handoff/tmu_ss_early.lib $(dirname $planted)/
+expect model_late_setup '^FAIL handoff_model: SS setup of inputs: .*worst difference -(1[89]|2[0-9])\.[0-9] ps' \
+  env CHECK_MODELS=$(dirname $planted) CHECK_OUT=$(dirname $planted) bash checks/model_check.sh SS
+expect model_as_written '^PASS handoff_model: SS setup of inputs' \
+  env CHECK_OUT=$cases/model_as_written bash checks/model_check.sh SS
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
