@@ -228,7 +228,17 @@ proc iterm_arrival {iterm} {
 # the centre height of each column of pins, which drives the pins above and
 # below it over equal wires. The root then moves to the tap that lands the
 # blocks' registers on the mean arrival of the level's registers.
-proc attach_by_hub {detached clock buffer root_offset} {
+# mean late arrival (ps) at the detached pins, on fresh estimates
+proc pins_arrival {detached} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach entry $detached {
+    lappend arrivals [iterm_arrival [lindex $entry 0]]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc attach_by_hub {detached clock buffer root_offset {step_tolerance 8}} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set insertion [block_insertion [[[[lindex $detached 0 0] getInst] getMaster] getName]]
   set mean [register_mean $clock]
@@ -264,18 +274,35 @@ proc attach_by_hub {detached clock buffer root_offset} {
   # one wanted for the hub's delay as timed on that first one
   set root_input [$root findITerm A]
   $root_input connect [nearest_tap $taps $need [$root getLocation]]
-  estimate_parasitics -placement
-  set pins {}
-  foreach entry $detached {
-    lappend pins [iterm_arrival [lindex $entry 0]]
-  }
-  set hub_delay [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] - [iterm_arrival $root_input]}]
+  set hub_delay [expr {[pins_arrival $detached] - [iterm_arrival $root_input]}]
   $root_input disconnect
-  set tap [nearest_tap $taps [expr {$need - $hub_delay}] [$root getLocation]]
+  set want [expr {$need - $hub_delay}]
+  set tap [nearest_tap $taps $want [$root getLocation]]
   $root_input connect $tap
+
+  # Where the nearest tap leaves the pins late (the slices' 205 ps of
+  # insertion put them 31 ps after the wanted time on the tree's first
+  # net), the root takes the clock port's own net through a chain of
+  # buffers, added one at a time until the pins are no more than the
+  # tolerance (ps) before the wanted time
+  set chain 0
+  if {[pins_arrival $detached] > $need + $step_tolerance} {
+    set source [[[ord::get_db_block] findBTerm $clock] getNet]
+    $root_input disconnect
+    $root_input connect $source
+    set tap $source
+    lassign [$root getLocation] root_x root_y
+    while {[pins_arrival $detached] < $need - $step_tolerance && $chain < 8} {
+      set stage [clock_hub_buffer clkbuf_slice_delay_$chain $buffer $root_x $root_y]
+      [$stage findITerm A] connect [$root_input getNet]
+      $root_input disconnect
+      $root_input connect [[$stage findITerm Y] getNet]
+      incr chain
+    }
+  }
   estimate_parasitics -placement
-  puts [format "slice hub from %s: registers at %.0f ps, block insertion %.0f ps, pins wanted at %.0f ps, hub delay %.0f ps" \
-    [$tap getName] $mean $insertion $need $hub_delay]
+  puts [format "slice hub from %s through %d buffers: registers at %.0f ps, block insertion %.0f ps, pins wanted at %.0f ps, hub delay %.0f ps" \
+    [$tap getName] $chain $mean $insertion $need $hub_delay]
   foreach entry $detached {
     set iterm [lindex $entry 0]
     puts [format "  %s/%s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [iterm_arrival $iterm]]
