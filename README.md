@@ -7,23 +7,28 @@ summed at the top and returned as whole warps of RGBA8 results on the east edge.
 copies of one hardened slice partition (`tmu_slice`, four 256x32 banks each), four 64x64 reorder-buffer
 macros and a droop-sensor black box.
 
-![Flat block, routed: the top and four slice copies](runs/tmu_flat/route.png)
+![Flat block of the first full pass: the top and four slice copies](runs/tmu_flat/route.png)
 
-The design is **not signed off** as a whole: the slice and the top sign off; the flat block does not.
-Every level has a routed database, a GDS and a recorded sign-off run:
+The picture is the layout of the first full pass. The slice has since been rebuilt and signed off with
+its port buffers held at their pins; the top is being rebuilt on the slice's new views with a clock hub
+for the four slices.
 
-| Level | Sign-off run | Verdict | What fails |
+## Status
+
+**The block is not signed off.** The slice signs off. The top and the flat block are being rebuilt.
+
+| Level | Verdict | Run | What is open |
 |---|---|---|---|
-| `tmu_slice` | every check, recorded (`runs/tmu_slice/signoff.txt`) | SIGNOFF PASS | — |
-| `tmu` | every check, recorded (`runs/tmu/signoff.txt`) | SIGNOFF PASS | — |
-| `tmu_flat` | every check, recorded (`runs/tmu_flat/signoff.txt`) | SIGNOFF FAIL | `electrical` (450 slice input pins over the slew limit at SS, 5 drivers over their capacitance limit), `clocks` (port skew 50.24 ps of 50 at SS) |
+| `tmu_slice` | SIGNOFF PASS, every check, both modes | sign-off on the build of `22e8d7f` (`runs/tmu_slice/signoff.txt`) | nothing |
+| `tmu` | not judged on the rebuilt slice | the first pass signed off at `cf9373f` on the old slice views (`runs/first_pass.md`) | detailed route, finish, final ECO and sign-off on the new views |
+| `tmu_flat` | not judged on the rebuilt slice | the first pass failed `electrical` and `clocks` (`runs/tmu_flat/signoff.txt`) | merge and sign-off after the top |
 
-The top's final database is its final ECO (`7_eco`, `make tmu-eco`): hold buffers put in where sign-off
-reads hold, with the SDC read after the parasitics (`runs/tmu/route.rst`). The flat block's `electrical`
-failure comes from the slice's timing views, which give each input only its cells' pin capacitance
-(0.52 fF on `fill_data[122]`) where the routed slice has up to 14.41 fF of wire behind the pin; the
-fill nets reach all four slices (`runs/tmu_flat/route.rst`). Figures come from the clean build of
-`dab5234`, the top's finish stage at `4a3e445` and its final ECO, with sign-off runs at `cf9373f`.
+The first full pass (slice and top SIGNOFF PASS, flat block SIGNOFF FAIL) is recorded in
+`runs/first_pass.md`. Its flat failures had two causes, both fixed at the cause (`runs/tmu_slice/boundary.rst`):
+the slice's timing views had no wire, since `extract_parasitics` alone leaves the timer without
+parasitics, and the slice's port buffers stood up to 20 um from their pins. A third, the top's clock
+tree reaching the west slices 24 to 33 ps after the east ones, is answered by one hub at the die centre
+(`flow/scripts/clock_balance.tcl`, `attach_by_hub`).
 
 ## Targets and results
 
@@ -33,113 +38,52 @@ fill nets reach all four slices (`runs/tmu_flat/route.rst`). Figures come from t
 | Latency without conflicts | ≤ 20 cycles | 13 | `86d815c`, `make bench` (run `test=latency`) |
 | Alert to tap stop | ≤ 3 cycles | 3 | `86d815c`, `make bench` (run `test=alert`) |
 | Peak rate | 1 warp in 8 cycles | 8.00 | `86d815c`, `make bench` (run `test=peak`) |
-| Setup slack at placement, `clk`, SS, scan, OCV 5%, 30 ps (trial netlist) | ≥ −50 ps | slice +37.5 ps; top +38.1 ps | slice `1ae36b9`, top `86d815c`; `make tmu_slice-place tmu-place` |
-| Slice sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +16.3 ps (SS), hold +5.7 ps (FF, `fill_data[119]` input) | `dab5234`, clean build, `runs/tmu_slice/signoff.txt` |
-| Top setup and hold after the clock tree, SS and FF | ≥ 0 | setup +4.7 ps (SS); hold +24.4 ps (SS), +9.3 ps (FF); placement parasitics | `dab5234`, clean build, `make tmu-cts` (`runs/tmu/route.rst`) |
-| Top global route | no overflow | 0 overflow; setup +10.6 ps (SS), hold +9.5 ps (FF) after repair on global-route parasitics | `dab5234`, clean build, `make tmu-grt` (`runs/tmu/route.rst`) |
-| Top detailed route | 0 violations | 0 violations after 9 iterations (3 h 12 min, 12 threads); the finish ECO's route ended with 370 router markers (clock roots' spacing to the rails), which sign-off's `routing` and `drc` do not count; the final ECO's route ended with 0 after 5 iterations (51 min, 12 threads) | `dab5234` route, finish `4a3e445`, final ECO (`runs/tmu/route.rst`) |
-| Top timing on the first routed top, before its finish stage (sign-off's timer, scratch run) | ≥ 0 | setup −39.8 ps (SS, 98 endpoints); hold −5.8 ps (FF, 12 endpoints); 105 slew and 8 clock-slew misses | `1321935` route, `runs/tmu/route_signoff_before_finish.txt` |
-| Top on the clean build's routed top without its ECO (scratch sign-off run, no drc) | ≥ 0; limits | setup −24.6 ps (SS, 20 endpoints), hold −3.5 ps (FF, 14 endpoints, `fill_data[110]` input), 25 pins over 0.32 ns of slew; clocks (clock slew) 16 of 16, gatesim 24 of 24, lvs, routing, grid, ir and power pass | `dab5234` route, `runs/tmu/route_signoff_scratch.txt` |
-| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF PASS: setup +11.0 ps (SS), hold +5.1 ps (FF); drc, routing, lvs, clocks, gatesim, bench, coverage, mutants, rtl, ir, power pass | final ECO `7_eco`, sign-off at `cf9373f`, `runs/tmu/signoff.txt`, `runs/tmu/worst_paths.txt` |
-| Flat sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: electrical (450 slice input pins over 320 ps of slew at SS, worst 1.462 ns; 5 drivers over their capacitance limit), clocks (port skew 50.24 ps at SS); slack (setup +11.0 ps SS, hold +5.1 ps FF), parasitics, rtl, drc, lvs, routing, gatesim, ir pass | merge of `7_eco`, sign-off at `cf9373f`, `runs/tmu_flat/signoff.txt`, `runs/tmu_flat/route.rst` |
-| Flat timing, extracted, both levels | ≥ 0 | setup +11.0 ps (func SS); hold +5.1 ps (func FF), +5.0 ps (shift FF); into the slices +108.3 ps setup (SS), +16.4 ps hold (FF); out of them +99.5 ps setup, +51.6 ps hold | `make tmu_flat-timing` at `ffe8d86` on the merge of `7_eco`, `runs/tmu_flat/6_final_timing.txt` |
-| Workload power, TT (sign-off's `power`) | stated | slice 12.35 mW (traffic run); top 78.76 mW, of which the four slices 49.40 mW at the figure of their own run; flat block 78.60 mW | slice `runs/tmu_slice/ir.txt`; top `runs/tmu/ir.txt`; flat `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`) |
-| Static IR drop, TT (sign-off's `ir`, locked `ir_drop_pct`) | 3% a rail: slice 1.0%, top 2.0%, flat block 3.0% | slice 0.242% VDD, 0.229% VSS; top 1.268% VDD, 1.003% VSS; flat block 1.329% VDD, 1.024% VSS (the plan's bump map as `power.sources`; these runs judged every level against 3%) | slice `runs/tmu_slice/ir.txt` (clean build at `dab5234`); top `runs/tmu/ir.txt`, flat `runs/tmu_flat/ir.txt` (sign-off at `cf9373f`) |
-| Sensor supply-pin drop | ≤ 2% | 0.85% VDD (5.94 mV), 0.81% VSS (5.64 mV), from the flat block's IR | `make check-sensor-drop` at `ffe8d86`, `runs/checks.txt` |
-| Slice utilisation at RTL freeze | 54% | 54.6% placed; 56.1% routed | `8556652`, `runs/checks.txt` |
-| Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `1321935`, `make check-outline` on the floorplan |
-| Outline area (locked goal `die_area_um2`) | slice ≤ 5,722 um²; top and flat block ≤ 37,390 um² | slice 126.144 × 45.360 um (5,721.9 um²); block 37,389.1 um²; not yet judged by sign-off | floorplan runs (`make tmu_slice-floorplan tmu-floorplan`); sign-off's `goals` in the next run of each level |
-| Channels between slices | ≤ 12 um | 10.152 um | `8556652`, `runs/checks.txt` |
-| Sensor halo and M1–M3 blockage | 2 um; no routing | 2.000 um each side; 0 of 46,460 routed signal nets have M1 to M3 metal over the sensor (routed top `7_eco`) | `runs/checks.txt` |
-| SLVT share | ≤ 28% a level | slice 3.0%, top 2.8% (`7_eco`), flat 2.9% (routed) | `make check-slvt` at `ffe8d86`, `runs/checks.txt` |
-| Alert path, sensor to flop A to `tap_ready` | one cycle each hop | +721.0 ps and +781.8 ps at SS (routed top `7_eco`, extracted parasitics, propagated clocks); flat +659.8 ps | `make check-alert` at `ffe8d86`, `runs/checks.txt`; `runs/tmu_flat/6_final_timing.txt` |
-| Coverage, top bench | 90% lines and branches | 100% (524 lines), 100% (162 branches) | `86d815c`, `make coverage` |
-| Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `315cba6` (bench) on the RTL of `86d815c`, `make mutants` |
+| Coverage, top bench | 90% lines and branches | 100%, 100% | `86d815c`, `make coverage` |
+| Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | RTL of `8617ac4`, sign-off's `mutants` |
+| Slice setup and hold, SS and FF, both modes | ≥ 0 | setup +3.2 ps (SS), hold +14.2 ps (FF) | sign-off at `22e8d7f`, `runs/tmu_slice/worst_paths.txt` |
+| Slice cells (locked `cells` 13,500, `size` allows 1.5 times) | ≤ 20,250 | 13,328 synthesised, 14,271 routed | sign-off at `22e8d7f` |
+| Slice outline (goal `die_area_um2`) | ≤ 5,722 um² | 126.144 × 45.360 um, 5,721.9 um² | sign-off at `22e8d7f` |
+| Slice static IR drop, TT | ≤ 1.0% a rail | 0.243% VDD, 0.229% VSS | sign-off at `22e8d7f` |
+| Slice utilisation at RTL freeze | 54% | 54.6% placed, 56.1% routed | sign-off at `22e8d7f` (`utilisation_pct`); `make check-utilisation` |
+| Slice workload power, TT | stated | 12.37 mW | sign-off at `22e8d7f` |
+| Slice port buffers at their pins | at the pin | 526 held, the farthest 1.77 um away | build of `22e8d7f`, `build/tmu_slice/5_dpl.log` |
+| Four slice clock pins, top after the tree, SS | within 10 ps | 182.4 to 182.8 ps (placement parasitics) | `make tmu-cts` at `5fae49a`, `build/tmu/5_2_cts.log` |
+| Top setup and hold after the tree, SS and FF | ≥ 0 | setup +20.0 ps (SS), hold +9.8 ps (FF) | `make tmu-cts` at `5fae49a` |
+| Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `make check-outline` on the floorplan |
+| Channels between slices | ≤ 12 um | 10.152 um | `runs/checks.txt` |
+| Vt mix | ≤ 28% SLVT a level | slice 3.0% | sign-off at `22e8d7f`; `make check-slvt` |
 
-Cycle model (`make rate`, commit `86d815c`): 11.73 cycles a warp at W = 16, C = 12 (worst of seeds 1 to
-3: 11.76), latency 13, peak 8.00.
-
-## RTL freeze
-
-The RTL is frozen at commit `86d815c` (the window pick that fits one cycle, called for by the top's
-placement record `runs/tmu/place.rst`). A later change to `rtl/` names the report, review finding or
-failing test that calls for it. CI runs coverage from the freeze on.
+The top and flat block rows of the first pass (top setup +11.0 ps SS, hold +5.1 ps FF, IR 1.268%;
+flat block IR 1.329%, sensor supply-pin drop 0.85%, alert path +721.0 ps) stand in `runs/first_pass.md`
+for those layouts only. The alert-path figures of that pass were timed without wire, the same fault as
+the views; `checks/alert_slack.tcl` now reads its extraction through a SPEF.
 
 ## Size
 
-| Level | Planned cells (locked `cells`) | First cut | Synthesis (ORFS) | Placed | After the clock tree, or routed |
-|---|---|---|---|---|---|
-| `tmu_slice` | 13,500 | 22,000 | 13,328 (RVT 10,771, LVT 2,557) | 13,536 | 14,279 routed |
-| `tmu` (top logic) | 41,000 | 16,000 | 40,850 (RVT 30,360, LVT 10,490) | 40,230 | 45,254 routed (2.8% SLVT) |
-| whole block | 95,000 | 104,000 | 94,162 (4 × 13,328 + 40,850) | 94,374 | 102,370 routed (flat block) |
+| Level | Planned cells (locked `cells`) | First cut | Synthesis | Routed |
+|---|---|---|---|---|
+| `tmu_slice` | 13,500 | 22,000 | 13,328 | 14,271 |
+| `tmu` (top logic) | 41,000 | 16,000 | 40,850 | (rebuild in progress; 45,254 in the first pass) |
+| whole block | 95,000 | 104,000 | 94,162 | (102,370 in the first pass) |
 
-The first cut is the estimate of the requirements, made while the window was planned at 8 taps. The
-first synthesis at W = 16 gave 13,328 slice cells and 40,850 top cells: the slice is smaller and the top
-larger than first planned. The plan now takes 13,500 for the slice, 41,000 for the top and 95,000 for the
-block, and the locked limits hold these as `cells`; sign-off's `size` allows 1.5 times each (20,250,
-61,500 and 142,500). The synthesised block is 0.9% under the corrected 95,000.
-
-Synthesis and placement counts come from the release build at `8556652` (the RTL of the freeze); routed
-counts from the clean build at `dab5234` (the top's finish stage at `4a3e445`, `make check-slvt`). Cell counts leave out taps,
-filler, the banks, the reorder-buffer macros, the sensor and the slices at the top.
-W = 16 and C = 12 credits a reorder-buffer bank. The plan's rule sets W by rate margin first (at least
-4%, 11.52 cycles a warp), then the top nearest its first-cut 16,000 cells. With the pick that fits one
-cycle (refill at the next edge, credit checked on the picks) no W in 4 to 16 has 4% margin: W = 16 gives
-11.73 cycles (2.3% margin), W = 15 gives 11.91 and W = 14 gives 12.13. W = 16 is the only size with any
-margin.
-
-Outlines (locked goals on `die_area_um2`): the slice at most 5,722 um² and the top and the flat block at
-most 37,390 um². The slice is 126.144 × 45.360 um (5,721.9 um²) and the block 273.672 × 136.620 um
-(37,389.1 um²), from the floorplan runs (`make tmu_slice-floorplan tmu-floorplan`). The first cut was a
-die of 282 × 141 um (39,762 um²). No recorded sign-off run has judged these goals yet; the next run of
-each level does.
+The first cut was made with the window planned at 8 taps. The first synthesis at W = 16 gave 13,328
+slice cells and 40,850 top cells, and the plan now takes the corrected figures, which the locked limits
+hold. W = 16 and C = 12 credits a reorder-buffer bank give 11.73 cycles a warp in the cycle model, 2.3%
+under the 12 of the requirements; no W in 4 to 16 reaches the plan's 4% (pending `rate-margin`).
 
 ## Verification
 
-- `make bench`: 12 runs of the top-level bench, written from the specification, all pass under
-  `signoff run --only lock,design,bench`.
-- The slice's own bench passes `signoff run signoff/tmu_slice.toml --only design,bench,coverage,mutants`
-  (commit `d9952b4`): 100% of lines and branches, mutants 30 of 30 and 20 of 20.
-- `make check-fold`: the tile-index fold is checked exhaustively and fails on the obvious fold.
-- `make scan-flush`: a shift through every chain of a netlist. Passes on the signed-off slice's final
-  netlist (4 chains, clean build at `dab5234`) and on the top's final netlist (`7_eco.v`) with the
-  slice's final netlist in each copy (25 chains, 1,510 shift cycles; run at `01dc282`)
-  (`runs/tmu_slice/scan_flush.txt`, `runs/tmu/scan_flush.txt`).
-  `make reset-x`: a four-state simulation in Icarus in which no control output is unknown after reset;
-  passes on both levels' netlists. `make netlist-selftest` shows both fail on planted faults.
-- Gate-level runs of the top (sign-off's `gatesim`): at power-up the top's registers hold random values
-  and the slice's reset input is itself a top register, so the slice's assertions fired before the
-  top's reset had reached the slices (2 to 3 ns). The bench turns the design's assertions off for the 20
-  reset cycles and on again before `rst_n` rises (`tb/tmu_tb.sv`, commit `7b1ea5a`). With it, a scratch
-  sign-off run passed gatesim 24 of 24 on the synthesised and first routed top netlists; the bench's
-  figures are unchanged. No recorded top sign-off run has gatesim yet.
-- Sign-off of the slice: `SIGNOFF PASS tmu_slice`, every check in both modes (clean build at `dab5234`,
-  `runs/tmu_slice/signoff.txt`).
-- Sign-off of the top: `SIGNOFF PASS tmu`, every check in both modes, on its final ECO (`7_eco`, run at
-  `cf9373f`, `runs/tmu/signoff.txt`): gatesim 24 of 24, bench 16 of 16, coverage, mutants, rtl, equiv and
-  drc pass.
-- Sign-off of the flat block, every check in both modes (`runs/tmu_flat/signoff.txt`): 26 checks pass,
-  slack, parasitics, rtl and drc among them; `electrical` and `clocks` fail (see Open).
-- `make model`: Rumur models of the link and window (`doc/protocol_check.rst`); outside CI.
-- Mutants at `tmu` (`make mutants` at `315cba6`, RTL of the freeze `86d815c`): 29 of 30 in the
-  whole-design draw, 20 of 20 in the control draw. The bankpattern run compares the edge at which each warp's
-  first beat is loaded with a model of the specification's pick rules (`pick_model` in `tb/tmu_tb_pkg.sv`);
-  it kills the mutant with the same-lane-bank bit of window entries 2 and 7 stuck at 1
-  (`rtl/tmu_window.sv`), 4 cycles late in its directed case. One mutant survives:
-  - The load enable of slice 3's return register for bank 0 stuck at 1 (`rtl/tmu_slice_return.sv`). The
-    register then loads while `ret_valid` is low, which the specification forbids (section Slice ports:
-    `ret_data` holds while `ret_valid` is low). The top's return crossbar registers a slice's data only
-    with its valid, so no top output changes, and sign-off's bench may not look inside the design. The
-    slice's own bench compares `ret_data` in every cycle; with this change made by hand its traffic run
-    fails with 10 `ret_data` mismatches (a scratch run outside the mutant draw). The assertion
-    `ret_data_holds` now stands at the slice's return port (review case R3-4), and with the change made
-    by hand all 12 runs of the top bench fail on it (a scratch run). Sign-off's mutant runs simulate the
-    RTL as Yosys reads it, without assertions, so the mutant still survives at `tmu`: 29 of 30 caught
-    (at least 26) and 20 of 20 in the control draw (sign-off's `mutants` on the RTL of `8617ac4`).
-  - The pick model covers runs from an idle block without fills; the workload, fillorder and random runs
-    are not compared with it. It fixes two orders that the specification leaves open (taps of one beat are
-    older in lane-position order; results reaching one write queue at one edge queue in issue-slot order),
-    both as the cycle model does.
+- `make ci` (the CI test command): fold check; one sign-off run of bench, coverage and mutants; sign-off's
+  early runs of the slice (placed), the top and the flat block (synthesised netlists); floorplan checks.
+- The slice's return port carries the assertion `ret_data_holds` (`ret_data` holds while `ret_valid` is
+  low). With the return register's load enable stuck at 1 by hand, every run of the top bench fails on
+  it. Sign-off's mutant runs simulate the RTL without assertions, and the top registers slice data only
+  with its valid, so that mutant still survives at `tmu` (pending `mutants-survivors`).
+- `make scan-flush`, `make reset-x`: chain flush and four-state reset simulation on each level's netlist.
+- `make checks`, `make checks-selftest`: the own checks (`doc/checks.rst`) and their planted failures.
+- `make check-boundary`: slice-input load and slew, top alone against the flat block, within 10%. On the
+  first pass 17 of 28 inputs fail (`fill_data[122]`: 60.70 fF and 627 ps at the top, 118.97 fF and
+  1,412 ps in the flat block).
 
 ## Layout of the repository
 
@@ -186,6 +130,8 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
 | `make handoff` | the hand-off views for chip integration into `build/handoff/`: GDS, abstract, timing model, netlist, SPEF, SDC, slice budgets, sensor views (`doc/integration.rst`) |
 | `make check-handoff-model` | the block's timing model against the flat block's layout at SS and FF |
+| `make LEVEL-final-report` | the level's final database timed on its own extraction, one corner a session |
+| `make check-boundary` | load and slew at 7 slice inputs of each copy, top alone against the flat block, within 10% |
 | `make tmu_flat-clock`, `make runs/tmu_flat/route.png` | flat clock report across both levels; flat layout picture |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
@@ -194,64 +140,18 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 
 Closed:
 
-- Specification, interface specification and review table (`doc/`).
-- Cycle model, fold check and protocol models.
-- RTL of both levels, with every memory, the sensor, scan ports and clock gates; RTL freeze at `86d815c`.
-- Top-level bench: 12 runs pass, with rate 11.74, latency 13 and alert stop 3; coverage 100% of lines and
-  branches; mutants 29 of 30 and 20 of 20.
-- Window pick in one cycle: top placed at +38.1 ps at SS (`runs/tmu/place.rst`); routed at +11.0 ps at SS
-  on sign-off's timer (DR-9).
-- Constraints for `func` and `shift` at all three levels.
-- Slice: scan stitch, clock tree, route, GDS and `SIGNOFF PASS` (clean build at `dab5234`,
-  `runs/tmu_slice/signoff.txt`); chain flush on its final netlist.
-- Top: floorplan recomputed from the measured top area (45.9 um spine, 5.616 um end strips), placement,
-  scan stitch (25 chains), clock tree, global route without overflow (DR-7, `runs/tmu/congestion.png`),
-  detailed route, finish stage with Vt swaps and an ECO, final ECO that times hold as sign-off does
-  (61 hold buffers, route with 0 violations), GDS, and `SIGNOFF PASS` in both modes (setup +11.0 ps at
-  SS, hold +5.1 ps at FF; `runs/tmu/signoff.txt`); chain flush on its final netlist.
-- Flat block: merged routed layout and GDS in which every top-to-slice net reads as one net
-  (`parasitics` passes), flat timing with extracted parasitics across both levels in both modes
-  (`runs/tmu_flat/6_final_timing.txt`), a clock report across both levels, and a recorded sign-off run
-  in which 26 checks pass (`runs/tmu_flat/route.rst`). `rtl` passes with a `[[retimed]]` entry for the
-  reorder buffer's counts, which synthesis packs into two words.
-- Power grids to M9 with the plan's bump map as `power.sources`; IR of each level and of the flat block.
-- Hand-off views for chip integration (`make handoff`): GDS, abstract, timing model a corner with an
-  early library for hold, hierarchical netlist, each level's SPEF, each mode's SDC, the slice's budgets
-  and the sensor's views, all read back; the model is within 3.1 ps of the flat block at every port at
-  SS and FF (`make check-handoff-model`, `runs/tmu_flat/handoff.rst`). The integration note is
-  `doc/integration.rst`.
-- Own checks on the routed databases: SLVT share, slice utilisation, outline, channels, sensor halo and
-  M1–M3 blockage, sensor supply-pin drop from the flat IR, alert path, floorplan targets
-  (`runs/checks.txt`).
-- The flow's own reports after an ECO (review case R3-3): each routed stage's report comes from its own
-  extraction read back by `read_spef`, one corner a session (`make LEVEL-final-report`). On the
-  signed-off slice it read setup +16.3 ps at SS and hold +5.7 ps at FF, equal to sign-off's to 0.1 ps.
-  Before, the finish stage read hold -11.0 ps at FF on the old slice where sign-off read +5.7 ps.
-- IR-drop shares (review case R2-5): the locked limits hold 1.0% at the slice, 2.0% at the top and 3.0%
-  at the flat block, and sign-off's `ir` judges each level against its share. The recorded drops are
-  within the shares (slice 0.242%, top 1.268%, flat block 1.329% `VDD` at TT).
+- Specification, interface specification, review table, integration note (`doc/`).
+- RTL of both levels, frozen at `86d815c`; the later change adds the assertion `ret_data_holds` (review case R3-4).
+- Slice: rebuilt with its port buffers at their pins, views from its own extraction, SIGNOFF PASS.
+- The flow's reports after routing come from the stage's own extraction (review case R3-3), equal to
+  sign-off's to 0.1 ps on the slice; the `flow-ff-reports` item is closed.
+- Hand-off views and their model check (`make handoff`, `make check-handoff-model`), developed on the
+  first pass's databases (`runs/tmu_flat/handoff.rst`).
 
-Open (signoff/pending lists each):
+Open (`signoff/pending`):
 
-- Flat `electrical`: 450 pins over the 320 ps slew limit at SS (the worst `u_slice1/input42/A`,
-  1.462 ns) on 117 of the 136 fill nets, and 5 drivers over their capacitance limit (119.2 fF of
-  92.16). The slice's views give each input only its cells' pin capacitance (0.52 fF on
-  `fill_data[122]`) where the routed slice carries up to 14.41 fF of wire behind the pin, and each fill
-  net reaches all four slices from one top buffer. The top alone reads no miss. A port ECO with 594
-  buffers beside the slice inputs was stopped at 26,510 route violations in its first iteration and has
-  left the flow. The fix at the cause (review case R3-1): the views read the slice's own extraction, and
-  every slice port's buffer is placed at its pin and held there (526 buffers within 1.77 um of their
-  pins in the first run). The figures come from the slice's views and the flat sign-off's
-  `electrical`, still to run.
-- Flat `clocks`: port skew 50.24 ps of 50 at SS in func, on `u_slice0`'s chain end at a `scan_out`
-  port. The top's tree reaches the west copies' clock pins 24.2 to 33.3 ps after the east copies'; the
-  top's own check passes on the slice's view. The fix (review case R3-2) drives the four slice clock
-  pins from one point near the die centre with matched branches; the target is the four pins within
-  10 ps at SS and FF and port skew at least 10 ps inside the limit. The figures come from
-  `make tmu_flat-clock` and the flat sign-off's `clocks`, still to run.
-- The top's finish stage took 2 h 1 min on 12 threads; its route ended with 370 router markers, which
-  sign-off's routing and drc do not count; the final ECO's route ended with none.
-- The rate has 2.3% margin against the 12 cycles of the requirements, not the plan's 4% (see Size).
-- One surviving mutant at `tmu`, the slice return register's load enable (see Verification).
-- Hold at FF has little margin: the slice signs off at +5.7 ps (an input, `fill_data[119]`), the top at
-  +5.1 ps.
+- `top-rebuild`: the top's detailed route, finish stage, final ECO and sign-off on the slice's new views.
+- `tmu_flat:electrical`, `tmu_flat:clocks`: fixed at the cause; judged by the flat sign-off after the top.
+- `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
+- `mutants-survivors`: one mutant at `tmu`, above.
+- Release 1.0 waits for the three levels.
