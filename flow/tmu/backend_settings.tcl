@@ -41,11 +41,6 @@ set setup_repair_share 0
 # (ps, per cent)
 set routing_adjustment 0.25
 
-# The first detailed route took 3 h 12 min (12 threads): its first pass
-# left 30,309 violations, 18,344 of them on M2 (eolKeepOut 10,143, short
-# 2,662), where global route had used 50% of the tracks and M7 5%. More of
-# M2 and M3 is kept back, so that global routes climb to M4 and above
-set layer_adjustments {M2 0.45 M3 0.35}
 set route_setup_margin 40
 set route_slew_margin 20
 

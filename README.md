@@ -150,7 +150,8 @@ Closed:
 
 Open (`signoff/pending`):
 
-- `top-rebuild`: the top's detailed route, finish stage, final ECO and sign-off on the slice's new views.
+- `top-rebuild`: the top's global and detailed route, finish stage, final ECO and sign-off on the slice's
+  new views. A trial that kept back more of M2 and M3 at global route did not converge (`runs/tmu/rebuild.rst`).
 - `tmu_flat:electrical`, `tmu_flat:clocks`: fixed at the cause; judged by the flat sign-off after the top.
 - `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
 - `mutants-survivors`: one mutant at `tmu`, above.
