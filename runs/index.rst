@@ -38,6 +38,11 @@ tmu_flat   4a3e445  sign-off    +11.0     0         −0.4   ---       0    SIGN
 tmu        cf9373f  7_eco       ---       ---       +5.1   ---       0    45,254, 2.8% SLVT, stage's reading at FF
 tmu        cf9373f  sign-off    +11.0     0         +5.1   ---       0    SIGNOFF PASS
 tmu_flat   cf9373f  sign-off    +11.0     0         +5.1   ---       0    SIGNOFF FAIL (electrical, clocks)
+tmu_slice  22e8d7f  5_dpl       +37.5     0         ---    ---       ---  13,536, 526 port buffers held
+tmu_slice  22e8d7f  6_final     +3.2      0         +14.2  0         0    14,271, own extraction
+tmu_slice  22e8d7f  sign-off    +3.2      0         +14.2  ---       0    SIGNOFF PASS
+tmu        5fae49a  5_2_cts     +20.0     0         +9.8   ---       ---  44,614, slice pins 182.4–182.8 ps
+tmu        5fae49a  5_3_grt     ---       ---       ---    yes       ---  stopped: M2 0.45, M3 0.35
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -76,7 +81,14 @@ scripts of ``8279c98``, on ``6_final`` of ``4a3e445``; the stage reads hold at F
 and does not time setup at SS), its recorded sign-off run (``tmu/signoff.txt``) and the flat block
 merged from it by the merge of ``d9a64c9`` (``tmu_flat/signoff.txt``, ``tmu_flat/route.rst``).
 
-Records: ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
+The rows of ``22e8d7f`` are the slice rebuilt with its port buffers held at its pins, its final
+figures read on its own extraction (``make tmu_slice-final-report``) and its sign-off
+(``tmu_slice/signoff.txt``). The rows of ``5fae49a`` are the top rebuilt on the slice's new views
+(``tmu/rebuild.rst``).
+
+Records: ``tmu_slice/boundary.rst`` (slice boundary and timing views), ``tmu/rebuild.rst`` (top on the
+new views: clock hub, stopped global route), ``first_pass.md`` (results of the first full pass),
+``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
 ``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels),
 ``tmu_flat/route.rst`` (flat block on routed levels), ``tmu_flat/handoff.rst`` (hand-off views and the
