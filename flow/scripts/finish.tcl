@@ -20,11 +20,12 @@ foreach corner {SS FF} {
 set eco_setup_margin 10
 set eco_hold_margin $hold_margin
 set eco_hold_trigger $hold_margin
+set eco_hold_repair 1
 if {[file exists flow/$level/finish_settings.tcl]} {
   source flow/$level/finish_settings.tcl
 }
 set slow [expr {[sta::worst_slack_cmd max] < 0}]
-set fast [expr {[sta::worst_slack_cmd min] < $eco_hold_trigger * 1e-12}]
+set fast [expr {$eco_hold_repair && [sta::worst_slack_cmd min] < $eco_hold_trigger * 1e-12}]
 set slews [sta::max_slew_violation_count]
 puts "after routing: setup below zero $slow, hold below $eco_hold_trigger ps $fast, $slews slew violations"
 if {$slow || $fast || $slews > 0} {

@@ -5,6 +5,14 @@
 set eco_hold_trigger 0
 set eco_hold_margin 5
 
+# Hold misses are left to the final ECO (7_eco), which times hold at FF
+# alone on sign-off's extraction. This stage reads both corners at once on
+# the route's SPEF: in the first pass its hold repair (47 buffers, about
+# two hours of incremental route) read +5.0 ps at FF, sign-off read -4.5
+# ps, and the final ECO repaired it again. Setup and slew misses still
+# start the ECO here.
+set eco_hold_repair 0
+
 # the same cell one Vt slower: SLVT to LVT, LVT to RVT; empty for none
 proc slower_vt {master} {
   if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} {
