@@ -10,13 +10,6 @@ JOBS ?= 8
 # tests run in CI; coverage since the RTL freeze
 ci: check-fold function early ci-checks
 
-# CI does not route the slice, so the top there reads the placed slice's views
-ifeq ($(MAKECMDGOALS),ci)
-TMU_SLICE_VIEW_STAGE ?= 5_dpl
-TMU_SLICE_VIEW_CLOCK_TREE ?=
-export TMU_SLICE_VIEW_STAGE TMU_SLICE_VIEW_CLOCK_TREE
-endif
-
 # sign-off's early constraint runs on every level: the slice on its placed
 # database, the top and the flat block on their synthesised netlists, since
 # CI places neither
@@ -53,10 +46,12 @@ function:
 
 # Every level from a clean checkout to GDS and sign-off, then the own checks
 # and netlist simulations; hours, outside CI. The top reads the routed
-# slice's views with its clock tree. A level that fails sign-off does not
-# stop the others; the verdicts are in build/signoff/LEVEL/report.json.
+# slice's released views (views/tmu_slice), which must equal the rebuilt
+# slice's. A level that fails sign-off does not stop the others; the
+# verdicts are in build/signoff/LEVEL/report.json.
 signoff:
 	$(MAKE) macro-views tmu_slice-gds
+	$(MAKE) check-slice-views
 	$(MAKE) tmu-layout
 	$(MAKE) tmu_flat-merge tmu_flat-gds
 	-$(SIGNOFF) run signoff/tmu_slice.toml --out build/signoff/tmu_slice -j $(JOBS)

@@ -122,5 +122,16 @@ expect model_late_setup '^FAIL handoff_model: SS setup of inputs: .*worst differ
 expect model_as_written '^PASS handoff_model: SS setup of inputs' \
   env CHECK_OUT=$cases/model_as_written bash checks/model_check.sh SS
 
+# 10 released slice views against the rebuilt slice's: one capacitance
+# changed in the released SS view, then the released views as they stand
+planted=$cases/views_changed
+mkdir -p $planted
+cp views/tmu_slice/* $planted/
+sed -i '0,/capacitance : [0-9.]*/s//capacitance : 9.999/' $planted/tmu_slice_ss.lib
+expect views_changed '^FAIL tmu_slice_ss.lib: line [0-9]+ differs' \
+  python3 flow/scripts/release_views.py compare build/tmu_slice/views $planted
+expect views_as_released '^PASS tmu_slice_ss.lib: ' \
+  python3 flow/scripts/release_views.py compare build/tmu_slice/views views/tmu_slice
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -126,6 +126,19 @@ $(TMU_SLICE_VIEWS) &: $(FLOW_BUILD)/tmu_slice/views.hash
 .PHONY: tmu_slice-views
 tmu_slice-views: $(TMU_SLICE_VIEWS)
 
+# The top reads the released copy of these views in views/tmu_slice/, so
+# that it starts without waiting for the slice's rebuild (80 minutes on 10
+# threads); make check-slice-views holds the copy equal to a rebuilt
+# slice's, and make signoff runs it
+TMU_SLICE_RELEASED = $(addprefix views/tmu_slice/,$(notdir $(TMU_SLICE_VIEWS)))
+
+.PHONY: tmu_slice-release-views check-slice-views
+tmu_slice-release-views: $(TMU_SLICE_VIEWS) flow/scripts/release_views.py
+	$(FLOW_PYTHON) flow/scripts/release_views.py write $(FLOW_BUILD)/tmu_slice/views views/tmu_slice
+
+check-slice-views: $(TMU_SLICE_VIEWS) flow/scripts/release_views.py
+	$(FLOW_PYTHON) flow/scripts/release_views.py compare $(FLOW_BUILD)/tmu_slice/views views/tmu_slice
+
 # the top's side of the slice ports, from which the slice's budgets follow
 runs/tmu/slice_ports.txt: $(FLOW_BUILD)/tmu/5_dpl.odb flow/scripts/report_slice_ports.tcl
 	mkdir -p $(dir $@)
@@ -135,15 +148,12 @@ runs/tmu/slice_ports.txt: $(FLOW_BUILD)/tmu/5_dpl.odb flow/scripts/report_slice_
 # the top, with the slices as hardened blocks
 TMU_DESIGN ?= designs/tmu.json
 TMU_RTL = $(TMU_DESIGN) $(shell $(FLOW_PYTHON) flow/scripts/design_files.py $(TMU_DESIGN))
-TMU_BLOCKS = $(TMU_SLICE_VIEWS) views/droop_sensor.lef $(wildcard views/droop_sensor_*.lib)
-TMU_MACROS = $(FLOW_BUILD)/tmu_slice/views/tmu_slice.lef views/droop_sensor.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+TMU_BLOCKS = $(TMU_SLICE_RELEASED) views/droop_sensor.lef $(wildcard views/droop_sensor_*.lib)
+TMU_MACROS = views/tmu_slice/tmu_slice.lef views/droop_sensor.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 # synthesis takes only the slice's ports from its views, and those are the
 # ports of rtl/tmu_slice.sv, so new slice timing reruns the floorplan on
 TMU_SYNTH_BLOCKS = views/droop_sensor.lef $(wildcard views/droop_sensor_*.lib)
 $(eval $(call flow_level,tmu,$(TMU_RTL) $(TMU_SYNTH_BLOCKS),$(TMU_BLOCKS) flow/tmu/floorplan.tcl flow/tmu/pdn.tcl flow/tmu/pins.tcl,$(TMU_MACROS),820))
-
-# the top's synthesis reads the slice's views, so a clean build makes them first
-$(FLOW_BUILD)/tmu/1_synth.hash: $(TMU_SLICE_VIEWS)
 
 -include flow/tmu_flat.mk
 

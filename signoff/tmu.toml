@@ -11,12 +11,13 @@ synth = "$build/tmu/1_synth.v"
 odb = "$build/tmu/7_eco.odb"
 gds = "$build/tmu/7_eco.gds"
 
-# the four slices, hardened: views of the slice's own layout
+# the four slices, hardened: the released views of the slice's own layout,
+# equal to the rebuilt slice's by make check-slice-views
 [[macro]]
 name = "tmu_slice"
-lef = "$build/tmu_slice/views/tmu_slice.lef"
+lef = "views/tmu_slice/tmu_slice.lef"
 gds = "$build/tmu_slice/6_final.gds"
-lib = { slow = "$build/tmu_slice/views/tmu_slice_ss.lib", typical = "$build/tmu_slice/views/tmu_slice_tt.lib", fast = "$build/tmu_slice/views/tmu_slice_ff.lib" }
+lib = { slow = "views/tmu_slice/tmu_slice_ss.lib", typical = "views/tmu_slice/tmu_slice_tt.lib", fast = "views/tmu_slice/tmu_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -11,12 +11,12 @@ export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell cd $(ROOT) && $(PYTHON_EXE) 
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(ROOT)/flow/sdc/tmu_func.sdc
 
-# the hardened slices (views of the placed slice), the sensor and the
+# the hardened slices (the routed slice's released views), the sensor and the
 # reorder-buffer macros are black boxes
-export ADDITIONAL_LEFS = $(ROOT)/build/tmu_slice/views/tmu_slice.lef \
+export ADDITIONAL_LEFS = $(ROOT)/views/tmu_slice/tmu_slice.lef \
   $(ROOT)/views/droop_sensor.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(ROOT)/build/tmu_slice/views/tmu_slice_ss.lib \
+export ADDITIONAL_LIBS = $(ROOT)/views/tmu_slice/tmu_slice_ss.lib \
   $(ROOT)/views/droop_sensor_ss.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 

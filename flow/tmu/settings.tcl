@@ -1,6 +1,7 @@
-# views: the placed slice, the sensor, the reorder-buffer macros
-# the slice's views in the same build folder as this level
-set slice_views [file dirname $::env(FLOW_LEVEL_BUILD)]/tmu_slice/views
+# views: the routed slice's released views (views/tmu_slice, equal to a
+# rebuilt slice's by make check-slice-views), the sensor, the
+# reorder-buffer macros
+set slice_views views/tmu_slice
 set macro_lefs [list $slice_views/tmu_slice.lef views/droop_sensor.lef $platform/lef/fakeregfile_64x64.lef]
 set macro_libs [dict create]
 foreach corner {SS TT FF} {
