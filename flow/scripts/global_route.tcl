@@ -24,9 +24,26 @@ if {[info exists route_slew_margin]} {
 repair_design {*}$design_margins
 reroute_moved
 estimate_parasitics -global_routing
-repair_timing -setup {*}$setup_repair_options -setup_margin $route_setup_margin -repair_tns $setup_repair_share
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-reroute_moved
+
+# Setup repair reads its new and resized cells' nets as estimates until
+# they are routed again: on the top, rerouting them took setup from +22.5
+# to -38.8 ps at SS. A level may set route_repair_rounds, to repair and
+# reroute again until setup reaches route_repair_target (ps); one round
+# is the repair alone
+if {![info exists route_repair_rounds]} {
+  set route_repair_rounds 1
+}
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+  repair_timing -setup {*}$setup_repair_options -setup_margin $route_setup_margin -repair_tns $setup_repair_share
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  reroute_moved
+  if {$round + 1 < $route_repair_rounds} {
+    estimate_parasitics -global_routing
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    puts [format "repair round %d, after reroute: worst setup slack %.1f ps" $round $setup]
+    if {$setup >= $route_repair_target} break
+  }
+}
 
 # antennas by the technology's rules
 if {[check_antennas]} {

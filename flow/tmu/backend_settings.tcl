@@ -44,6 +44,13 @@ set routing_adjustment 0.25
 set route_setup_margin 40
 set route_slew_margin 20
 
+# Each reroute of the repaired nets loses setup: a scratch session on the
+# rebuilt top's clock tree read -38.8, -4.8, +7.2 and +14.5 ps at SS after
+# four rounds of repair and reroute, so the stage repairs again until
+# setup reaches this figure (ps), at most this many rounds
+set route_repair_rounds 4
+set route_repair_target 10
+
 # filler of each Vt, since each row segment keeps the implant of its
 # neighbours
 set filler_cells {}
