@@ -21,7 +21,7 @@ Running
   table run one check. Each writes its output to ``build/checks/``.
 * ``make checks-selftest`` runs every check on its bad input (``checks/selftest.sh``). It passes only if each
   check fails with its own ``FAIL`` line and exit status 1. A crash, or a failure of another part of the same
-  check, does not count. Six controls repair one part of a bad input and must pass it. The run takes about
+  check, does not count. Seven controls repair one part of a bad input and must pass it. The run takes about
   3 minutes with 4 threads.
 * ``RTL_FROZEN=1`` holds the slice to the utilisation limit at RTL freeze. ``CHECKS_SLICE_DATABASE``,
   ``CHECKS_TOP_DATABASE`` and ``CHECKS_IR`` name other inputs. ``CHECKS_LEVELS`` lists the levels whose Vt
@@ -132,6 +132,14 @@ Checks
      - ``model_check.sh``, ``model_ports.tcl``, ``model_compare.py``
      - ``model_late_setup``, the SS model with the first input's setup arc 20 ps longer. The model as
        written is the control.
+
+   * - Released slice views
+     - ``check-slice-views``
+     - The slice's views in ``views/tmu_slice``, which the top reads, equal to a rebuilt slice's views byte
+       for byte below their generator header (LEF, Liberty at SS, TT and FF).
+     - ``flow/scripts/release_views.py``
+     - ``views_changed``, the released SS view with its first pin capacitance set to 9.999 fF. The views as
+       released are the control.
 
 The model check reads the views of ``make handoff`` and is not part of ``make checks``, whose checks
 judge the design. Its session on the flat block takes about 2.5 minutes a corner, and its table is kept

@@ -43,6 +43,15 @@ tmu_slice  22e8d7f  6_final     +3.2      0         +14.2  0         0    14,271
 tmu_slice  22e8d7f  sign-off    +3.2      0         +14.2  ---       0    SIGNOFF PASS
 tmu        5fae49a  5_2_cts     +20.0     0         +9.8   ---       ---  44,614, slice pins 182.4–182.8 ps
 tmu        5fae49a  5_3_grt     ---       ---       ---    yes       ---  stopped: M2 0.45, M3 0.35
+tmu_slice  6c92af4  sign-off    +3.2      0         +14.2  ---       0    SIGNOFF PASS, rebuilt in 18 min
+tmu        6c92af4  5_dpl       +37.7     0         ---    ---       ---  40,132, rows 49.3%
+tmu        6c92af4  5_2_cts     +20.0     0         +9.8   ---       ---  44,614, as at 5fae49a
+tmu        6c92af4  5_3_grt     −38.8     −305.8    +10.0  0         ---  44,971, repairs lost on reroute
+tmu        ab789c1  5_3_grt     +14.5     0         +10.0  0         ---  44,980, 4 rounds of repair
+tmu        ab789c1  5_4_route   ---       ---       ---    ---       0    9 iterations, 1 h 28 min
+tmu        ab789c1  7_eco       +10.2     0         +4.5   ---       475  44,984, 3.5% SLVT, own extraction
+tmu        ab789c1  sign-off    +10.2     0         +4.5   ---       0    SIGNOFF FAIL (clock slew, 5 pins)
+tmu_flat   ab789c1  sign-off    +1.9      0         +4.5   ---       0    SIGNOFF FAIL (clocks open)
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``

@@ -119,8 +119,103 @@ Global route           no overflow     overflow after 2 rounds of 50 extra itera
 
 The overflow's place and cause were not traced; the trial was dropped.
 
-Not run here
-------------
+Detailed route, finish stage and final ECO at ``ab789c1``
+---------------------------------------------------------
 
-The detailed route, finish stage, final ECO and sign-off of the rebuilt top, and the flat block's
-merge, timing, clock report, boundary check and sign-off.
+``make tmu-layout FLOW_THREADS=8`` from the global route above. The detailed route ended with 0
+violations after 9 iterations in 1 h 28 min (stage log ``build/tmu/5_4_route.log``):
+
+=========  ==========  ==========
+Iteration  Violations  Time
+=========  ==========  ==========
+0          30,913      16 min
+1          8,908       24 min
+2          8,678       21 min
+3          798         13 min
+4          71          4 min
+5 to 7     9, 3, 3     6 min
+8          0           4 min
+=========  ==========  ==========
+
+The finish stage (2 minutes) read its route's SPEF with both corners loaded. Vt swaps took setup from
+below zero to +10.1 ps at SS (324 cells) and one slew miss under the limit (1 driver). Hold read -11.6
+ps; 35 swaps did not move it, and hold is left to the final ECO (``c9a94a4``), so no incremental route
+ran here, where the first pass's finish stage spent about two hours on one.
+
+The final ECO read hold at FF alone on sign-off's extraction: -2.1 ps before its repair
+(``reports/7_eco_input_hold.txt``). It put in 4 hold buffers, and its incremental route met DRT-1231 (a
+pin without an access point, on nets it had not touched) twice; each time the stage destroyed that
+net's wires and routed again. The last route ran the router's 64 iterations and ended with 475 router
+markers: 467 metal spacing, 6 shorts, 2 to recheck, most between the clock tree's root nets, which
+carry double spacing by their non-default rule, and the VDD and VSS rails (287 of the markers name a
+rail), as in the first pass's finish stage (370). The stage took 1 h 22 min. On its own extraction, one
+corner a session: setup +10.2 ps at SS, hold +4.5 ps at FF (``make tmu-final-report``).
+
+Scratch sign-off of the finish stage
+------------------------------------
+
+Before the final ECO ended, a scratch sign-off run judged ``6_final`` (its database and GDS linked in
+place of ``7_eco``; ``route_signoff_6_final.txt``; not a run of record). 28 checks pass, among them drc,
+routing, lvs, electrical (13 of 13), gatesim, bench, coverage, mutants, ir (1.325% VDD, 1.039% VSS at
+TT), power (78.72 mW at TT), setup +10.1 ps at SS. Two fail:
+
+* ``slack``: hold -2.1 ps at FF, 1 of 13,657 endpoints, ``scan_in[16]`` to
+  ``u_core_reset_sync.reset_sync_stage1``; the final ECO's repair.
+* ``clocks``: clock slew 65.9 ps at TT (at most 60) at 5 of 6,016 register clock pins. They are five
+  request-crossbar registers (``slice_fill_addr[2]``, ``[4]`` to ``[7]``) 46 um east of their leaf buffer
+  (``clknet_4_10__leaf_u_front.u_request_xbar/fill_clk``: 7 loads, 19.3 fF of wire, 3.0 fF of pins). The
+  tree moves leaf sinks to a copy of their buffer only beyond 50 um. In a scratch session the buffer's
+  faster Vt (SLVT for LVT) gave 64.9 ps: the wire sets the slew. 54 leaf sinks lie 30 to 50 um from their
+  buffer, 24 of them beyond 35 um.
+
+Flat block of the finish stage (scratch)
+----------------------------------------
+
+The same ``6_final`` merged with four slices, extracted, and read by ``flow/tmu_flat/clock.tcl`` and
+``flow/tmu_flat/boundary.tcl`` (scratch folder; not runs of record):
+
+* slice boundary (finding 1): 28 of 28 slice inputs agree between the top alone and the flat block
+  within 0.5% in load and slew; the highest slew is 182.5 ps at SS (``u_slice2/fill_data[0]``, 24.68 fF),
+  against 1,462 ps in the first pass;
+* slice clocks (finding 2): mean insertion of each copy's 861 registers, flat, extracted:
+
+  ============  ==========  ==========
+  Copy          SS          FF
+  ============  ==========  ==========
+  ``u_slice0``  371.5 ps    214.3 ps
+  ``u_slice1``  362.1 ps    205.5 ps
+  ``u_slice2``  371.7 ps    214.4 ps
+  ``u_slice3``  362.6 ps    206.0 ps
+  ============  ==========  ==========
+
+  The four copies lie within 9.6 ps at SS and 8.9 ps at FF (first pass: west copies 24.2 to 33.3 ps
+  after east). The west copies are the later ones; the cause was not traced.
+
+Sign-off at ``ab789c1``
+-----------------------
+
+``tmu`` (``signoff run signoff/tmu.toml --out build/signoff/tmu -j 8``, ``runs/tmu/signoff.txt``):
+SIGNOFF FAIL, 29 checks pass and ``clocks`` fails, on the clock slew of the five pins above (65.9 ps at
+TT). Setup +10.2 ps at SS, hold +4.5 ps at FF, drc 3 of 3, routing 6 of 6 (the 475 router markers are
+not sign-off violations), lvs, electrical 13 of 13, ir 1.325% VDD and 1.039% VSS at TT, power 78.72 mW.
+
+``tmu_flat`` (``signoff run signoff/tmu_flat.toml --out build/signoff/tmu_flat -j 10``,
+``runs/tmu_flat/signoff.txt``): SIGNOFF FAIL. ``electrical`` passes every corner and mode (worst slew
+314.5 ps of 320 at SS, worst load 2.3 fF of 5) and fails only on its pending row, which nothing fails
+under any more; the row is removed. ``clocks`` is open: the same five pins, and port skew 48.5 ps at SS
+(at most 50; ``slice_req_frac[122]`` of the request crossbar at 287.5 ps against a mean of 336.0 ps),
+33.2 ps at TT and 23.9 ps at FF. Setup +1.9 ps at SS (inside ``u_slice3``), hold +4.5 ps at FF, ir
+1.365% VDD and 1.065% VSS at TT.
+
+Flat block of the final ECO (``make tmu_flat-clock check-boundary tmu_flat-timing``): the four copies'
+registers at a mean of 371.9 (``u_slice0``), 362.5 (``u_slice1``), 372.1 (``u_slice2``) and 363.0 ps
+(``u_slice3``) at SS, 205.9 to 214.7 ps at FF; 28 of 28 boundary inputs within 0.5%; flat timing passes in both modes at SS
+and FF.
+
+Next run
+--------
+
+The leaf reach at the clock tree goes from 50 to 35 um (``flow/tmu/backend_settings.tcl``). The top
+reruns from its clock tree: on this machine about 2 h 50 min at 8 threads to the final ECO (clock tree
+4 min, global route 7 min, detailed route 1 h 28 min, finish 2 min, final ECO 1 h 22 min), then the
+flat merge and the sign-off runs of both levels (about 35 minutes).

@@ -7,64 +7,67 @@ summed at the top and returned as whole warps of RGBA8 results on the east edge.
 copies of one hardened slice partition (`tmu_slice`, four 256x32 banks each), four 64x64 reorder-buffer
 macros and a droop-sensor black box.
 
-![Flat block of the first full pass: the top and four slice copies](runs/tmu_flat/route.png)
+![Flat block: the top and four slice copies](runs/tmu_flat/route.png)
 
-The picture is the layout of the first full pass. The slice has since been rebuilt and signed off with
-its port buffers held at their pins; the top is being rebuilt on the slice's new views with a clock hub
-for the four slices.
+The flat layout at `ab789c1`: the top's final ECO with the four slice copies (`make runs/tmu_flat/route.png`).
 
 ## Status
 
-**The block is not signed off.** The slice signs off. The top and the flat block are being rebuilt.
+**The block is not signed off.** The slice signs off. The top, rebuilt on the slice's new views, passes
+29 of sign-off's 30 checks and fails `clocks`: 5 of 6,016 register clock pins at 65.9 ps of clock slew
+at TT, against 60. The fix (leaf sinks beyond 35 um, not 50, move to a copy of their clock buffer) is
+committed and has not run.
 
 | Level | Verdict | Run | What is open |
 |---|---|---|---|
-| `tmu_slice` | SIGNOFF PASS, every check, both modes | sign-off on the build of `22e8d7f` (`runs/tmu_slice/signoff.txt`) | nothing |
-| `tmu` | not judged on the rebuilt slice | the first pass signed off at `cf9373f` on the old slice views (`runs/first_pass.md`) | detailed route, finish, final ECO and sign-off on the new views |
-| `tmu_flat` | not judged on the rebuilt slice | the first pass failed `electrical` and `clocks` (`runs/tmu_flat/signoff.txt`) | merge and sign-off after the top |
+| `tmu_slice` | SIGNOFF PASS, every check, both modes | sign-off at `6c92af4`, rebuilt from committed files (`runs/tmu_slice/signoff.txt`); the same figures as at `22e8d7f` | nothing |
+| `tmu` | SIGNOFF FAIL: `clocks` (clock slew 65.9 ps at TT, 5 pins) | sign-off of `7_eco` at `ab789c1` (`runs/tmu/signoff.txt`) | `tmu:clocks`: rerun from the clock tree with the 35 um leaf reach |
+| `tmu_flat` | SIGNOFF FAIL: `clocks` open (the top's 5 clock pins); `electrical` failed only on its stale pending row, since removed | sign-off at `ab789c1` (`runs/tmu_flat/signoff.txt`) | `tmu_flat:clocks`: the clock slew, and port skew 48.5 ps of 50 at SS against the wanted 40 |
 
-The first full pass (slice and top SIGNOFF PASS, flat block SIGNOFF FAIL) is recorded in
-`runs/first_pass.md`. Its flat failures had two causes, both fixed at the cause (`runs/tmu_slice/boundary.rst`):
-the slice's timing views had no wire, since `extract_parasitics` alone leaves the timer without
-parasitics, and the slice's port buffers stood up to 20 um from their pins. A third, the top's clock
-tree reaching the west slices 24 to 33 ps after the east ones, is answered by one hub at the die centre
-(`flow/scripts/clock_balance.tcl`, `attach_by_hub`).
+Records of this build: `runs/tmu/rebuild.rst`. The first full pass is in `runs/first_pass.md`.
 
 ## Targets and results
 
 | Target (Indus-TMU requirements) | Limit | Result | Commit and run |
 |---|---|---|---|
-| Sustained rate, incoherent workload | ≤ 12 cycles a warp | 11.74 | `86d815c`, `make bench` (run `test=workload`) |
-| Latency without conflicts | ≤ 20 cycles | 13 | `86d815c`, `make bench` (run `test=latency`) |
-| Alert to tap stop | ≤ 3 cycles | 3 | `86d815c`, `make bench` (run `test=alert`) |
-| Peak rate | 1 warp in 8 cycles | 8.00 | `86d815c`, `make bench` (run `test=peak`) |
+| Sustained rate, incoherent workload | ≤ 12 cycles a warp | 11.74 | sign-off's `bench` at `ab789c1` (`runs/tmu/signoff.txt`, run `test=workload`) |
+| Latency without conflicts | ≤ 20 cycles | 13 | sign-off's `bench` at `ab789c1` (run `test=latency`) |
+| Alert to tap stop | ≤ 3 cycles | 3 | sign-off's `bench` at `ab789c1` (run `test=alert`) |
+| Peak rate | 1 warp in 8 cycles | 8.00 | sign-off's `bench` at `ab789c1` (run `test=peak`) |
 | Coverage, top bench | 90% lines and branches | 100%, 100% | `86d815c`, `make coverage` |
 | Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | RTL of `8617ac4`, sign-off's `mutants` |
-| Slice setup and hold, SS and FF, both modes | ≥ 0 | setup +3.2 ps (SS), hold +14.2 ps (FF) | sign-off at `22e8d7f`, `runs/tmu_slice/worst_paths.txt` |
-| Slice cells (locked `cells` 13,500, `size` allows 1.5 times) | ≤ 20,250 | 13,328 synthesised, 14,271 routed | sign-off at `22e8d7f` |
-| Slice outline (goal `die_area_um2`) | ≤ 5,722 um² | 126.144 × 45.360 um, 5,721.9 um² | sign-off at `22e8d7f` |
-| Slice static IR drop, TT | ≤ 1.0% a rail | 0.243% VDD, 0.229% VSS | sign-off at `22e8d7f` |
-| Slice utilisation at RTL freeze | 54% | 54.6% placed, 56.1% routed | sign-off at `22e8d7f` (`utilisation_pct`); `make check-utilisation` |
-| Slice workload power, TT | stated | 12.37 mW | sign-off at `22e8d7f` |
-| Slice port buffers at their pins | at the pin | 526 held, the farthest 1.77 um away | build of `22e8d7f`, `build/tmu_slice/5_dpl.log` |
-| Four slice clock pins, top after the tree, SS | within 10 ps | 182.4 to 182.8 ps (placement parasitics) | `make tmu-cts` at `5fae49a`, `build/tmu/5_2_cts.log` |
-| Top setup and hold after the tree, SS and FF | ≥ 0 | setup +20.0 ps (SS), hold +9.8 ps (FF) | `make tmu-cts` at `5fae49a` |
+| Slice setup and hold, SS and FF, both modes | ≥ 0 | setup +3.2 ps (SS), hold +14.2 ps (FF) | sign-off at `6c92af4`, `runs/tmu_slice/worst_paths.txt` |
+| Slice cells (locked `cells` 13,500, `size` allows 1.5 times) | ≤ 20,250 | 13,328 synthesised, 14,271 routed | sign-off at `6c92af4` |
+| Slice outline (goal `die_area_um2`) | ≤ 5,722 um² | 126.144 × 45.360 um, 5,721.9 um² | sign-off at `6c92af4` |
+| Slice static IR drop, TT | ≤ 1.0% a rail | 0.243% VDD, 0.229% VSS | sign-off at `6c92af4` |
+| Slice utilisation at RTL freeze | 54% | 54.6% placed, 56.1% routed | sign-off at `6c92af4` (`utilisation_pct`); `make check-utilisation` |
+| Slice workload power, TT | stated | 12.37 mW | sign-off at `6c92af4` |
+| Slice port buffers at their pins | at the pin | 526 held, the farthest 1.77 um away | build of `6c92af4`, `build/tmu_slice/5_dpl.log` |
+| Four slice copies' clocks, flat block, routed | within 10 ps at SS and FF | register insertion 362.5 to 372.1 ps at SS (9.6 ps), 205.9 to 214.7 ps at FF (8.8 ps) | `make tmu_flat-clock` at `ab789c1` (`runs/tmu_flat/clock_tree.txt`) |
+| Top setup and hold, SS and FF, both modes | ≥ 0 | setup +10.2 ps (SS), hold +4.5 ps (FF) | sign-off at `ab789c1`, `runs/tmu/worst_paths.txt` |
+| Top clock slew, TT | ≤ 60 ps | 65.9 ps at 5 of 6,016 register clock pins: **missed** | sign-off at `ab789c1` (pending `tmu:clocks`) |
+| Top static IR drop, TT | ≤ 2.0% a rail | 1.325% VDD, 1.039% VSS | sign-off at `ab789c1`, `runs/tmu/ir.txt` |
+| Top workload power, TT | stated | 78.72 mW, each slice counted at the 12.37 mW of its own run | sign-off at `ab789c1` |
+| Top outline (goal `die_area_um2`) | ≤ 37,390 um² | 37,389 um² | sign-off at `ab789c1` (`goals`) |
+| Slice inputs, top alone against flat | within 10% | 28 of 28 inputs within 0.5% in load and slew; highest slew 182.5 ps at SS | `make check-boundary` at `ab789c1` (`runs/tmu_flat/boundary_loads.txt`) |
+| Flat timing, SS and FF, both modes | ≥ 0 | setup +1.9 ps (SS, inside `u_slice3`), hold +4.5 ps (FF) | `make tmu_flat-timing` at `ab789c1` (`runs/tmu_flat/6_final_timing.txt`) |
+| Hand-off timing model against the flat layout | within 5 ps | worst 2.9 ps (SS), 2.1 ps (FF) | `make check-handoff-model` at `ab789c1` |
 | Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `make check-outline` on the floorplan |
 | Channels between slices | ≤ 12 um | 10.152 um | `runs/checks.txt` |
-| Vt mix | ≤ 28% SLVT a level | slice 3.0% | sign-off at `22e8d7f`; `make check-slvt` |
+| Vt mix | ≤ 28% SLVT a level | slice 3.0%, top 3.5%, flat block 3.2% | `make checks` at `ab789c1` (`runs/checks.txt`) |
+| Flat static IR drop, TT | ≤ 3.0% a rail | 1.365% VDD, 1.065% VSS | flat sign-off at `ab789c1`, `runs/tmu_flat/ir.txt` |
+| Sensor supply-pin drop, TT | ≤ 2% | 0.85% VDD, 0.81% VSS | `make checks` at `ab789c1` |
+| Alert path (sensor to flop A, flop A to tap stop) | meets its cycles | setup slack 693.9 ps and 603.2 ps at SS | `make checks` at `ab789c1` |
 
-The top and flat block rows of the first pass (top setup +11.0 ps SS, hold +5.1 ps FF, IR 1.268%;
-flat block IR 1.329%, sensor supply-pin drop 0.85%, alert path +721.0 ps) stand in `runs/first_pass.md`
-for those layouts only. The alert-path figures of that pass were timed without wire, the same fault as
-the views; `checks/alert_slack.tcl` now reads its extraction through a SPEF.
+The first full pass's top and flat rows stand in `runs/first_pass.md` for those layouts only.
 
 ## Size
 
 | Level | Planned cells (locked `cells`) | First cut | Synthesis | Routed |
 |---|---|---|---|---|
 | `tmu_slice` | 13,500 | 22,000 | 13,328 | 14,271 |
-| `tmu` (top logic) | 41,000 | 16,000 | 40,850 | (rebuild in progress; 45,254 in the first pass) |
-| whole block | 95,000 | 104,000 | 94,162 | (102,370 in the first pass) |
+| `tmu` (top logic) | 41,000 | 16,000 | 40,850 | 44,984 (`7_eco` at `ab789c1`) |
+| whole block | 95,000 | 104,000 | 94,162 | 102,068 (flat block at `ab789c1`) |
 
 The first cut was made with the window planned at 8 taps. The first synthesis at W = 16 gave 13,328
 slice cells and 40,850 top cells, and the plan now takes the corrected figures, which the locked limits
@@ -144,17 +147,22 @@ Closed:
 
 - Specification, interface specification, review table, integration note (`doc/`).
 - RTL of both levels, frozen at `86d815c`; the later change adds the assertion `ret_data_holds` (review case R3-4).
-- Slice: rebuilt with its port buffers at their pins, views from its own extraction, SIGNOFF PASS.
-- The flow's reports after routing come from the stage's own extraction (review case R3-3), equal to
-  sign-off's to 0.1 ps on the slice; the `flow-ff-reports` item is closed.
-- Hand-off views and their model check (`make handoff`, `make check-handoff-model`), developed on the
-  first pass's databases (`runs/tmu_flat/handoff.rst`).
+- Slice: port buffers at their pins, views from its own extraction, SIGNOFF PASS; rebuilt from committed
+  files with the same figures, and its views released into `views/tmu_slice`.
+- Slice boundary (finding 1): 28 of 28 slice inputs agree between the top alone and the flat block
+  within 0.5%; the flat block's `electrical` passes (worst slew 314.5 ps of 320 at SS).
+- The flow's reports after routing come from the stage's own extraction (review case R3-3).
+- Top: routed on the new views with 0 violations; setup +10.2 ps at SS, hold +4.5 ps at FF; 29 of 30
+  sign-off checks pass, among them drc, lvs, routing, electrical, ir and gatesim.
+- Hand-off views and their model check on this build (`make handoff`, `make check-handoff-model`: worst
+  2.9 ps of 5); own checks on the final databases (`runs/checks.txt`).
 
 Open (`signoff/pending`):
 
-- `top-rebuild`: the top's global and detailed route, finish stage, final ECO and sign-off on the slice's
-  new views. A trial that kept back more of M2 and M3 at global route did not converge (`runs/tmu/rebuild.rst`).
-- `tmu_flat:electrical`, `tmu_flat:clocks`: fixed at the cause; judged by the flat sign-off after the top.
+- `tmu:clocks`, `tmu_flat:clocks`: clock slew 65.9 ps at TT at 5 register clock pins (at most 60). The
+  cause is a leaf net 46 um long; the leaf reach drops from 50 to 35 um at the clock tree
+  (`flow/tmu/backend_settings.tcl`), committed and not yet run. Flat port skew is 48.5 ps of 50 at SS,
+  inside the limit but not 10 ps inside it.
 - `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
 - `mutants-survivors`: one mutant at `tmu`, above.
-- Release 1.0 waits for the three levels.
+- Release 1.0 (tag `v1.0`) waits for the top and the flat block to sign off.
