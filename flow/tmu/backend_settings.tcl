@@ -16,8 +16,13 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_detached_masters {fakeregfile_64x64 droop_sensor tmu_slice}
 set slice_hub_offset 6.5
 
-# leaf sinks beyond this reach (um) from their buffer move to a copy of it
-set clock_leaf_reach 50
+# leaf sinks beyond this reach (um) from their buffer move to a copy of it.
+# At 50 um the routed top failed sign-off's clock slew at TT: 65.9 ps (at
+# most 60) at five request-crossbar registers 46 um from their leaf
+# buffer (clknet_4_10__leaf_u_front.u_request_xbar/fill_clk, 19.3 fF of
+# wire), and a faster Vt of that buffer gained 1 ps. The slew grows with
+# the square of the reach; 35 um moves 25 sinks on 32 nets
+set clock_leaf_reach 35
 
 # gated branches further than this from the mean arrival (ps) move to a
 # better net of the tree
