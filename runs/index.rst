@@ -52,6 +52,7 @@ tmu        ab789c1  5_4_route   ---       ---       ---    ---       0    9 iter
 tmu        ab789c1  7_eco       +10.2     0         +4.5   ---       475  44,984, 3.5% SLVT, own extraction
 tmu        ab789c1  sign-off    +10.2     0         +4.5   ---       0    SIGNOFF FAIL (clock slew, 5 pins)
 tmu_flat   ab789c1  sign-off    +1.9      0         +4.5   ---       0    SIGNOFF FAIL (clocks open)
+tmu        f33dd01  5_2_cts     +20.0     0         +9.8   ---       ---  44,615, leaf reach 35 um
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``

@@ -219,3 +219,8 @@ The leaf reach at the clock tree goes from 50 to 35 um (``flow/tmu/backend_setti
 reruns from its clock tree: on this machine about 2 h 50 min at 8 threads to the final ECO (clock tree
 4 min, global route 7 min, detailed route 1 h 28 min, finish 2 min, final ECO 1 h 22 min), then the
 flat merge and the sign-off runs of both levels (about 35 minutes).
+
+The clock-tree stage at ``f33dd01`` (``make tmu-layout FLOW_THREADS=8``, stopped after it): two leaves
+split, among them ``clknet_4_10__leaf_u_front.u_request_xbar/fill_clk``, whose 5 sinks beyond 35 um
+moved to ``clkbuf_4_10__f_u_front.u_request_xbar/fill_clk_far``; setup +20.0 ps at SS, hold +10.9 ps at
+SS and +9.8 ps at FF, 44,615 cells. Its global and detailed route have not run.
