@@ -38,14 +38,15 @@ proc tree_taps {} {
 }
 
 # the tap net nearest to an arrival (ps) and a place, a picosecond counted
-# for each micron away
-proc nearest_tap {taps need location} {
+# for each micron away, among the taps not in the skip list
+proc nearest_tap {taps need location {skip {}}} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $location x y
   set best {}
   set best_cost 0
   foreach tap $taps {
     lassign $tap arrival driver
+    if {$driver in $skip} continue
     lassign [$driver getLocation] tap_x tap_y
     set cost [expr {abs($arrival - $need) + double(abs($tap_x - $x) + abs($tap_y - $y)) / $units}]
     if {$best eq {} || $cost < $best_cost} {
@@ -59,8 +60,11 @@ proc nearest_tap {taps need location} {
 # The tree builder balances gated branches coarsely. A gate whose registers
 # arrive more than the tolerance away from the clock's mean moves to the net
 # of the tree builder's buffers that is nearest to its need in arrival,
-# with a picosecond counted for each micron away.
-proc balance_gates {clock tolerance} {
+# with a picosecond counted for each micron away. Each round times the
+# tree on fresh estimates: a moved gate loads its new net and unloads its
+# old one, which stale parasitics do not show. Returns the gates moved.
+proc balance_gates {clock tolerance {gates_per_tap 3}} {
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
 
   # registers' arrivals, by gate
@@ -77,6 +81,10 @@ proc balance_gates {clock tolerance} {
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 
   set taps [tree_taps]
+  set tap_arrival [dict create]
+  foreach tap $taps {
+    dict set tap_arrival [lindex $tap 1] [lindex $tap 0]
+  }
 
   # each gate's clock pin in the timer
   set gate_pins {}
@@ -88,17 +96,33 @@ proc balance_gates {clock tolerance} {
     }
   }
 
+  set moved 0
+  set tap_gates [dict create]
+  set full {}
   dict for {gate times} $groups {
     if {$gate eq {}} continue
     set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
     if {abs($early) <= $tolerance} continue
     set clock_pin [$gate findITerm CLK]
     set need [expr {[late_arrival [dict get $gate_pins [$gate getName]]] + $early}]
-    set net [nearest_tap $taps $need [$gate getLocation]]
+    set net [nearest_tap $taps $need [$gate getLocation] $full]
+    if {$net eq [$clock_pin getNet]} continue
+    # a move that would not bring the gate nearer its need stays undone
+    set miss [expr {abs([dict get $tap_arrival [[$net getFirstOutput] getInst]] - $need)}]
+    if {$miss >= abs($early) - 5} continue
     $clock_pin disconnect
     $clock_pin connect $net
+    # a few gates a tap in each round: the 16 window gates, moved together
+    # onto one leaf, loaded it until they were late again
+    set tap [[$net getFirstOutput] getInst]
+    dict incr tap_gates $tap
+    if {[dict get $tap_gates $tap] >= $gates_per_tap} {
+      lappend full $tap
+    }
     puts [format "%s: registers %.0f ps ahead of the mean %.0f ps; clock now from %s" [$gate getName] $early $mean [$net getName]]
+    incr moved
   }
+  return $moved
 }
 
 # a hardened block's insertion delay (ps): the late clock tree arc of its

@@ -25,8 +25,11 @@ set slice_hub_offset 6.5
 set clock_leaf_reach 35
 
 # gated branches further than this from the mean arrival (ps) move to a
-# better net of the tree
-set gate_tolerance 40
+# better net of the tree, in at most this many rounds. At 40 ps and two
+# rounds on stale estimates, the routed top's request-crossbar registers
+# were clocked 47 ps ahead of the mean at SS (port skew 47.3 ps of 50)
+set gate_tolerance 20
+set gate_rounds 4
 
 # repair after the tree aims this far above zero slack (ps), and hold keeps
 # a margin for flat timing

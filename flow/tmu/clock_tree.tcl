@@ -15,10 +15,13 @@ foreach entry $detached {
 }
 attach_beside_gates $others $clock_root_buffer
 
-# gated branches to within the tolerance of the mean; twice, since each
-# move shifts the mean
-balance_gates clk $gate_tolerance
-balance_gates clk $gate_tolerance
+# gated branches to within the tolerance of the mean, in rounds, since
+# each move shifts the mean and the load of two nets
+for {set round 1} {$round <= $gate_rounds} {incr round} {
+  set moved [balance_gates clk $gate_tolerance]
+  puts "gate balance round $round: $moved gates moved"
+  if {$moved == 0} break
+}
 
 # leaf sinks far from their buffer move to a copy of it; the routed top's
 # fill_clk leaves reached 55 to 67 um and gave 8 clock pins 64.8 ps of
