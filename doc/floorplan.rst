@@ -118,8 +118,9 @@ south   ``clk``, ``ring_clk``, ``rst_n``, ``ring_*``,   the mouth of the channel
 
 Top power grid. The straps of M5 and M6 stay in the spine and the channels, since the slices block M1 to
 M6. M7 straps run over the whole block and cross the slices' M6 supply pins. An M8 and M9 mesh carries
-the bumps; each rail's straps are 40 um apart and the two rails 20 um apart, so that the M9 crossings form
-the bump map, and the M9 straps are the block's supply pins.
+the bumps; each rail's straps are 8 um apart and the two rails 4 um apart, a fifth of the 40 um bump
+pitch, so that every bump of a rail lies on a strap of that rail on both layers. The M9 straps are the
+block's supply pins (``flow/tmu/pdn.tcl``).
 
 ======  ===================  ===========  ==========================================================
 Layer   Width / spacing      Pitch        Connection
@@ -127,9 +128,9 @@ Layer   Width / spacing      Pitch        Connection
 M1, M2  0.018 (rails)        0.54         to M5 where the straps cross
 M5      0.12 / 0.072         5.4          to M6; to the M4 supply pins of the sensor and the macros
 M6      0.288 / 0.096        5.4          to M7, cut pitch 0.34 × 0.08 um
-M7      0.544 / 0.32         10.8         to the slices' M6 pins, cut pitch 0.34 × 0.08 um; to M8
-M8      1.6 / 18.4           40           to M9, cut pitch 0.114 um
-M9      1.6 / 18.4           40           supply pins
+M7      0.544 / 0.32         5.4          to the slices' M6 pins, cut pitch 0.34 × 0.08 um; to M8
+M8      2.0 / 2.0            8            to M9, cut pitch 0.114 um; ``VDD`` at y = 4.310 + 8 k
+M9      2.0 / 2.0            8            supply pins; ``VDD`` at x = 4.836 + 8 k
 ======  ===================  ===========  ==========================================================
 
 The V6 cut pitch keeps pdngen's via arrays within the deck's via spacing, and the V8 cut pitch within its

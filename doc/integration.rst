@@ -397,6 +397,3 @@ Open items
   on the run. The early clock-to-output therefore stands in a library of its own beside the late one.
 * The top's M9 straps reach 9 nm past the north and south edges in ``tmu.gds`` (its extent is (0, −0.009)
   to (273.672, 136.629) um on the run, ``readback.txt``). The abstract's shapes end at the outline.
-* The power document's top grid table and the floorplan document's top grid table give M8 and M9 strap
-  positions and pitches that differ from the database (``VDD`` on M9 at x = 4.836 + 8k and on M8 at
-  y = 4.310 + 8k, 2.0 um straps at an 8 um pitch). The abstract's pins follow the database.

@@ -126,9 +126,9 @@ M5      0.12 / 0.072         5.4          straps in the spine and channels
 M5      0.12 / 0.072         1.08         over the reorder-buffer macros, to their M4 supply pins
 M6      0.288 / 0.096        5.4          straps in the spine and channels
 M7      0.544 / 0.32         5.4          over the whole block; to the slices' M6 pins
-M8      2.0 / 2.0            8            mesh; ``VDD`` at y = 1.34 + 8 k, ``VSS`` 4 um above
-M9      2.0 / 2.0            8            mesh and supply pins; ``VDD`` at x = 7.22 + 8 k, ``VSS``
-                                          4 um west
+M8      2.0 / 2.0            8            mesh; ``VDD`` at y = 4.310 + 8 k, ``VSS`` 4 um above
+M9      2.0 / 2.0            8            mesh and supply pins; ``VDD`` at x = 4.836 + 8 k, ``VSS``
+                                          4 um east
 ======  ===================  ===========  ==========================================================
 
 The sensor's M4 supply pins meet the regular M5 straps only, so that M5 over the sensor stays open to the
