@@ -149,8 +149,10 @@ Findings
        slice port's buffer is placed at its pin and held there (``flow/scripts/port_buffers.tcl``).
      - The slice's views (``make tmu_slice-views``); the flat sign-off's ``electrical``
        (``make tmu_flat-signoff``)
-     - Open: 526 port buffers within 1.77 um of their pins in the first run. The views' loads and the
-       flat ``electrical`` figures come from those runs, still to come
+     - Passes: 526 port buffers within 1.77 um of their pins (slice at ``6c92af4``); 28 of 28 slice
+       inputs within 0.5% in load and slew between the top alone and the flat block
+       (``make check-boundary``); the flat sign-off's ``electrical`` passes every corner and mode at
+       ``ab789c1`` (worst slew 314.5 ps of 320 at SS)
    * - R3-2
      - The top's clock tree did not balance the four slice clock pins. The west copies were clocked
        24.2 to 33.3 ps after the east copies at SS, and the flat block read a port skew of 50.24 ps

@@ -224,3 +224,34 @@ The clock-tree stage at ``f33dd01`` (``make tmu-layout FLOW_THREADS=8``, stopped
 split, among them ``clknet_4_10__leaf_u_front.u_request_xbar/fill_clk``, whose 5 sinks beyond 35 um
 moved to ``clkbuf_4_10__f_u_front.u_request_xbar/fill_clk_far``; setup +20.0 ps at SS, hold +10.9 ps at
 SS and +9.8 ps at FF, 44,615 cells. Its global and detailed route have not run.
+
+Clock tree: gated branches balanced to 20 ps
+--------------------------------------------
+
+The top alone read port skew 47.3 ps of 50 at SS at ``ab789c1``, and the flat block 48.5 ps; the review
+wants at least 10 ps inside the limit. On the routed top (``7_eco``, the flow's extraction, a scratch
+session) the 416 registers behind the request crossbar's gate were clocked 46.2 ps ahead of the mean
+of the top's 5,936 registers (mean 363.8 ps at SS), and the gated groups' means spread from -54.9 to
++41.3 ps. ``balance_gates`` moved only gates beyond 40 ps, twice, and timed its second round on the
+estimates of before its first moves: a moved gate loads its new net, which those estimates leave out.
+
+Runs of the clock-tree stage from the same ``5_1_stitch`` (scratch folder, 6 threads), each measured
+in a scratch session on placement estimates at SS, every clocked register of the top (5,936):
+
+======================================================  ==============  =========  ==================
+Gate balance                                            Spread, ps      SD, ps     Request crossbar
+======================================================  ==============  =========  ==================
+40 ps, two rounds, stale estimates (``f33dd01``)         -47.6 to +39.3  22.0       -38.6 ps
+20 ps, four rounds, fresh estimates                      -29.3 to +31.8  15.6       +13.1 ps
+the same, one gate a tap a round                         stopped: round 4 left window gates 48 and 71 ps off
+20 ps, four rounds, three gates a tap a round, a move   -28.0 to +25.5  13.5       +16.1 ps
+only where it brings the gate nearer its need
+======================================================  ==============  =========  ==================
+
+The last is committed (``1eaac72``; ``flow/scripts/clock_balance.tcl``, ``flow/tmu/clock_tree.tcl``).
+Its rounds moved 26, 9, 8 and 5 gates. With all gates moved at once, the 16 window gates had gone to
+one leaf together and loaded it until they were late again, round after round.
+
+Its clock-tree stage: setup +20.1 ps at SS, hold +9.9 ps at FF, 44,212 cells. Global route (8 threads,
+one repair round): setup +32.3 ps at SS, hold +10.0 ps at FF, 44,553 cells; on global-route parasitics
+the registers spread -36.2 to +35.0 ps about the mean, and the request crossbar's lie +9.9 to +33.1 ps.
