@@ -130,9 +130,15 @@ proc slew_violation_drivers {} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     incr lines
     # instance names hold the hierarchy's slashes, so the pin is found in
-    # the database by its last slash
+    # the database by its last slash. The report prints a register's
+    # brackets bare, the database holds them escaped (the routed top at
+    # f33dd01: u_front.u_window/entry[579]$_DFF_P_/SI)
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "slew_violation_drivers: no instance for $pin_name"
     }
