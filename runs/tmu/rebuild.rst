@@ -255,3 +255,11 @@ one leaf together and loaded it until they were late again, round after round.
 Its clock-tree stage: setup +20.1 ps at SS, hold +9.9 ps at FF, 44,212 cells. Global route (8 threads,
 one repair round): setup +32.3 ps at SS, hold +10.0 ps at FF, 44,553 cells; on global-route parasitics
 the registers spread -36.2 to +35.0 ps about the mean, and the request crossbar's lie +9.9 to +33.1 ps.
+
+Detailed route at ``f33dd01`` (35 um leaf reach, 40 ps gate balance): 0 violations in 1 h 36 min at 8
+threads (beside the global and detailed route of ``1eaac72``). Its finish stage stopped in
+``slew_violation_drivers``: the checker's report prints ``u_front.u_window/entry[579]$_DFF_P_/SI``
+with bare brackets, and the database holds the name with escaped ones. Fixed in ``74360c3``. A scratch
+session of the fixed finish steps on that route read 105 Vt swaps for setup (+12.9 ps at SS), 25 for
+hold (-6.6 ps at FF, left to the final ECO) and 2 slew drivers swapped (0 pins over the limit). That
+run was not continued: the run of ``1eaac72`` carries the same leaf reach.
