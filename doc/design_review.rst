@@ -129,8 +129,8 @@ Findings
        and top cells. Each level's sign-off holds its share.
      - Sign-off check ``ir`` at ``tmu_slice``, ``tmu`` and ``tmu_flat``, against the locked ``ir_drop_pct``
        of 1.0%, 2.0% and 3.0%
-     - Within the shares on the recorded runs, which judged 3%: slice 0.242%, top 1.268%, flat block
-       1.329% ``VDD`` at TT; the next run of each level judges its share
+     - Passes: slice 0.243% of 1.0% (``6c92af4``), top 1.318% of 2.0% and flat block 1.358% of 3.0%
+       ``VDD`` at TT (``74360c3``)
    * - R2-6
      - The ring node stays in reset for about 8 ns after ``rst_n`` rises and drops a word sent then.
      - High
@@ -159,10 +159,12 @@ Findings
        against 50 ps at SS in ``func`` (``u_slice0``'s chain end on a ``scan_out`` port).
      - High
      - The four slice clock pins are driven from one point near the die centre with matched branches
-       (``flow/tmu/clock_tree.tcl``).
+       (``flow/tmu/clock_tree.tcl``). Gated branches move to a tap of the tree until their registers lie
+       within 20 ps of the mean, in up to four rounds on fresh estimates (``flow/scripts/clock_balance.tcl``).
      - ``make tmu_flat-clock``; the flat sign-off's ``clocks``. Target: the four pins within 10 ps of
        each other at SS and at FF, and port skew at least 10 ps inside the limit
-     - Open: the figures come from those runs, still to come
+     - Passes at ``74360c3``: the four copies' registers within 6.5 ps at SS and 5.4 ps at FF; flat port
+       skew 39.3 ps of 50 at SS (48.5 ps at ``ab789c1``, before the gate balance)
    * - R3-3
      - The flow's own reports after an ECO read stale or absent parasitics, by the cause of R3-1. The
        finish stage read hold -11.0 ps at FF on the old slice where sign-off read +5.7 ps.

@@ -9,12 +9,12 @@ what the GPU top needs to place, connect, time and power it.
 The views are written by ``make handoff`` into ``build/handoff/`` from the final databases of the three
 levels and their extractions, in about 13 minutes with ``make -j2``. It stops if an extraction is missing
 or older than its database. Figures below marked *run* come from the hand-off views of the flat block merged from the top's
-final ECO (``7_eco``) and the slice's final database, the databases of the sign-off runs at commit
-``cf9373f`` in the run table (Runs). They change when those databases are rebuilt. The files named
+final ECO (``7_eco``) and the slice's final database, the databases of release 1.0 (the top at commit
+``74360c3``, the slice at ``6c92af4``; the run table, Runs). They change when those databases are rebuilt. The files named
 with each figure are written by ``make handoff`` and hold the current values.
 
-The block is not signed off as a whole. The flat block's sign-off fails on ``electrical`` and
-``clocks`` (section Open items).
+The block is signed off: ``tmu_slice``, ``tmu`` and the flat block ``tmu_flat`` each read SIGNOFF PASS,
+and ``signoff run --release`` passes at each (the record Release 1.0).
 
 Views
 -----
@@ -48,9 +48,9 @@ ASAP7 has one set of extraction rules for every corner, so each SPEF is one extr
 cut resistances, that serves SS, TT and FF alike. There is no per-corner extraction.
 
 The hierarchical netlist reads with ``read_spef tmu.spef`` for the top and ``read_spef -path u_sliceN
-tmu_slice.spef`` for each copy. On the run, read so at SS with ``tmu_func.sdc``, it gives setup +11.0 ps and
-hold +29.2 ps, against +11.0 ps and +30.4 ps on the flat block's own extraction (``readback.txt``;
-``make tmu_flat-timing`` at ``ffe8d86`` on the merge of ``7_eco``). The SDC files are written from a
+tmu_slice.spef`` for each copy. On the run, read so at SS with ``tmu_func.sdc``, it gives setup +3.2 ps and
+hold +17.7 ps, against +1.9 ps and +17.8 ps on the flat block's own extraction (``readback.txt``;
+``make tmu_flat-timing`` at ``74360c3`` on the merge of ``7_eco``). The SDC files are written from a
 session on the final database, so they hold each budget with its reference register and need none of
 the flow's Tcl.
 
@@ -128,15 +128,15 @@ Clock           ``func``    ``shift``   Ports
 
 Insertion delay from the clock port to the registers, late arrival of the rising edge across both
 levels, with 5% OCV and a ``BUFx2_ASAP7_75t_R`` driving the port (the record Flat block from the
-routed levels, section Final ECO of the top; ``make tmu_flat-clock``):
+routed levels at ``74360c3``; ``make tmu_flat-clock``, ``runs/tmu_flat/clock_tree.txt``):
 
 ===================  ===============  ===============  ===============  ===============
 Sinks                Mean, SS (ps)    Spread, SS (ps)  Mean, FF (ps)    Spread, FF (ps)
 ===================  ===============  ===============  ===============  ===============
-``clk``, top         371.1            74.8             218.6            70.7
-``clk``, slices      386.0 to 419.4   30.5 to 30.6     223.7 to 253.6   17.8 to 18.0
-``clk``, macros      329.3            166.8            199.2            110.8
-``ring_clk``         75.1             1.8              42.5             2.2
+``clk``, top         385.8            77.2             220.3            57.3
+``clk``, slices      360.4 to 366.9   31.8 to 32.1     205.0 to 210.4   17.9 to 18.1
+``clk``, macros      306.8            64.1             179.4            38.3
+``ring_clk``         74.9             2.5              42.4             2.6
 ===================  ===============  ===============  ===============  ===============
 
 The timing model carries the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
@@ -146,8 +146,8 @@ edge:
 ==============  ======================  ======================
 Clock           SS, min / max (ps)      FF, min / max (ps)
 ==============  ======================  ======================
-``clk``         131.4 / 361.8           90.6 / 230.6
-``ring_clk``    45.3 / 51.5             28.4 / 32.5
+``clk``         200.7 / 340.6           126.6 / 215.4
+``ring_clk``    44.8 / 51.6             28.0 / 32.5
 ==============  ======================  ======================
 
 The model's setup and hold arcs already hold this insertion delay. The GPU top balances its own tree
@@ -159,8 +159,8 @@ Port budgets
 The block closed its port paths against these external delays. Each counts from the clock's mean
 arrival at the block's registers, not from the clock port: ``tmu_func.sdc`` and ``tmu_shift.sdc`` name
 the register nearest that mean as ``-reference_pin``. On the run this was
-``u_slice1/g_bank[1].access_multiples[56]$_DFF_P_/CLK`` for ``clk`` and
-``u_ring.ring_out_valid$_SDFFE_PN0P_/CLK`` for ``ring_clk`` in ``func``.
+``u_back/g_lane_bank[0].u_write_queue/g_column[1].g_row[0].stored[19]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring.threshold_droop[1]$_SDFF_PN1_/CLK`` for ``ring_clk`` in ``func``.
 
 Functional mode (the Indus-TMU requirements, section 4; the constraints document, section Port budgets):
 
@@ -240,7 +240,7 @@ Scan
 Every flip-flop is a scan flip-flop (``SDFH``). ``scan_en`` at 1 shifts every chain. ``SDFH`` has only
 an inverted output, so a chain inverts once for each flip-flop and a chain of odd length inverts its
 data. Chains never mix clocks. Lengths from the chain flush of the top's final netlist with the slice's
-final netlist in each copy (``make scan-flush LEVEL=tmu``, run at commit ``01dc282``):
+final netlist in each copy (``make scan-flush LEVEL=tmu``, run on the databases of ``74360c3``):
 
 ====================  ==================================  ============  =====================
 Ports                 Chains                              Clock         Flip-flops, parity
@@ -339,9 +339,9 @@ flat block's netlist and extraction, one corner a session, in functional mode, w
   them. They were measured with each input at the slew that a ``BUFx2_ASAP7_75t_R`` gives it, but
   without that driver's delay, which the GPU top's own driver supplies.
 * Each clocked output has a clock-to-output table on its load. The late library holds the late
-  clock-to-output. The early library holds the early one. On the run, the rising early arrival is 11 to
-  32 ps before the late one at SS (5 to 15 ps at FF) on 178 outputs, and 215 to 227 ps (135 to 142 ps at
-  FF) on ``tap_ready``, ``fill_ready`` and ``res_valid``, whose late path starts at the core reset
+  clock-to-output. The early library holds the early one. On the run, the rising early arrival is 11.9 to
+  32.4 ps before the late one at SS (5.2 to 14.8 ps at FF) on the outputs other than the three below, and
+  201.7 to 267.5 ps (141.9 to 164.1 ps at FF) on ``tap_ready``, ``fill_ready`` and ``res_valid``, whose late path starts at the core reset
   synchroniser. Read the early library as the corner's minimum library (OpenSTA ``read_liberty -min``),
   or hold at the outputs is judged from the late arrival.
 * The arcs carry no derate and no uncertainty. The GPU top derates the model as its own cells.
@@ -358,14 +358,14 @@ core period and less than the 8 ps of hold uncertainty in the requirements (sect
 ==========  ===============================  ===============================
 Corner      Figure                           Worst difference, model less flat
 ==========  ===============================  ===============================
-SS          setup, 380 inputs                −1.9 ps (``scan_in[12]``)
-SS          hold, 379 inputs                 +3.1 ps (``scan_in[12]``)
+SS          setup, 380 inputs                −1.6 ps (``tap_data[106]``)
+SS          hold, 379 inputs                 +2.4 ps (``tap_valid[3]``)
 SS          late clock-to-output, 181        +1.9 ps slack (``scan_out[12]``)
-SS          early clock-to-output, 181       −1.8 ps slack (``scan_out[12]``)
-FF          setup, 380 inputs                −1.7 ps (``scan_in[12]``)
-FF          hold, 379 inputs                 +2.5 ps (``scan_in[12]``)
-FF          late clock-to-output, 181        +1.6 ps slack (``scan_out[12]``)
-FF          early clock-to-output, 181       −1.6 ps slack (``scan_out[12]``)
+SS          early clock-to-output, 181       −1.7 ps slack (``scan_out[12]``)
+FF          setup, 380 inputs                −1.9 ps (``tap_valid[3]``)
+FF          hold, 379 inputs                 +2.1 ps (``tap_valid[3]``)
+FF          late clock-to-output, 181        +1.4 ps slack (``scan_out[12]``)
+FF          early clock-to-output, 181       −1.5 ps slack (``scan_out[12]``)
 ==========  ===============================  ===============================
 
 Estimates
@@ -385,10 +385,6 @@ These views rest on typical-only or abstract views, and figures from them are es
 Open items
 ----------
 
-* The flat block does not sign off, and both misses stand in sign-off's pending list. ``electrical``: 450 slice input pins over the
-  320 ps slew limit at SS on 117 of the 136 fill nets, and 5 drivers over their capacitance limit.
-  ``clocks``: port skew 50.24 ps of 50 at SS in ``func``, on ``u_slice0``'s chain end at a ``scan_out``
-  port. Their fixes change the final databases, and ``make handoff`` then writes the views again.
 * The model covers functional mode only. Shift-mode timing at the ports is in ``tmu_shift.sdc`` with
   the netlist and SPEFs.
 * The model's checks are scalars at the characterisation slew. An input driven with another slew
@@ -397,3 +393,6 @@ Open items
   on the run. The early clock-to-output therefore stands in a library of its own beside the late one.
 * The top's M9 straps reach 9 nm past the north and south edges in ``tmu.gds`` (its extent is (0, −0.009)
   to (273.672, 136.629) um on the run, ``readback.txt``). The abstract's shapes end at the outline.
+* Two plan items stay pending, neither judged by sign-off: the sustained rate of 11.74 cycles a warp
+  holds 2.3% of margin against the 12 of the requirements, where the plan wanted 4%; one mutant of
+  the top bench's draw survives (the README, Verification).

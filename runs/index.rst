@@ -53,6 +53,12 @@ tmu        ab789c1  7_eco       +10.2     0         +4.5   ---       475  44,984
 tmu        ab789c1  sign-off    +10.2     0         +4.5   ---       0    SIGNOFF FAIL (clock slew, 5 pins)
 tmu_flat   ab789c1  sign-off    +1.9      0         +4.5   ---       0    SIGNOFF FAIL (clocks open)
 tmu        f33dd01  5_2_cts     +20.0     0         +9.8   ---       ---  44,615, leaf reach 35 um
+tmu        1eaac72  5_2_cts     +20.1     0         +9.9   ---       ---  44,212, gates to 20 ps of the mean
+tmu        1eaac72  5_3_grt     +32.3     0         +10.0  0         ---  44,553, 1 round of repair
+tmu        1eaac72  5_4_route   ---       ---       ---    ---       0    5 iterations, 1 h 42 min
+tmu        74360c3  7_eco       +11.5     0         +4.2   ---       0    44,553, 2.4% SLVT, no ECO needed
+tmu        74360c3  sign-off    +11.5     0         +4.2   ---       0    SIGNOFF PASS, release bars pass
+tmu_flat   74360c3  sign-off    +1.9      0         +0.7   ---       0    SIGNOFF PASS, release bars pass
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -96,8 +102,14 @@ figures read on its own extraction (``make tmu_slice-final-report``) and its sig
 (``tmu_slice/signoff.txt``). The rows of ``5fae49a`` are the top rebuilt on the slice's new views
 (``tmu/rebuild.rst``).
 
+The rows of ``1eaac72`` and ``74360c3`` are the top rebuilt from its scan stitch with the gate balance
+of ``1eaac72`` (``make tmu-layout FLOW_THREADS=8``; stage reports ``build/tmu/reports/STAGE_corners.txt``;
+``tmu/rebuild.rst``), whose finish stage ran with the fix of ``74360c3``; its final ECO read hold
++4.2 ps at FF on its own extraction, above the 2 ps trigger, and changed nothing. The sign-off rows
+are ``tmu/signoff.txt``, ``tmu_flat/signoff.txt`` and the release runs (``release.rst``).
+
 Records: ``tmu_slice/boundary.rst`` (slice boundary and timing views), ``tmu/rebuild.rst`` (top on the
-new views: clock hub, stopped global route), ``first_pass.md`` (results of the first full pass),
+new views: clock hub, stopped global route, gate balance), ``release.rst`` (release 1.0), ``first_pass.md`` (results of the first full pass),
 ``tmu_slice/place.rst`` (slice placement), ``tmu_slice/backend.rst`` (slice clock tree and
 route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top global and detailed route),
 ``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels),

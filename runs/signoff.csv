@@ -5,47 +5,47 @@ tmu,bench_peak_warp_cycles,8
 tmu,bench_taps_end_ns,6681
 tmu,bench_taps_start_ns,4120
 tmu,bench_warp_cycles,11.74
-tmu,cell_area_um2,6408.39
+tmu,cell_area_um2,6357.13
 tmu,core_area_um2,37389.1
 tmu,die_area_um2,37389.1
 tmu,excepted_endpoints,88
 tmu,exceptions,14
-tmu,hold_slack_ns,0.005073
+tmu,hold_slack_ns,0.004167
 tmu,max_delays_ns,1
 tmu,period_ns,1
-tmu,power_mw,78.7604
-tmu,setup_slack_ns,0.011032
+tmu,power_mw,78.5876
+tmu,setup_slack_ns,0.01147
 tmu,synth_cells,40850
 tmu,timed_endpoints,27712
-tmu,wire_length_um,438686
+tmu,wire_length_um,435437
 tmu_flat,bench_alert_stop_cycles,3
 tmu_flat,bench_latency_cycles,13
 tmu_flat,bench_peak_warp_cycles,8
 tmu_flat,bench_taps_end_ns,6681
 tmu_flat,bench_taps_start_ns,4120
 tmu_flat,bench_warp_cycles,11.74
-tmu_flat,cell_area_um2,13146
+tmu_flat,cell_area_um2,13091.8
 tmu_flat,core_area_um2,37389.1
 tmu_flat,die_area_um2,37389.1
 tmu_flat,excepted_endpoints,88
 tmu_flat,exceptions,14
-tmu_flat,hold_slack_ns,0.005071
+tmu_flat,hold_slack_ns,0.000737
 tmu_flat,max_delays_ns,1
 tmu_flat,period_ns,1
-tmu_flat,power_mw,78.5961
-tmu_flat,setup_slack_ns,0.011032
+tmu_flat,power_mw,78.3451
+tmu_flat,setup_slack_ns,0.001904
 tmu_flat,synth_cells,94162
 tmu_flat,timed_endpoints,40904
-tmu_flat,wire_length_um,765361
-tmu_slice,cell_area_um2,1684.4
+tmu_flat,wire_length_um,761948
+tmu_slice,cell_area_um2,1683.67
 tmu_slice,core_area_um2,5585.66
 tmu_slice,die_area_um2,5721.89
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,2
-tmu_slice,hold_slack_ns,0.005674
+tmu_slice,hold_slack_ns,0.014158
 tmu_slice,period_ns,1
-tmu_slice,power_mw,12.3509
-tmu_slice,setup_slack_ns,0.016278
+tmu_slice,power_mw,12.3724
+tmu_slice,setup_slack_ns,0.003158
 tmu_slice,synth_cells,13328
 tmu_slice,timed_endpoints,4358
-tmu_slice,wire_length_um,81608.3
+tmu_slice,wire_length_um,81567.2

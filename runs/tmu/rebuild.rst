@@ -263,3 +263,31 @@ with bare brackets, and the database holds the name with escaped ones. Fixed in 
 session of the fixed finish steps on that route read 105 Vt swaps for setup (+12.9 ps at SS), 25 for
 hold (-6.6 ps at FF, left to the final ECO) and 2 slew drivers swapped (0 pins over the limit). That
 run was not continued: the run of ``1eaac72`` carries the same leaf reach.
+
+Route, finish and sign-off at ``74360c3``
+-----------------------------------------
+
+``make tmu-layout FLOW_THREADS=8`` went on from that global route (detailed route beside the route of
+``f33dd01`` for its first 55 minutes):
+
+* detailed route: 0 violations after 5 iterations, 1 h 42 min;
+* finish stage (with the fix of ``74360c3``): 22 Vt swaps for setup (+11.5 ps at SS) and 3 slew drivers
+  swapped in two rounds (0 pins over the limit), no incremental route;
+* final ECO: hold +4.2 ps at FF on sign-off's extraction, above its 2 ps trigger, so ``7_eco`` is the
+  finish stage's database; 44,553 cells, 2.4% SLVT.
+
+Sign-off of ``tmu`` (``runs/tmu/signoff.txt``): SIGNOFF PASS, 29 checks. Clock slew 46.0 ps at TT (at
+``ab789c1`` 65.9), port skew 31.7 ps at SS (47.3), register clock skew 71.0 ps (96.7), setup +11.5 ps
+at SS, hold +4.2 ps at FF, IR 1.318% VDD and 1.033% VSS at TT, 78.59 mW. Its first run on this
+database failed only on the stale pending row ``tmu:clocks`` and on ``levels`` and ``record``, since the
+slice's sign-off run was not in that build folder (power counted 29.10 mW without the slices' own
+runs); with the row gone and the slice's run of ``6c92af4`` in place, the run above passed.
+
+Sign-off of ``tmu_flat`` (``runs/tmu_flat/signoff.txt``): SIGNOFF PASS, 28 checks. Port skew 39.3 ps at
+SS (at ``ab789c1`` 48.5), clock slew 46.0 ps, setup +1.9 ps at SS inside ``u_slice3``, hold +0.7 ps at
+FF on the input ``tap_valid[2]``, IR 1.358% VDD and 1.059% VSS.
+
+Flat block (``make tmu_flat-clock check-boundary tmu_flat-timing``): the four copies' registers at a
+mean of 365.3, 360.4, 366.9 and 360.9 ps at SS (6.5 ps apart) and 205.0 to 210.4 ps at FF (5.4 ps);
+the top's 5,936 registers spread 77.2 ps at SS (103.7 at ``ab789c1``); 28 of 28 boundary inputs within
+4.5%; flat timing passes in both modes at SS and FF.

@@ -1,0 +1,47 @@
+Release 1.0
+===========
+
+Release 1.0 is tagged ``v1.0``. Its databases:
+
+=============  ===========================================  ==========================================
+Level          Database                                     Built
+=============  ===========================================  ==========================================
+``tmu_slice``  ``build/tmu_slice/6_final.odb``              from an empty build folder at ``6c92af4``,
+                                                            FLOW_THREADS=10, 18 minutes
+``tmu``        ``build/tmu/7_eco.odb``                      synthesis to detailed placement in the
+                                                            build from an empty folder of ``ab789c1``;
+                                                            scan stitch to the final ECO at ``1eaac72``
+                                                            and ``74360c3``, FLOW_THREADS=8
+``tmu_flat``   ``build/tmu_flat/6_final.odb``               ``make tmu_flat-merge tmu_flat-gds`` of the
+                                                            two above
+=============  ===========================================  ==========================================
+
+Each stage reruns when the content of its inputs changes (``flow/flow.mk``, ``flow_stamp``). The flow
+inputs of every stage above equal those of the release commit: the later commits change records,
+documents and ``signoff/pending`` only. ``make signoff`` from an empty build folder in one piece was not
+run for this release; on this machine it takes about 4 h 30 min at 8 threads (slice 18 min, top 1 h
+25 min to the final database, flat merge and sign-off runs about 1 h, hand-off and own checks about
+25 min), longer where the final ECO reroutes.
+
+Sign-off runs with ``--release`` (``signoff run signoff/LEVEL.toml --release --out
+build/signoff_release/LEVEL``), on the databases above, with ``signoff/pending`` of ``1b58f55``:
+
+=============  ============================================  ==========  ==========  ==========
+Level          Verdict                                       Setup, SS   Hold, FF    Power, TT
+=============  ============================================  ==========  ==========  ==========
+``tmu_slice``  SIGNOFF PASS, 28 checks, release bars pass    +3.2 ps     +14.2 ps    12.37 mW
+``tmu``        SIGNOFF PASS, 29 checks, release bars pass    +11.5 ps    +4.2 ps     78.59 mW
+``tmu_flat``   SIGNOFF PASS, 28 checks, release bars pass    +1.9 ps     +0.7 ps     78.35 mW
+=============  ============================================  ==========  ==========  ==========
+
+``report.json`` of each run reads ``"verdict": "PASS"`` and ``"release": true``. The runs without
+``--release`` on the same databases give the same figures (``runs/LEVEL/signoff.txt``), and
+``runs/signoff.csv`` holds them (``signoff run --record``).
+
+On the same databases (``runs/checks.txt``): ``make checks`` and ``make check-utilisation RTL_FROZEN=1``
+pass; ``make checks-selftest`` 29 of 29; ``make scan-flush reset-x LEVEL=tmu`` pass; ``make handoff``
+writes every view and ``make check-handoff-model`` passes (worst 2.4 ps of 5 at SS, 2.1 ps at FF).
+
+Items that stay pending and that sign-off does not judge: ``rate-margin`` (11.74 cycles a warp, 2.3%
+under the 12 of the requirements, where the plan wanted 4%) and ``mutants-survivors`` (one surviving
+mutant at ``tmu``, review R3-4).

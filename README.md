@@ -9,31 +9,31 @@ macros and a droop-sensor black box.
 
 ![Flat block: the top and four slice copies](runs/tmu_flat/route.png)
 
-The flat layout at `ab789c1`: the top's final ECO with the four slice copies (`make runs/tmu_flat/route.png`).
+The flat layout at `74360c3`: the top's final database with the four slice copies (`make runs/tmu_flat/route.png`).
 
 ## Status
 
-**The block is not signed off.** The slice signs off. The top, rebuilt on the slice's new views, passes
-29 of sign-off's 30 checks and fails `clocks`: 5 of 6,016 register clock pins at 65.9 ps of clock slew
-at TT, against 60. The fix (leaf sinks beyond 35 um, not 50, move to a copy of their clock buffer) is
-committed and has not run.
+**Release 1.0 (tag `v1.0`): all three levels SIGNOFF PASS**, and `signoff run --release` passes at
+each level (`runs/release.rst`). The databases: the slice of `6c92af4`, the top of `74360c3`, and the
+flat block merged from them. Nothing is open in sign-off; two plan items stay pending (below).
 
-| Level | Verdict | Run | What is open |
-|---|---|---|---|
-| `tmu_slice` | SIGNOFF PASS, every check, both modes | sign-off at `6c92af4`, rebuilt from committed files (`runs/tmu_slice/signoff.txt`); the same figures as at `22e8d7f` | nothing |
-| `tmu` | SIGNOFF FAIL: `clocks` (clock slew 65.9 ps at TT, 5 pins) | sign-off of `7_eco` at `ab789c1` (`runs/tmu/signoff.txt`) | `tmu:clocks`: rerun from the clock tree with the 35 um leaf reach |
-| `tmu_flat` | SIGNOFF FAIL: `clocks` open (the top's 5 clock pins); `electrical` failed only on its stale pending row, since removed | sign-off at `ab789c1` (`runs/tmu_flat/signoff.txt`) | `tmu_flat:clocks`: the clock slew, and port skew 48.5 ps of 50 at SS against the wanted 40 |
+| Level | Verdict | Run |
+|---|---|---|
+| `tmu_slice` | SIGNOFF PASS, every check, both modes | sign-off at `6c92af4` (`runs/tmu_slice/signoff.txt`) |
+| `tmu` | SIGNOFF PASS, 29 checks | sign-off of `7_eco` at `74360c3` (`runs/tmu/signoff.txt`) |
+| `tmu_flat` | SIGNOFF PASS, 28 checks | sign-off of the flat merge at `74360c3` (`runs/tmu_flat/signoff.txt`) |
 
-Records of this build: `runs/tmu/rebuild.rst`. The first full pass is in `runs/first_pass.md`.
+Records: `runs/tmu/rebuild.rst` (this build), `runs/index.rst` (run table), `runs/first_pass.md` (the
+first full pass).
 
 ## Targets and results
 
 | Target (Indus-TMU requirements) | Limit | Result | Commit and run |
 |---|---|---|---|
-| Sustained rate, incoherent workload | ≤ 12 cycles a warp | 11.74 | sign-off's `bench` at `ab789c1` (`runs/tmu/signoff.txt`, run `test=workload`) |
-| Latency without conflicts | ≤ 20 cycles | 13 | sign-off's `bench` at `ab789c1` (run `test=latency`) |
-| Alert to tap stop | ≤ 3 cycles | 3 | sign-off's `bench` at `ab789c1` (run `test=alert`) |
-| Peak rate | 1 warp in 8 cycles | 8.00 | sign-off's `bench` at `ab789c1` (run `test=peak`) |
+| Sustained rate, incoherent workload | ≤ 12 cycles a warp | 11.74 | sign-off's `bench` at `74360c3` (`runs/tmu/signoff.txt`, run `test=workload`) |
+| Latency without conflicts | ≤ 20 cycles | 13 | sign-off's `bench` at `74360c3` (run `test=latency`) |
+| Alert to tap stop | ≤ 3 cycles | 3 | sign-off's `bench` at `74360c3` (run `test=alert`) |
+| Peak rate | 1 warp in 8 cycles | 8.00 | sign-off's `bench` at `74360c3` (run `test=peak`) |
 | Coverage, top bench | 90% lines and branches | 100%, 100% | `86d815c`, `make coverage` |
 | Mutants, top bench | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | RTL of `8617ac4`, sign-off's `mutants` |
 | Slice setup and hold, SS and FF, both modes | ≥ 0 | setup +3.2 ps (SS), hold +14.2 ps (FF) | sign-off at `6c92af4`, `runs/tmu_slice/worst_paths.txt` |
@@ -43,31 +43,34 @@ Records of this build: `runs/tmu/rebuild.rst`. The first full pass is in `runs/f
 | Slice utilisation at RTL freeze | 54% | 54.6% placed, 56.1% routed | sign-off at `6c92af4` (`utilisation_pct`); `make check-utilisation` |
 | Slice workload power, TT | stated | 12.37 mW | sign-off at `6c92af4` |
 | Slice port buffers at their pins | at the pin | 526 held, the farthest 1.77 um away | build of `6c92af4`, `build/tmu_slice/5_dpl.log` |
-| Four slice copies' clocks, flat block, routed | within 10 ps at SS and FF | register insertion 362.5 to 372.1 ps at SS (9.6 ps), 205.9 to 214.7 ps at FF (8.8 ps) | `make tmu_flat-clock` at `ab789c1` (`runs/tmu_flat/clock_tree.txt`) |
-| Top setup and hold, SS and FF, both modes | ≥ 0 | setup +10.2 ps (SS), hold +4.5 ps (FF) | sign-off at `ab789c1`, `runs/tmu/worst_paths.txt` |
-| Top clock slew, TT | ≤ 60 ps | 65.9 ps at 5 of 6,016 register clock pins: **missed** | sign-off at `ab789c1` (pending `tmu:clocks`) |
-| Top static IR drop, TT | ≤ 2.0% a rail | 1.325% VDD, 1.039% VSS | sign-off at `ab789c1`, `runs/tmu/ir.txt` |
-| Top workload power, TT | stated | 78.72 mW, each slice counted at the 12.37 mW of its own run | sign-off at `ab789c1` |
-| Top outline (goal `die_area_um2`) | ≤ 37,390 um² | 37,389 um² | sign-off at `ab789c1` (`goals`) |
-| Slice inputs, top alone against flat | within 10% | 28 of 28 inputs within 0.5% in load and slew; highest slew 182.5 ps at SS | `make check-boundary` at `ab789c1` (`runs/tmu_flat/boundary_loads.txt`) |
-| Flat timing, SS and FF, both modes | ≥ 0 | setup +1.9 ps (SS, inside `u_slice3`), hold +4.5 ps (FF) | `make tmu_flat-timing` at `ab789c1` (`runs/tmu_flat/6_final_timing.txt`) |
-| Hand-off timing model against the flat layout | within 5 ps | worst 2.9 ps (SS), 2.1 ps (FF) | `make check-handoff-model` at `ab789c1` |
-| Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `make check-outline` on the floorplan |
+| Top setup and hold, SS and FF, both modes | ≥ 0 | setup +11.5 ps (SS), hold +4.2 ps (FF) | sign-off at `74360c3`, `runs/tmu/worst_paths.txt` |
+| Top clock slew, TT | ≤ 60 ps | 46.0 ps | sign-off at `74360c3` (`clock_slew_ps`) |
+| Top port skew, SS | ≤ 50 ps | 31.7 ps | sign-off at `74360c3` (`port_skew_ns`) |
+| Top static IR drop, TT | ≤ 2.0% a rail | 1.318% VDD, 1.033% VSS | sign-off at `74360c3`, `runs/tmu/ir.txt` |
+| Top workload power, TT | stated | 78.59 mW, each slice counted at the 12.37 mW of its own run | sign-off at `74360c3` |
+| Top outline (goal `die_area_um2`) | ≤ 37,390 um² | 37,389 um² | sign-off at `74360c3` (`goals`) |
+| Four slice copies' clocks, flat block, routed | within 10 ps at SS and FF | register insertion 360.4 to 366.9 ps at SS (6.5 ps), 205.0 to 210.4 ps at FF (5.4 ps) | `make tmu_flat-clock` at `74360c3` (`runs/tmu_flat/clock_tree.txt`) |
+| Flat port skew, SS | ≤ 40 ps (10 ps inside the limit of 50) | 39.3 ps | flat sign-off at `74360c3` (`port_skew_ns`) |
+| Slice inputs, top alone against flat | within 10% | 28 of 28 inputs within 4.5% in load and slew; highest slew 207.3 ps at SS | `make check-boundary` at `74360c3` (`runs/tmu_flat/boundary_loads.txt`) |
+| Flat setup and hold, SS and FF, both modes | ≥ 0 | setup +1.9 ps (SS, inside `u_slice3`), hold +0.7 ps (FF, input `tap_valid[2]`) | flat sign-off at `74360c3`, `runs/tmu_flat/worst_paths.txt`; `make tmu_flat-timing` agrees (`runs/tmu_flat/6_final_timing.txt`) |
+| Flat static IR drop, TT | ≤ 3.0% a rail | 1.358% VDD, 1.059% VSS | flat sign-off at `74360c3`, `runs/tmu_flat/ir.txt` |
+| Hand-off timing model against the flat layout | within 5 ps | worst 2.4 ps (SS), 2.1 ps (FF) | `make check-handoff-model` at `74360c3` |
+| Outline, west to east | 2:1 | 273.672 × 136.620 um (2.003) | `make checks` at `74360c3` (`runs/checks.txt`) |
 | Channels between slices | ≤ 12 um | 10.152 um | `runs/checks.txt` |
-| Vt mix | ≤ 28% SLVT a level | slice 3.0%, top 3.5%, flat block 3.2% | `make checks` at `ab789c1` (`runs/checks.txt`) |
-| Flat static IR drop, TT | ≤ 3.0% a rail | 1.365% VDD, 1.065% VSS | flat sign-off at `ab789c1`, `runs/tmu_flat/ir.txt` |
-| Sensor supply-pin drop, TT | ≤ 2% | 0.85% VDD, 0.81% VSS | `make checks` at `ab789c1` |
-| Alert path (sensor to flop A, flop A to tap stop) | meets its cycles | setup slack 693.9 ps and 603.2 ps at SS | `make checks` at `ab789c1` |
+| Vt mix | ≤ 28% SLVT a level | slice 3.0%, top 2.4%, flat block 2.8% | `make checks` at `74360c3` (`runs/checks.txt`) |
+| Sensor supply-pin drop, TT | ≤ 2% | 0.85% VDD, 0.80% VSS | `make checks` at `74360c3` |
+| Alert path (sensor to flop A, flop A to tap stop) | meets its cycles | setup slack 673.1 ps and 628.4 ps at SS | `make checks` at `74360c3` |
+| Scan chains and reset, final netlists | flush and known outputs | 25 chains flushed; 5 outputs known 32 cycles after reset | `make scan-flush reset-x LEVEL=tmu` at `74360c3` (`runs/checks.txt`) |
 
-The first full pass's top and flat rows stand in `runs/first_pass.md` for those layouts only.
+The first full pass's rows stand in `runs/first_pass.md` for those layouts only.
 
 ## Size
 
 | Level | Planned cells (locked `cells`) | First cut | Synthesis | Routed |
 |---|---|---|---|---|
 | `tmu_slice` | 13,500 | 22,000 | 13,328 | 14,271 |
-| `tmu` (top logic) | 41,000 | 16,000 | 40,850 | 44,984 (`7_eco` at `ab789c1`) |
-| whole block | 95,000 | 104,000 | 94,162 | 102,068 (flat block at `ab789c1`) |
+| `tmu` (top logic) | 41,000 | 16,000 | 40,850 | 44,553 (`7_eco` at `74360c3`) |
+| whole block | 95,000 | 104,000 | 94,162 | 101,637 (flat block at `74360c3`) |
 
 The first cut was made with the window planned at 8 taps. The first synthesis at W = 16 gave 13,328
 slice cells and 40,850 top cells, and the plan now takes the corrected figures, which the locked limits
@@ -147,22 +150,24 @@ Closed:
 
 - Specification, interface specification, review table, integration note (`doc/`).
 - RTL of both levels, frozen at `86d815c`; the later change adds the assertion `ret_data_holds` (review case R3-4).
-- Slice: port buffers at their pins, views from its own extraction, SIGNOFF PASS; rebuilt from committed
-  files with the same figures, and its views released into `views/tmu_slice`.
-- Slice boundary (finding 1): 28 of 28 slice inputs agree between the top alone and the flat block
-  within 0.5%; the flat block's `electrical` passes (worst slew 314.5 ps of 320 at SS).
-- The flow's reports after routing come from the stage's own extraction (review case R3-3).
-- Top: routed on the new views with 0 violations; setup +10.2 ps at SS, hold +4.5 ps at FF; 29 of 30
-  sign-off checks pass, among them drc, lvs, routing, electrical, ir and gatesim.
-- Hand-off views and their model check on this build (`make handoff`, `make check-handoff-model`: worst
-  2.9 ps of 5); own checks on the final databases (`runs/checks.txt`).
+- Slice: port buffers at their pins, views from its own extraction, SIGNOFF PASS; views released into
+  `views/tmu_slice`.
+- Top: SIGNOFF PASS on those views. Clock slew 46.0 ps at TT after the leaf reach went from 50 to
+  35 um; port skew 31.7 ps at SS after the gated branches were balanced to 20 ps of the mean in rounds
+  (`runs/tmu/rebuild.rst`).
+- Flat block: SIGNOFF PASS. Slice boundary (review R3-1): 28 of 28 inputs within 4.5%; `electrical`
+  passes. Slice clocks (review R3-2): the four copies within 6.5 ps at SS and 5.4 ps at FF, port skew
+  39.3 ps at SS.
+- The flow's reports after routing come from the stage's own extraction (review R3-3).
+- Hand-off views and their model check (`make handoff`, `make check-handoff-model`: worst 2.4 ps of 5);
+  own checks on the final databases and their self-test, 29 of 29 (`runs/checks.txt`).
+- `signoff run --release` passes at `tmu_slice`, `tmu` and `tmu_flat` (`runs/release.rst`).
 
-Open (`signoff/pending`):
+Open (`signoff/pending`; sign-off judges neither):
 
-- `tmu:clocks`, `tmu_flat:clocks`: clock slew 65.9 ps at TT at 5 register clock pins (at most 60). The
-  cause is a leaf net 46 um long; the leaf reach drops from 50 to 35 um at the clock tree
-  (`flow/tmu/backend_settings.tcl`), committed and not yet run. Flat port skew is 48.5 ps of 50 at SS,
-  inside the limit but not 10 ps inside it.
 - `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
-- `mutants-survivors`: one mutant at `tmu`, above.
-- Release 1.0 (tag `v1.0`) waits for the top and the flat block to sign off.
+- `mutants-survivors`: one mutant at `tmu`, above (review R3-4).
+
+Not run: `make signoff` from an empty build folder in one piece (about 4 h 30 min at 8 threads). The
+release figures come from builds of committed files, stage by stage, whose inputs' hashes equal the
+release commit's (`runs/release.rst`).
