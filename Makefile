@@ -67,3 +67,4 @@ signoff:
 -include model/model.mk
 -include checks/checks.mk
 -include tb/netlist/netlist.mk
+-include eco/force_stop/eco.mk

@@ -5,6 +5,10 @@ This document specifies what is seen at the ports and registers of ``tmu``. It g
 that the order is free, wherever two requests can meet on one address or resource. The slice's ports and
 the internal design are in the specification (``doc/specification.rst``).
 
+It describes release 1.1. Release 1.1 adds the software intake stop, ``CTRL[2]`` ``FORCE_STOP``, as a
+functional ECO on release 1.0. Release 1.0 had only ``CTRL[1:0]``, and its first tap after reset came two
+edges earlier. Both differences are marked where they apply.
+
 Top ports
 ---------
 
@@ -147,9 +151,9 @@ Taps.
 * A tap of a tag's next warp must come in a later beat than the last tap of the tag's previous warp. A
   beat holds at most one warp of each tag. The intake asserts this rule (``intake_one_warp_per_tag``).
 * ``tap_ready`` is low while the synchronised core reset is active, while the intake cannot take a beat,
-  while a tap waiting in the intake belongs to a closed slot, and while the alert stop holds (below).
-  ``tap_ready`` is a register output ANDed with the synchronised reset, so it is low from the edge at
-  which that reset asserts.
+  while a tap waiting in the intake belongs to a closed slot, while the alert stop holds, and while the
+  synchronised ``FORCE_STOP`` is 1 (register ring section). ``tap_ready`` is a register output ANDed with
+  the synchronised reset, so it is low from the edge at which that reset asserts.
 
 Fills.
 
@@ -212,7 +216,8 @@ Registers:
 ======  ===============  ======  =======  ==================================================
 Addr    Name             Access  Reset    Fields
 ======  ===============  ======  =======  ==================================================
-0x0     ``CTRL``         RW      0x02     [0] ``SENSOR_EN``, [1] ``STOP_EN``
+0x0     ``CTRL``         RW      0x02     [0] ``SENSOR_EN``, [1] ``STOP_EN``,
+                                          [2] ``FORCE_STOP`` (release 1.1)
 0x1     ``THR_DROOP``    RW      0xFF     droop threshold; a write is ignored while
                                           ``SENSOR_EN`` = 1
 0x2     ``THR_TEMP``     RW      0xFF     temperature threshold; as ``THR_DROOP``
@@ -226,10 +231,60 @@ Other addresses read 0 and ignore writes. A write to ``CTRL`` that sets ``SENSOR
 threshold is not possible, because thresholds are separate registers; thresholds change only while the
 sensor is off.
 
+A write to ``CTRL`` sets all three fields from data bits [2:0], and bits [7:3] are ignored and read 0.
+Software that writes 0x00 to 0x03, as for release 1.0, leaves ``FORCE_STOP`` at 0. A write with bit 2 set
+stops tap intake: a write of 0xFF now reads back 0x07, where release 1.0 read 0x03.
+
+Software intake stop
+--------------------
+
+``FORCE_STOP`` = 1 holds tap intake without the sensor, for example while firmware recalibrates the
+sensor or changes a rail. While its synchronised value is 1, ``tap_ready`` is low and no beat is taken.
+Taps already taken, fills, the window, the slices and the results go on, so every warp already in the
+block completes. ``SENSOR_EN`` and ``STOP_EN`` do not gate it, and ``ALERT_SEEN``, ``ALERT_NOW`` and
+``ALERT_COUNT`` do not change with it. Intake runs only while both the alert stop and ``FORCE_STOP``
+allow it.
+
+``FORCE_STOP`` reaches ``clk`` through a two-flip-flop synchroniser whose flip-flops reset to 1 with the
+core. Its output and the alert stop register are ORed into the ``tap_ready`` register's input, so the
+alert path keeps its 3 edges.
+
+Bound. Let the ring write be taken at ``ring_clk`` edge R, and number the ``clk`` edges after R from 1.
+The synchroniser's first stage takes the new value at edge 1, or at edge 2 where it goes metastable, and
+the ``tap_ready`` register follows two edges later.
+
+=========================  =============================================  =================
+Write                      Taps at ``clk`` edges after R                  Bound k
+=========================  =============================================  =================
+``FORCE_STOP`` 0 to 1      may be taken up to edge 4; none from edge 5    k = 5
+``FORCE_STOP`` 1 to 0      none before edge 4; taken from edge 5 at the   k = 5
+                           latest, where the intake has room and the
+                           alert stop does not hold
+=========================  =============================================  =================
+
+In simulation, where no flip-flop goes metastable, the first edge without a taken beat after a set is
+edge 4, and the first edge at which a beat can be taken after a clear is also edge 4.
+
+First tap after reset. Let edge a be the first ``clk`` edge that samples ``rst_n`` high. The core is out
+of reset from edge a+2 on. The synchroniser still holds 1 at edges a+2 and a+3, so with ``FORCE_STOP`` = 0
+the ``tap_ready`` register rises at edge a+4 and the first beat can be taken at edge a+5. Release 1.0
+took it at edge a+3. The first fill can still be taken at edge a+3. With ``FORCE_STOP`` = 1 in the ring
+no beat is taken after a core reset.
+
+Resets alone:
+
+* A core reset alone, for example a ``rst_n`` pulse of about 3 ns between two ``ring_clk`` edges that the
+  ring's synchroniser does not see, leaves ``CTRL`` as it was. With ``FORCE_STOP`` = 1 no beat is taken
+  during the reset or after it, until software clears the bit.
+* A ring reset alone resets ``CTRL`` to 0x02 and so clears ``FORCE_STOP``. Intake resumes within the
+  bound k, counted from the ``ring_clk`` edge at which the ring's synchronised reset first holds the node.
+  Taps taken before are not affected.
+
 Crossings:
 
 * ``SENSOR_EN`` reaches the sensor's ``en`` through a two-flip-flop ``clk`` synchroniser beside the sensor.
-  ``STOP_EN`` reaches the alert stop through a two-flip-flop ``clk`` synchroniser.
+  ``STOP_EN`` reaches the alert stop through a two-flip-flop ``clk`` synchroniser. ``FORCE_STOP`` has a
+  two-flip-flop ``clk`` synchroniser of its own beside them, which resets to 1.
 * The thresholds go to the sensor directly. They are static: they change only while ``en`` is low.
 * ``ALERT_COUNT`` and ``WARP_COUNT`` are counted in ``clk`` in Gray code and synchronised into
   ``ring_clk`` by two flip-flops a bit. Each count changes at most once in 8 ``clk`` cycles; an alert edge
@@ -274,3 +329,16 @@ Collisions
      - All are dropped. No result beat leaves while the core is in reset.
    * - A ring word offered while the ring node is in reset or its output register is full
      - Not taken: ``ring_in_ready`` is low. The sender holds the word.
+   * - ``FORCE_STOP`` set while the alert stop holds, or the alert rises while ``FORCE_STOP`` = 1
+     - Intake stays stopped. It resumes only when both have cleared, each within its own bound.
+   * - ``FORCE_STOP`` = 1 with ``STOP_EN`` = 0
+     - Intake stops. ``STOP_EN`` gates only the alert stop.
+   * - ``FORCE_STOP`` set or cleared with taps offered at every edge
+     - The bound k = 5 holds both ways. Every beat taken before the stop completes with exact results,
+       and no beat is taken twice or lost.
+   * - A core reset alone while ``FORCE_STOP`` = 1
+     - No beat is taken during the reset or after it. ``CTRL`` reads 0x07 afterwards.
+   * - A ring reset alone while ``FORCE_STOP`` = 1
+     - ``CTRL`` resets to 0x02 and intake resumes within k edges of the ring reset.
+   * - A write of 0xFF to ``CTRL``
+     - All three fields are set: the response and a later read give 0x07, and intake stops.
