@@ -82,6 +82,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the chains in the layout"
 
+# The ECO is held to the 1.0 database: every 1.0 cell keeps its place and
+# master, the clock tree keeps its buffers and every 1.0 sink, and the
+# ports, pins and outline stay. The logic and the netlist change with the
+# function, so they are not kept.
+[frozen]
+start = "$build/tmu/7_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Targets of the ECO, from the patch (build/eco/force_stop/cones.txt): 19
+# gates of the changed cones, 3 scan flip-flops and at most 10 hold
+# buffers; the 10 gates of the replaced cone of ring_out_data[2] and the
+# intake_stop inverter go; nothing else moves or changes size. About 100
+# nets change pins (the new nets, the leaves that the cones read, the
+# inputs of the removed gates, two clock leaves, two scan enables, three
+# chain links and the hold buffers); the router may move as many
+# neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+max = 12
+
+[[goal]]
+figure = "cells_resized"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
 # Power and static IR at TT, on the workload run. The bench loads the 256
 # tiles first and then sends the taps until the block is idle; it prints
 # both times. The window holds the taps alone, since the load is about 60%

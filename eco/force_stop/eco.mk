@@ -36,3 +36,42 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_BUILD)/sources.done
 eco-synth: $(ECO_BUILD)/1_synth.v
+
+# the changed cones between the 1.0 and the patched synthesis
+ECO_MACRO_LIBS = views/droop_sensor_ss.lib views/tmu_slice/tmu_slice_ss.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+$(ECO_BUILD)/patch.json: $(FLOW_BUILD)/tmu/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_DIR)/cones.py $(ECO_MACRO_LIBS)
+	$(FLOW_PYTHON) $(ECO_DIR)/cones.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/tmu/1_synth.v $(ECO_BUILD)/1_synth.v \
+	  "$(ECO_MACRO_LIBS)" $@.new $(ECO_BUILD)/cones.txt
+	mv $@.new $@
+
+# the ECO on the top's 1.0 final database, its extraction, GDS and reports
+ECO_START = $(FLOW_BUILD)/tmu/$(tmu_FINAL)
+ECO_STAGE = FLOW_LEVEL=tmu FLOW_LEVEL_BUILD=$(ECO_BUILD) $(FLOW_OPENROAD)
+
+$(ECO_BUILD)/8_eco.hash: $(ECO_BUILD)/patch.json $(ECO_START).odb $(ECO_START)_cuts.spef FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(FLOW_BUILD)/tmu/chains.txt $(tmu_BACKEND) $(ECO_DIR)/eco.tcl flow/scripts/eco.tcl)
+
+$(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/8_eco.hash
+	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START)_cuts.spef ECO_PATCH=$(ECO_BUILD)/patch.json \
+	ECO_CHAINS_IN=$(FLOW_BUILD)/tmu/chains.txt $(ECO_STAGE) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/8_eco.log 2>&1
+
+$(ECO_BUILD)/8_eco_cuts.spef: $(ECO_BUILD)/8_eco.odb flow/scripts/extract_cuts.tcl flow/scripts/cuts.tcl
+	FLOW_EXTRACT_STAGE=8_eco $(ECO_STAGE) flow/scripts/extract_cuts.tcl > $(ECO_BUILD)/8_eco_cuts.log 2>&1
+
+$(ECO_BUILD)/reports/8_eco_SS.txt $(ECO_BUILD)/reports/8_eco_FF.txt: \
+  $(ECO_BUILD)/reports/8_eco_%.txt: $(ECO_BUILD)/8_eco_cuts.spef flow/scripts/report_extracted.tcl
+	FLOW_REPORT_STAGE=8_eco FLOW_CORNER=$* $(ECO_STAGE) flow/scripts/report_extracted.tcl > $(ECO_BUILD)/8_eco_report_$*.log 2>&1
+
+$(ECO_BUILD)/8_eco.gds: $(ECO_BUILD)/8_eco.odb $(FLOW_BUILD)/tmu_slice/6_final.gds
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(TMU_MACROS) --reference-dir $(ECO_BUILD)
+	GDS_ALLOW_EMPTY='droop_sensor|fakeregfile.*|fakeram.*' klayout -zz -rd design_name=tmu -rd in_def=$(ECO_BUILD)/8_eco.def \
+	  -rd in_files="$(PLATFORM_GDS) $(FLOW_BUILD)/tmu_slice/6_final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/8_eco_gds.log 2>&1
+
+.PHONY: eco-patch eco-layout eco-report
+eco-patch: $(ECO_BUILD)/patch.json
+eco-layout: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco_cuts.spef
+eco-report: $(ECO_BUILD)/reports/8_eco_SS.txt $(ECO_BUILD)/reports/8_eco_FF.txt
