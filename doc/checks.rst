@@ -14,6 +14,12 @@ the highest stage number *N*, unless a database is named. It prints one ``PASS``
 part and exits with status 1 if any part failed. A check that cannot run fails. A missing database or result
 file, a database that is not routed where wires are judged, an unreadable row and a crash are failures.
 
+The top's database of release 1.1, ``build/eco/force_stop/8_eco.odb``, is not a stage of ``build/tmu``.
+The checks of release 1.1 name it (``CHECKS_TOP_DATABASE``) with the IR results of the flat block's ECO
+sign-off (``CHECKS_IR``), and the chain flush takes its netlist and chain table (``SCAN_NETLIST``,
+``SCAN_CHAINS``). ``make check-slvt`` counts the newest stage of each level and so does not see that
+database.
+
 Running
 -------
 

@@ -4,8 +4,12 @@ Design review
 The plan was reviewed before any design work by reading only. The reviewers had the requirements and the
 plan, worked concrete cases through them, and reported only faults they could show. A second reading of
 the plan added the cases R2-1 to R2-6. The cases R3-1 to R3-4 came from the layouts and sign-off runs of
-the three levels, and changed the slice boundary and the top's clock delivery. Every finding below
-changed the specification or is answered by a test or run. No requirement was eased.
+the three levels, and changed the slice boundary and the top's clock delivery. The cases R4-1 to R4-4 came
+from a rebuild of release 1.0 from a clean checkout and from reading its records and layout. The software
+intake stop of release 1.1 changes the architecture, so its plan was reviewed before the ECO by one
+reviewer, who read the plan of the change, the requirements and the released interface, RTL, testbench and
+sign-off configuration. That review gave the cases E-1 to E-4. Every finding below has a fix, or the
+reason for none, and a test or run that covers it. No requirement was eased.
 
 Findings
 --------
@@ -55,7 +59,7 @@ Findings
      - ``en`` passes a two-flip-flop ``clk`` synchroniser; the ring takes threshold writes only while the
        enable register is low.
      - Sign-off check ``crossings``; bench run ``ring``
-     - Bench passes; ``crossings`` not run yet (needs the final netlist)
+     - Passes: bench run ``ring``; ``crossings`` 6 of 6 in the top's sign-off at ``74360c3``
    * - DR-6
      - Reset asserts at edge e. A registered ``tap_ready`` is still 1 at e+1 and a beat is taken into
        logic in reset.
@@ -185,6 +189,78 @@ Findings
      - Sign-off's ``mutants`` at ``tmu`` (``make mutants``)
      - Open: 29 of 30 caught in the whole-design draw (at least 26) and 20 of 20 in the control draw;
        this mutant is the one survivor (sign-off's ``mutants`` on the RTL of ``8617ac4``)
+   * - R4-1
+     - Release 1.0 was built stage by stage over several commits, and ``make signoff`` had not run in one
+       piece from an empty build folder.
+     - Low
+     - None needed: the run shows that the release rebuilds from its own checkout.
+     - ``make signoff`` on a clean checkout of release 1.0 with an empty build folder
+     - Passes: one run of 3 h 39 min, exit status 0, SIGNOFF PASS at ``tmu_slice``, ``tmu`` and
+       ``tmu_flat`` with the figures of the README
+   * - R4-2
+     - ``make handoff`` on the build of R4-1 stops at its SPEF step (``handoff: no
+       build/tmu/7_eco_cuts.spef``). Neither ``make signoff`` nor ``make handoff`` builds the
+       ``_cuts.spef`` extractions of the top and the slice, so the hand-off cannot follow a clean build.
+     - Medium
+     - The two extractions become prerequisites of the hand-off.
+     - ``make handoff`` after ``make signoff`` on an empty build folder
+     - Not yet run
+   * - R4-3
+     - The README's layout picture shows the M8 and M9 straps over the whole block. They hide the banks,
+       the macros, the sensor and the cell density.
+     - Low
+     - A picture without the layers above M7.
+     - The flat block's picture (``make runs/tmu_flat/route.png``)
+     - Not yet run
+   * - R4-4
+     - Flat hold at FF is +0.7 ps, from ``tap_valid[2]`` into ``u_front.u_intake/tail_shape[19]``. The top
+       alone reads +4.2 ps on the same path, with a reference register 3.4 ps later than the flat
+       block's. The capture clock is the cause: the intake register is clocked at 231.6 ps at FF, 48 ps
+       after the reference register at 183.1 ps, behind ``clkbuf_leaf_10_clk_regs`` and six delay
+       buffers, while the data path takes 62 ps.
+     - Medium
+     - A hold repair in the ECO of release 1.1 with a few picoseconds of margin beyond the limit on the
+       west-edge inputs (``tap_*``, ``fill_*``), so that the flat figure does not rest on the reroute.
+     - Hold at FF in the sign-off of ``signoff/tmu_force_stop.toml`` and
+       ``signoff/tmu_flat_force_stop.toml``
+     - Not yet run
+   * - E-1
+     - The released bench's ring run writes 0xFF to ``CTRL`` and expects 0x03. With ``CTRL[2]`` writable,
+       the write sets ``FORCE_STOP``, reads back 0x07 and stops intake.
+     - High
+     - The bench patch of the ECO expects 0x07 and clears the bit. The interface specification and the
+       integration note say that a write with bit 2 set now stops intake.
+     - Bench run ``ring`` of the patched bench
+     - Not yet run
+   * - E-2
+     - ``rst_n`` low for about 3 ns between two ``ring_clk`` edges resets the core alone, and the ring
+       keeps ``FORCE_STOP`` = 1. A synchroniser that resets to 0 lets beats in at two or three edges after
+       the core reset ends, up to 12 taps.
+     - High
+     - ``u_force_stop_sync`` resets to 1. The first tap after reset moves later, to the edge that the
+       interface specification gives (section Software intake stop).
+     - A bench run with a short ``rst_n`` pulse that resets the core alone while ``FORCE_STOP`` = 1, with
+       taps offered at every edge
+     - Not yet run
+   * - E-3
+     - The crossing patterns of release 1.0 match ``sensor_enable`` and ``stop_enable`` only, so the new
+       path from ``ring_clk`` to ``clk`` is not listed. The ``[frozen]`` item ``logic`` allows no new
+       register, and ``clock_tree`` counts an added flip-flop.
+     - High
+     - A crossing entry for ``force_stop``. The ECO configurations keep ports, pins, pin order, outline,
+       placement and clock tree, with the new cells and sinks under ``except`` with their reason.
+     - Sign-off of ``signoff/tmu_force_stop.toml`` and ``signoff/tmu_flat_force_stop.toml``
+     - Not yet run
+   * - E-4
+     - The floorplan check wants every register to be an ``SDFH`` flip-flop, and the chain flush wants
+       every scan flip-flop on one chain. A new flip-flop that is not an ``SDFH`` flip-flop, or is on no
+       chain, fails one of them.
+     - High
+     - ``SDFH`` flip-flops stitched into chain 24 (80 to 81, odd, so it inverts) and one top ``clk`` chain
+       (742 to 744), never ending on a synchroniser's first stage. The chain tables of the specification
+       and the integration note change.
+     - ``make scan-flush`` on the ECO netlist; ``make check-floorplan`` on the ECO database
+     - Not yet run
 
 Known risks
 -----------
@@ -210,5 +286,6 @@ Known risks
    * - The alert fans out from the centre to the west intake in 3 cycles
      - Two registered hops: flop A at the sensor, ``tap_ready`` at the intake
      - Bench run ``alert``; placed slack of flop A to ``tap_ready`` (``make check-alert``)
-     - Passes: 3 cycles; slack +721.0 ps (sensor to A) and +781.8 ps (A to ``tap_ready``) at SS on the
-       routed top, extracted parasitics (``runs/checks.txt``)
+     - Passes: 3 cycles; slack +673.1 ps (sensor to A) and +628.4 ps (A to ``tap_ready``) at SS on the
+       top's final database of ``74360c3``, extracted parasitics (``runs/checks.txt``). The OR of release
+       1.1 adds one gate to the second path; not yet run on the ECO database

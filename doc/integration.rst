@@ -16,6 +16,10 @@ with each figure are written by ``make handoff`` and hold the current values.
 The block is signed off: ``tmu_slice``, ``tmu`` and the flat block ``tmu_flat`` each read SIGNOFF PASS,
 and ``signoff run --release`` passes at each (the record Release 1.0).
 
+Release 1.1 adds a software intake stop to the register ring by an ECO on the top (section Release 1.1).
+Its sign-off, chain flush and hand-off have not been run, so every figure marked *run* in this note is
+of release 1.0.
+
 Views
 -----
 
@@ -367,6 +371,85 @@ FF          hold, 379 inputs                 +2.1 ps (``tap_valid[3]``)
 FF          late clock-to-output, 181        +1.4 ps slack (``scan_out[12]``)
 FF          early clock-to-output, 181       −1.5 ps slack (``scan_out[12]``)
 ==========  ===============================  ===============================
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``FORCE_STOP``, bit 2 of ``CTRL``, with which firmware can hold tap intake without the
+sensor, for example while it recalibrates the sensor or changes a rail. The change is a functional ECO on
+the top's final database of release 1.0. The slices, the outline, the ports and the pins do not change
+(the specification, section Release 1.1).
+
+``CTRL`` (ring address 0x0) in release 1.1:
+
+=======  ==============  ======  =====  ====================================================
+Bits     Field           Access  Reset  Meaning
+=======  ==============  ======  =====  ====================================================
+[0]      ``SENSOR_EN``   RW      0      sensor enabled, as in release 1.0
+[1]      ``STOP_EN``     RW      1      the alert stops intake, as in release 1.0
+[2]      ``FORCE_STOP``  RW      0      1 stops tap intake (new in release 1.1)
+[7:3]    ---             ---     0      read 0, writes ignored
+=======  ==============  ======  =====  ====================================================
+
+Software. ``CTRL`` still resets to 0x02, and a write sets all three bits from data bits [2:0]. Software
+that writes 0x00 to 0x03, as for release 1.0, leaves ``FORCE_STOP`` at 0 and sees no change. A write with
+bit 2 set stops tap intake. A write of 0xFF, which read back 0x03 in release 1.0, now reads back 0x07 and
+holds intake until bit 2 is cleared, so code that writes 0xFF to set both enables must write 0x03. While
+``FORCE_STOP`` is 1, ``tap_ready`` is low. Fills go on, every warp already taken completes, and the alert
+registers do not change. Counted in ``clk`` edges after the ``ring_clk`` edge that takes the write, no tap
+is taken from edge 5 after a set, and taps can be taken again from edge 5 at the latest after a clear (k = 5,
+the interface specification, section Software intake stop).
+
+Reset. ``FORCE_STOP`` reaches the core through a synchroniser that resets to 1 with the core. With the
+bit at 0, the first tap after reset can be taken at edge a+5, where edge a is the first ``clk`` edge that
+samples ``rst_n`` high. Release 1.0 took it at edge a+3. The first fill is still taken at edge a+3. A
+core reset alone, for example a ``rst_n`` pulse of about 3 ns, leaves ``CTRL`` as it was, and with
+``FORCE_STOP`` = 1 no tap is taken after it until software clears the bit. A ring reset clears the bit.
+A sender that follows ``tap_ready`` needs no change.
+
+Scan chains. The three new flip-flops are scan flip-flops on the chains of their clocks:
+
+====================  ==================================  ============  ===============================
+Ports                 Chains                              Clock         Flip-flops, parity
+====================  ==================================  ============  ===============================
+``scan_*[4s+3:4s]``   the four chains of slice *s*        ``clk``       216, 216, 216 (even), 213 (odd),
+                                                                        as in release 1.0
+``scan_*[23:16]``     the top's ``clk`` chains            ``clk``       744 (even) in the chain with the
+                                                                        ``FORCE_STOP`` synchroniser, 742
+                                                                        (even) in the other seven
+``scan_*[24]``        the ring node's chain               ``ring_clk``  81 (odd), 80 in release 1.0
+====================  ==================================  ============  ===============================
+
+Chain 24 now inverts its data, so a tester pattern for it must expect the inverted stream. The block
+holds 9,463 scan flip-flops (6,019 of the top), and a full load takes 744 shift cycles of 10 ns.
+
+Views. What changes for the GPU top against release 1.0:
+
+====================================  ============================================================
+View                                  In release 1.1
+====================================  ============================================================
+``tmu.gds``                           changed: the top's new cells and rerouted nets
+``tmu.v``                             module ``tmu`` changed; module ``tmu_slice`` as in release 1.0
+``tmu.spef``                          changed, extracted from the top's ECO database
+``tmu_slice.spef``                    as in release 1.0
+``tmu.lef``, ``tmu_pins.txt``         as in release 1.0: outline, ports, pins, pin order,
+                                      obstructions and supply straps
+``tmu_CORNER.lib``,                   the same ports and arcs, written again from the flat block of
+``tmu_CORNER_early.lib``              the ECO, with their figures held to that layout within 5 ps by
+                                      ``make check-handoff-model`` (section Timing model)
+``tmu_func.sdc``, ``tmu_shift.sdc``   the budgets and exceptions of release 1.0, written again from
+                                      the flat block of the ECO
+slice constraints and budgets         as in release 1.0
+sensor views                          as in release 1.0
+====================================  ============================================================
+
+The new crossing from ``ring_clk`` to ``clk`` lies inside the block and falls under the bound between
+the two clocks (section Clocks and modes), so the GPU top constrains nothing new. The sensor, its halo
+and its routing blockage are as in release 1.0. No new cell lies in the halo, and no new wire on M1 to
+M3 passes over the sensor.
+
+Release 1.1 is judged by its own sign-off configurations, ``signoff/tmu_force_stop.toml`` and
+``signoff/tmu_flat_force_stop.toml``, with the locked limits of release 1.0.
 
 Estimates
 ---------

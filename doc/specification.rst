@@ -9,7 +9,8 @@ and returns whole warps of RGBA8 results on the east edge. The design runs at 1.
 
 This document is the reference for the RTL, the cycle model in ``model/`` and the testbench. The top's
 ports, the link rules, the register ring and the outcome of every collision at the ports are specified in
-the interface specification (``doc/interface.rst``).
+the interface specification. It describes release 1.1, which adds a software intake stop to release 1.0
+as an ECO on the top (section Release 1.1).
 
 Levels and names
 ----------------
@@ -171,11 +172,112 @@ Bench model. The sensor reads a droop level and a temperature from a package of 
 is 1, ``alert`` is registered on ``clk`` as (droop level > ``thr_droop``) OR (temperature >
 ``thr_temp``); while ``en`` is 0 it is 0.
 
-Alert stop. The alert rises after edge *n*. Flop A beside the sensor captures it at edge *n*\ +1. The
-``tap_ready`` register at the west intake falls at edge *n*\ +2 while ``STOP_EN`` = 1. No tap is taken at
-edge *n*\ +3 or later while the alert holds. ``alert_stop_cycles`` is the largest number of edges from *n*
-to the first edge without a taken beat, with taps offered at every edge; it must be at most 3. Fills are
-not stopped.
+Alert stop. The alert rises after edge *n*. Flop A beside the sensor captures it at edge *n*\ +1, and the
+stop register beside it takes the alert ANDed with the synchronised ``STOP_EN`` at the same edge. The
+``tap_ready`` register at the west intake falls at edge *n*\ +2. No tap is taken at edge *n*\ +3 or later
+while the alert holds. ``alert_stop_cycles`` is the largest number of edges from *n* to the first edge
+without a taken beat, with taps offered at every edge. It must be at most 3. Fills are not stopped.
+
+Software stop. The ring's ``FORCE_STOP`` bit (``CTRL[2]``, release 1.1) reaches ``clk`` through the
+synchroniser ``u_force_stop_sync`` in ``u_alert``. Its output is ORed with the stop register into
+``tap_stop``, which drives the intake's ``intake_stop`` input, and the ``tap_ready`` register reads that
+input. The OR therefore lies after the stop register and before the ``tap_ready`` register. The alert
+still reaches the ``tap_ready`` register at edge *n*\ +2, so ``alert_stop_cycles`` stays 3, and the path
+from the stop register gains one gate. ``SENSOR_EN`` and ``STOP_EN`` do not gate the software stop. Its
+bound in ``clk`` edges after the ring write, both ways, is given in the interface specification, section
+Software intake stop.
+
+Clock crossings
+---------------
+
+``clk`` and ``ring_clk`` are asynchronous. Every signal that passes between them, and ``rst_n`` from
+its pin, goes through a synchroniser of two flip-flops in the receiving domain or is static while it
+can be sampled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 34 12
+
+   * - Signal
+     - From
+     - To
+     - Synchroniser
+     - Reset value
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - ``u_core_reset_sync``
+     - ---
+   * - ``rst_n``
+     - pin
+     - ``ring_clk``
+     - ``u_ring_reset_sync``
+     - ---
+   * - ``SENSOR_EN``
+     - ``u_ring``
+     - sensor ``en``
+     - ``u_alert.u_sensor_enable_sync``, beside the sensor
+     - 0
+   * - ``STOP_EN``
+     - ``u_ring``
+     - stop register
+     - ``u_alert.u_stop_enable_sync``
+     - 0
+   * - ``FORCE_STOP`` (release 1.1)
+     - ``u_ring``
+     - ``tap_stop``
+     - ``u_alert.u_force_stop_sync``
+     - 1
+   * - ``ALERT_COUNT``, Gray code
+     - ``u_alert``
+     - ``u_ring``
+     - ``u_ring.u_alert_count_sync``, each bit
+     - not reset
+   * - ``WARP_COUNT``, Gray code
+     - ``u_warp_counter``
+     - ``u_ring``
+     - ``u_ring.u_warp_count_sync``, each bit
+     - not reset
+   * - flop A
+     - ``u_alert``
+     - ``ALERT_NOW``
+     - ``u_ring.u_alert_now_sync``
+     - 0
+   * - ``THR_DROOP``, ``THR_TEMP``
+     - ``u_ring``
+     - sensor thresholds
+     - none, static while ``en`` is 0
+     - ---
+
+* The path into the first stage of each synchroniser must arrive within 1,000 ps, one core period, and
+  has no hold check.
+* Each Gray count changes at most once in 8 ``clk`` cycles, so at most one bit changes between two
+  ``ring_clk`` samples and the synchronised count is always a value that the counter held. The count
+  synchronisers follow the core during a ring reset, so the node leaves a ring reset with the core's
+  counts and sees no false change.
+* The ring takes a threshold write only while its ``SENSOR_EN`` register is 0, so the thresholds change
+  only while the sensor is off.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin. ``u_core_reset_sync`` and ``u_ring_reset_sync`` take it into
+``clk`` and ``ring_clk`` through two flip-flops each. The scan flip-flops have no asynchronous reset, so
+the assertion of reset also takes two edges of the domain's clock. Every other flip-flop resets
+synchronously from its domain's synchronised reset. A register beside each slice drives the slice's
+``rst_n`` one edge after the core reset.
+
+``tap_ready``, ``fill_ready`` and ``res_valid`` are register outputs ANDed with the synchronised core
+reset, and ``ring_in_ready`` is ANDed with the synchronised ring reset, so each is low from the edge at
+which its domain's reset asserts. Each domain's reset acts alone. A ``rst_n`` pulse of a few
+nanoseconds can reset the core and not the ring, because the 4 ns clock need not sample it.
+
+The configuration synchronisers reset with the core. ``u_sensor_enable_sync`` and
+``u_stop_enable_sync`` reset to 0. ``u_force_stop_sync`` resets to 1, so it holds intake closed after
+every core reset until the ring's ``FORCE_STOP`` has passed both its stages. After a core reset alone
+with ``FORCE_STOP`` = 1 no edge opens for taps (review E-2). With ``FORCE_STOP`` = 0 the same two stages
+move the first tap after reset two edges later than in release 1.0, and the first fill does not move.
+The edges are given in the interface specification, section Software intake stop.
 
 Modes, scan and clock gating
 ----------------------------
@@ -186,16 +288,23 @@ Modes, scan and clock gating
 * Full scan. Every flip-flop is a scan flip-flop (``SDFH``); the flow swaps and stitches them by its own
   database stages. Chains never mix clocks and hold at most 1,200 flip-flops. No chain ends on a
   synchroniser's first stage. ``SDFH`` has only an inverted output, so a chain inverts once for each
-  flip-flop; the stitch stage writes each chain's order and parity.
+  flip-flop and a chain of odd length inverts its data. The stitch stage writes each chain's order and
+  parity.
 
   ==========================  ===============================  =========================================
   Ports                       Chain                            Flip-flops
   ==========================  ===============================  =========================================
   slice ``scan_*[3:0]``       the slice's ``clk`` flip-flops   216, 216, 216, 213
   top ``scan_*[15:0]``        chain k of slice s at 4s + k     as the slice
-  top ``scan_*[23:16]``       the top's ``clk`` flip-flops     742 each
-  top ``scan_*[24]``          the ring's ``ring_clk`` flops    80
+  top ``scan_*[23:16]``       the top's ``clk`` flip-flops     744 in the chain that holds the two
+                                                               flip-flops of ``u_force_stop_sync``,
+                                                               742 in the other seven
+  top ``scan_*[24]``          the ring's ``ring_clk`` flops    81, with the ``FORCE_STOP`` register
   ==========================  ===============================  =========================================
+
+  In release 1.0 every top ``clk`` chain held 742 flip-flops and chain 24 held 80. Chain 24 is now odd,
+  so it inverts its data, as slice chain 3 does.
+
 * Clock gating. Register groups with a common load enable are clocked through ``tmu_clock_gate``, an
   ``ICGx1_ASAP7_75t_R`` wrapper whose ``SE`` is driven by ``scan_en``, so gated flip-flops shift.
 
@@ -253,6 +362,58 @@ Power and IR drop
 
 The supply, the bump map, the power grids of the slice and the top and the power figures for IR analysis
 are specified in the power document.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the software intake stop (``CTRL[2]`` ``FORCE_STOP``) as a functional ECO on the top's
+final database of release 1.0 (``7_eco`` of ``74360c3``). The RTL and flow scripts of release 1.0 stay as
+they are, so that ``make`` still rebuilds the 1.0 databases. The RTL change is the patch
+``eco/force_stop/rtl.patch``, which ``make`` applies to a copy of the RTL under
+``build/eco/force_stop/``:
+
+* ``tmu_ring_node``: the ``force_stop`` register, reset 0, written and read as bit 2 of ``CTRL``.
+* ``tmu_sync2``: a ``RESET_VALUE`` parameter, 0 by default, so the existing synchronisers do not change.
+* ``tmu_alert``: ``u_force_stop_sync`` with ``RESET_VALUE`` 1, and ``tap_stop`` = ``intake_stop`` OR
+  ``force_stop``, which now drives the intake's ``intake_stop`` input.
+* ``tmu``: the connections between them.
+
+The patched RTL is synthesised with the settings of release 1.0 for the checks that read a synthesised
+netlist. The layout is not rebuilt from it.
+
+The ECO keeps the following as in release 1.0:
+
+* the ports, the pins and their order, and the outline
+* the placement of every cell of release 1.0
+* the clock tree, apart from the new sinks
+* the slices, the macros, the sensor with its halo and routing blockage
+
+The function adds three flip-flops and a few gates: the ``force_stop`` register in the ring node, on
+``ring_clk``, and the two flip-flops of ``u_force_stop_sync``, on ``clk``. Each is an ``SDFH`` scan
+flip-flop, placed beside the registers of its kind (the other ``CTRL`` registers and the other
+synchronisers of ``u_alert``) and clocked by the leaf buffer of those neighbours. No new cell lies in the
+sensor's 2 um halo, and no new wire on M1 to M3 passes over the sensor. The ring flip-flop joins chain
+24 and the synchroniser's two join one top ``clk`` chain (section Modes, scan and clock gating).
+
+The ECO also repairs hold on the west-edge inputs (``tap_*``, ``fill_*``) with a few picoseconds of
+margin beyond the limit, so that the flat block's hold does not rest on how the reroute falls (review
+R4-4). Only the nets whose pins change are rerouted.
+
+Release 1.1 is signed off with its own configurations, ``signoff/tmu_force_stop.toml`` and
+``signoff/tmu_flat_force_stop.toml``. Each must have:
+
+* the locked limits of its level, as in release 1.0
+* a crossing entry for ``force_stop``
+* a ``[frozen]`` table against the 1.0 database that keeps the items above, with the new and resized
+  cells and the new sinks as exceptions, each with its reason
+* the ECO's own targets on the frozen figures (cells added, cells moved, nets rerouted)
+
+The configurations of release 1.0 still judge the 1.0 databases.
+
+The reference model in ``model/`` has nothing to follow. The cycle model and the two Murphi models hold
+no register ring, sensor or alert stop, and they start with the intake open, without the edges of
+reset. With ``FORCE_STOP`` = 0 the change moves only the first tap after reset, which the model does not
+represent.
 
 Review table
 ------------
