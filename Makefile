@@ -47,16 +47,21 @@ function:
 # Every level from a clean checkout to GDS and sign-off, then the own checks
 # and netlist simulations; hours, outside CI. The top reads the routed
 # slice's released views (views/tmu_slice), which must equal the rebuilt
-# slice's. A level that fails sign-off does not stop the others; the
-# verdicts are in build/signoff/LEVEL/report.json.
+# slice's. Release 1.1 is the ECO on the top's 1.0 database
+# (eco/force_stop), so the 1.0 databases are built and signed off first.
+# A level that fails sign-off does not stop the others; the verdicts are in
+# build/signoff/NAME/report.json.
 signoff:
 	$(MAKE) macro-views tmu_slice-gds
 	$(MAKE) check-slice-views
 	$(MAKE) tmu-layout
 	$(MAKE) tmu_flat-merge tmu_flat-gds
+	$(MAKE) eco-layout eco-flat
 	-$(SIGNOFF) run signoff/tmu_slice.toml --out build/signoff/tmu_slice -j $(JOBS)
 	-$(SIGNOFF) run signoff/tmu.toml --out build/signoff/tmu -j $(JOBS)
 	-$(SIGNOFF) run signoff/tmu_flat.toml --out build/signoff/tmu_flat -j $(JOBS)
+	-$(SIGNOFF) run signoff/tmu_force_stop.toml --out build/signoff/tmu_force_stop -j $(JOBS)
+	-$(SIGNOFF) run signoff/tmu_flat_force_stop.toml --out build/signoff/tmu_flat_force_stop -j $(JOBS)
 	$(MAKE) -k checks scan-flush reset-x LEVEL=tmu_slice
 	$(MAKE) -k scan-flush reset-x LEVEL=tmu
 	$(MAKE) tmu_flat-timing

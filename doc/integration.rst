@@ -414,9 +414,9 @@ Ports                 Chains                              Clock         Flip-flo
 ====================  ==================================  ============  ===============================
 ``scan_*[4s+3:4s]``   the four chains of slice *s*        ``clk``       216, 216, 216 (even), 213 (odd),
                                                                         as in release 1.0
-``scan_*[23:16]``     the top's ``clk`` chains            ``clk``       744 (even) in the chain with the
-                                                                        ``FORCE_STOP`` synchroniser, 742
-                                                                        (even) in the other seven
+``scan_*[23:16]``     the top's ``clk`` chains            ``clk``       744 (even) in chain 16, which holds
+                                                                        the ``FORCE_STOP`` synchroniser,
+                                                                        742 (even) in the other seven
 ``scan_*[24]``        the ring node's chain               ``ring_clk``  81 (odd), 80 in release 1.0
 ====================  ==================================  ============  ===============================
 

@@ -3,7 +3,7 @@ Interface specification
 
 This document specifies what is seen at the ports and registers of ``tmu``. It gives the outcome, or says
 that the order is free, wherever two requests can meet on one address or resource. The slice's ports and
-the internal design are in the specification (``doc/specification.rst``).
+the internal design are in the Indus-TMU specification.
 
 It describes release 1.1. Release 1.1 adds the software intake stop, ``CTRL[2]`` ``FORCE_STOP``, as a
 functional ECO on release 1.0. Release 1.0 had only ``CTRL[1:0]``, and its first tap after reset came two

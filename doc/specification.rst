@@ -296,7 +296,7 @@ Modes, scan and clock gating
   ==========================  ===============================  =========================================
   slice ``scan_*[3:0]``       the slice's ``clk`` flip-flops   216, 216, 216, 213
   top ``scan_*[15:0]``        chain k of slice s at 4s + k     as the slice
-  top ``scan_*[23:16]``       the top's ``clk`` flip-flops     744 in the chain that holds the two
+  top ``scan_*[23:16]``       the top's ``clk`` flip-flops     744 in chain 16, which holds the two
                                                                flip-flops of ``u_force_stop_sync``,
                                                                742 in the other seven
   top ``scan_*[24]``          the ring's ``ring_clk`` flops    81, with the ``FORCE_STOP`` register

@@ -75,3 +75,47 @@ $(ECO_BUILD)/8_eco.gds: $(ECO_BUILD)/8_eco.odb $(FLOW_BUILD)/tmu_slice/6_final.g
 eco-patch: $(ECO_BUILD)/patch.json
 eco-layout: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco_cuts.spef
 eco-report: $(ECO_BUILD)/reports/8_eco_SS.txt $(ECO_BUILD)/reports/8_eco_FF.txt
+
+# the flat block of release 1.1: the ECO's top and four copies of the 1.0
+# routed slice
+ECO_FLAT := $(ECO_BUILD)/flat
+
+$(ECO_FLAT)/1_synth.v: $(ECO_BUILD)/1_synth.v $(FLOW_BUILD)/tmu_slice/1_synth.v
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+$(ECO_FLAT)/6_final.hash: $(ECO_BUILD)/8_eco.odb $(FLOW_BUILD)/tmu_slice/6_final.odb FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) flow/scripts/flat_merge.py)
+
+$(ECO_FLAT)/6_final.odb: $(ECO_FLAT)/6_final.hash
+	FLAT_TOP_DB=$(ECO_BUILD)/8_eco.odb FLAT_SLICE_DB=$(FLOW_BUILD)/tmu_slice/6_final.odb \
+	FLAT_MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef FLAT_OUTPUT_DB=$@ \
+	  $(TMU_FLAT_PYTHON) flow/scripts/flat_merge.py > $(ECO_FLAT)/6_final_merge.log 2>&1
+
+$(ECO_FLAT)/6_final.gds: $(ECO_BUILD)/8_eco.gds $(FLOW_BUILD)/tmu_slice/6_final.gds flow/tmu_flat/gds.py
+	mkdir -p $(dir $@)
+	klayout -zz -rd top_gds=$(ECO_BUILD)/8_eco.gds -rd slice_gds=$(FLOW_BUILD)/tmu_slice/6_final.gds \
+	  -rd slice_name=tmu_slice -rd output_gds=$@ -r flow/tmu_flat/gds.py > $(ECO_FLAT)/6_final_gds.log 2>&1
+
+$(ECO_FLAT)/6_final.spef: $(ECO_FLAT)/6_final.odb flow/tmu_flat/extract.tcl flow/scripts/cuts.tcl
+	FLAT_DATABASE=$< FLAT_SPEF=$@ FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(ECO_FLAT) \
+	  openroad -no_init -no_splash -exit -threads 4 flow/tmu_flat/extract.tcl > $(ECO_FLAT)/6_final_extract.log 2>&1
+
+.PHONY: eco-flat
+eco-flat: $(ECO_FLAT)/1_synth.v $(ECO_FLAT)/6_final.odb $(ECO_FLAT)/6_final.gds
+
+# the ECO's sign-off runs, as make signoff runs them
+.PHONY: eco-signoff
+eco-signoff: eco-layout eco-flat
+	-$(SIGNOFF) run signoff/tmu_force_stop.toml --out $(FLOW_BUILD)/signoff/tmu_force_stop -j $(JOBS)
+	-$(SIGNOFF) run signoff/tmu_flat_force_stop.toml --out $(FLOW_BUILD)/signoff/tmu_flat_force_stop -j $(JOBS)
+
+# CI: the patched design's bench, coverage and mutants, and sign-off's
+# early run on the patched synthesis
+.PHONY: eco-function eco-early-synth
+eco-function: $(ECO_BUILD)/sources.done
+	$(SIGNOFF) run signoff/tmu_force_stop.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out $(FLOW_BUILD)/signoff/eco_function
+
+eco-early-synth: $(ECO_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/tmu_force_stop.toml --early $< --out $(FLOW_BUILD)/eco/signoff_early_synth -j $(JOBS)
