@@ -7,8 +7,10 @@ handed over as one flat block with one outline, one set of pins and one timing m
 what the GPU top needs to place, connect, time and power it.
 
 The views are written by ``make handoff`` into ``build/handoff/`` from the final databases of the three
-levels and their extractions, in about 13 minutes with ``make -j2``. It stops if an extraction is missing
-or older than its database. Figures below marked *run* come from the hand-off views of the flat block merged from the top's
+levels and their extractions, in about 13 minutes with ``make -j2``. It builds every database and
+extraction that it reads when that is missing or its inputs have changed. The views of release 1.1 are
+written the same way by ``make eco-handoff`` into ``build/eco/force_stop/handoff/``, from the ECO's top
+database (``8_eco``) and the flat block merged from it. Figures below marked *run* come from the hand-off views of the flat block merged from the top's
 final ECO (``7_eco``) and the slice's final database, the databases of release 1.0 (the top at commit
 ``74360c3``, the slice at ``6c92af4``; the run table, Runs). They change when those databases are rebuilt. The files named
 with each figure are written by ``make handoff`` and hold the current values.

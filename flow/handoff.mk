@@ -1,7 +1,8 @@
-# The hand-off views for chip integration, into build/handoff/. They are
-# written from the final databases as they stand: make signoff, or the
-# level targets, builds those, and a missing one stops the hand-off. Each
-# step reruns when the content of its inputs changes.
+# The hand-off views for chip integration, into build/handoff/. Each step
+# takes its databases, extractions and netlists as prerequisites, so that
+# make handoff builds them from a clean checkout, and reruns when the
+# content of its inputs changes. HANDOFF, HANDOFF_FLAT and HANDOFF_TOP can
+# name another release's folder and databases.
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_FLAT = $(FLOW_BUILD)/tmu_flat/6_final
 HANDOFF_TOP = $(FLOW_BUILD)/tmu/$(tmu_FINAL)
@@ -19,27 +20,23 @@ HANDOFF_VIEWS = $(HANDOFF)/tmu.gds $(HANDOFF)/tmu.lef $(HANDOFF)/tmu_pins.txt $(
   $(HANDOFF)/tmu_slice.spef $(HANDOFF_BLOCK_SDC) $(HANDOFF_SLICE_SDC) $(HANDOFF)/tmu_slice_budgets.txt $(HANDOFF_SENSOR) \
   $(HANDOFF)/readback.txt
 
-# An extraction that is missing, or older than its database, stops the
-# hand-off with the target that writes it; make signoff does not write
-# the top's. $(1) the SPEF, $(2) its database.
-define handoff_extraction
-	@test -e $(1) || { echo "handoff: no $(1); make $(1) writes it"; exit 1; }
-	@test ! $(2) -nt $(1) || { echo "handoff: $(1) is older than $(2); make $(1) writes it again"; exit 1; }
-endef
+# the netlists are written with their databases
+$(HANDOFF_TOP).v: $(HANDOFF_TOP).odb
+$(HANDOFF_SLICE).v: $(HANDOFF_SLICE).odb
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@cat $(HANDOFF)/readback.txt
 
 # the flat block's layout, the slices in their four places
-$(HANDOFF)/gds.hash: FORCE
+$(HANDOFF)/gds.hash: $(HANDOFF_FLAT).gds FORCE
 	$(call flow_stamp,$(HANDOFF_FLAT).gds)
 
 $(HANDOFF)/tmu.gds: $(HANDOFF)/gds.hash
 	cp $(HANDOFF_FLAT).gds $@
 
 # the abstract, with the M8 and M9 straps as supply pins
-$(HANDOFF)/lef.hash: FORCE
+$(HANDOFF)/lef.hash: $(HANDOFF_FLAT).odb FORCE
 	$(call flow_stamp,$(HANDOFF_FLAT).odb flow/handoff/abstract.tcl flow/handoff/abstract_supply.py)
 
 $(HANDOFF)/tmu.lef: $(HANDOFF)/lef.hash
@@ -55,8 +52,7 @@ $(HANDOFF)/tmu_pins.txt: $(HANDOFF)/tmu.lef flow/handoff/pin_table.py
 # the timing model from the flat block's netlist and extraction, one
 # corner a session, in turn, since each session holds the flat block; a
 # late library and an early one (the corner's minimum library) a corner
-$(HANDOFF)/model.hash: FORCE
-	$(call handoff_extraction,$(HANDOFF_FLAT).spef,$(HANDOFF_FLAT).odb)
+$(HANDOFF)/model.hash: $(HANDOFF_FLAT).odb $(HANDOFF_FLAT).spef FORCE
 	$(call flow_stamp,$(HANDOFF_FLAT).odb $(HANDOFF_FLAT).spef flow/handoff/model.tcl flow/handoff/model_edit.py \
 	  $(FLOW_SCRIPTS) flow/tmu_flat/settings.tcl flow/sdc/tmu_flat_func.sdc flow/sdc/tmu_func.sdc \
 	  $(wildcard views/droop_sensor_*.lib))
@@ -72,7 +68,7 @@ $(HANDOFF_MODELS) &: $(HANDOFF)/model.hash
 	done
 
 # the hierarchical netlist: the top's, then the slice's module
-$(HANDOFF)/netlist.hash: FORCE
+$(HANDOFF)/netlist.hash: $(HANDOFF_TOP).v $(HANDOFF_SLICE).v FORCE
 	$(call flow_stamp,$(HANDOFF_TOP).v $(HANDOFF_SLICE).v)
 
 $(HANDOFF)/tmu.v: $(HANDOFF)/netlist.hash
@@ -80,9 +76,7 @@ $(HANDOFF)/tmu.v: $(HANDOFF)/netlist.hash
 
 # each level's extraction with the kit's cut resistances; ASAP7 has one
 # set of extraction rules, so one SPEF serves every corner
-$(HANDOFF)/spef.hash: FORCE
-	$(call handoff_extraction,$(HANDOFF_TOP)_cuts.spef,$(HANDOFF_TOP).odb)
-	$(call handoff_extraction,$(HANDOFF_SLICE)_cuts.spef,$(HANDOFF_SLICE).odb)
+$(HANDOFF)/spef.hash: $(HANDOFF_TOP)_cuts.spef $(HANDOFF_SLICE)_cuts.spef FORCE
 	$(call flow_stamp,$(HANDOFF_TOP)_cuts.spef $(HANDOFF_SLICE)_cuts.spef)
 
 $(HANDOFF)/tmu.spef $(HANDOFF)/tmu_slice.spef &: $(HANDOFF)/spef.hash
@@ -90,8 +84,7 @@ $(HANDOFF)/tmu.spef $(HANDOFF)/tmu_slice.spef &: $(HANDOFF)/spef.hash
 	cp $(HANDOFF_SLICE)_cuts.spef $(HANDOFF)/tmu_slice.spef
 
 # each mode's constraints, written from a session on the final database
-$(HANDOFF)/block_sdc.hash: FORCE
-	$(call handoff_extraction,$(HANDOFF_FLAT).spef,$(HANDOFF_FLAT).odb)
+$(HANDOFF)/block_sdc.hash: $(HANDOFF_FLAT).odb $(HANDOFF_FLAT).spef FORCE
 	$(call flow_stamp,$(HANDOFF_FLAT).odb $(HANDOFF_FLAT).spef flow/handoff/sdc.tcl $(FLOW_SCRIPTS) \
 	  $(foreach mode,$(HANDOFF_MODES),flow/sdc/tmu_flat_$(mode).sdc flow/sdc/tmu_$(mode).sdc))
 
@@ -102,8 +95,7 @@ $(HANDOFF_BLOCK_SDC) &: $(HANDOFF)/block_sdc.hash
 	    > $(HANDOFF)/tmu_$$mode.sdc.log 2>&1 || exit 1; \
 	done
 
-$(HANDOFF)/slice_sdc.hash: FORCE
-	$(call handoff_extraction,$(HANDOFF_SLICE)_cuts.spef,$(HANDOFF_SLICE).odb)
+$(HANDOFF)/slice_sdc.hash: $(HANDOFF_SLICE).odb $(HANDOFF_SLICE)_cuts.spef FORCE
 	$(call flow_stamp,$(HANDOFF_SLICE).odb $(HANDOFF_SLICE)_cuts.spef flow/handoff/sdc.tcl $(FLOW_SCRIPTS) \
 	  $(foreach mode,$(HANDOFF_MODES),flow/sdc/tmu_slice_$(mode).sdc))
 

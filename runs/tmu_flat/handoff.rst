@@ -102,3 +102,29 @@ The flat block on its own extraction reads setup +11.0 ps and hold +30.4 ps in `
 without parasitics: 806 are the clock tree's dummy loads (``clkload*``), whose outputs drive no net, and
 the other 7 were not examined.
 The readback was not run at FF.
+
+Extractions on a clean build
+----------------------------
+
+On a build folder without the final extractions, ``make handoff`` stopped before its first extraction
+was read:
+
+.. code-block:: text
+
+   handoff: no build/tmu/7_eco_cuts.spef; make build/tmu/7_eco_cuts.spef writes it
+
+Neither ``make signoff`` nor ``make handoff`` wrote ``build/tmu/7_eco_cuts.spef`` or
+``build/tmu_slice/6_final_cuts.spef``, and the hand-off only tested that they were there and newer than
+their databases. Each hand-off step now takes the databases, extractions and netlists that it reads as
+prerequisites, so ``make handoff`` builds them first. With ``build/tmu/7_eco_cuts.spef`` removed,
+``make build/handoff/spef.hash`` extracted the top again (35 s) and went on.
+
+==============================  ==========================  ==========================
+``make handoff``                Before                      After
+==============================  ==========================  ==========================
+extraction missing              stops with the line above   extracts, then writes views
+views of the databases of 1.0   every view                  every view, 11.5 min on 4 threads
+readback, ``func`` at SS        setup +3.2, hold +17.7 ps   setup +3.2, hold +17.7 ps
+==============================  ==========================  ==========================
+
+``make checks-selftest`` passed 29 of 29 on these views. A run from an empty build folder was not made.
