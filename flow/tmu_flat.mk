@@ -68,18 +68,43 @@ runs/tmu_flat/clock_tree.txt: $(TMU_FLAT_BUILD)/6_final.odb $(TMU_FLAT_BUILD)/6_
 .PHONY: tmu_flat-clock
 tmu_flat-clock: runs/tmu_flat/clock_tree.txt
 
-# the flat layout picture: cells, signal layers M2 to M4 and the straps
+# the DEF of a flat block's final database; $(1) its build folder
+define tmu_flat_def
+$(1)/6_final_def.hash: $(1)/6_final.odb FORCE
+	$$(call flow_stamp,$(1)/6_final.odb flow/scripts/write_def.tcl)
+
+$(1)/6_final.def: $(1)/6_final_def.hash
+	FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(1) FLOW_DEF_STAGE=6_final $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
+	  > $(1)/6_final_def.log 2>&1
+endef
+
+# a flat layout picture; $(1) the picture, $(2) the block's build folder,
+# $(3) the options of flow/scripts/picture.py
 TMU_FLAT_MACRO_LEFS = views/droop_sensor.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
-runs/tmu_flat/route.png: $(TMU_FLAT_BUILD)/6_final.odb flow/scripts/picture.py
-	mkdir -p $(dir $@)
-	FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(TMU_FLAT_BUILD) FLOW_DEF_STAGE=6_final $(FLOW_OPENROAD) flow/scripts/write_def.tcl \
-	  > $(TMU_FLAT_BUILD)/6_final_def.log 2>&1
-	klayout -zz -rd def_file=$(TMU_FLAT_BUILD)/6_final.def -rd macro_lefs="$(TMU_FLAT_MACRO_LEFS)" -rd routes=1 \
-	  -rd image_file=$@ -rd width=1600 -rd height=820 -r flow/scripts/picture.py > $(TMU_FLAT_BUILD)/route_picture.log 2>&1
+define tmu_flat_picture
+$(2)/$(basename $(notdir $(1)))_picture.hash: $(2)/6_final.def FORCE
+	$$(call flow_stamp,$(2)/6_final.def flow/scripts/picture.py flow/tmu_flat.mk $(TMU_FLAT_MACRO_LEFS))
 
-.PHONY: tmu_flat-picture
+$(1): $(2)/$(basename $(notdir $(1)))_picture.hash
+	mkdir -p $$(dir $$@)
+	klayout -zz -rd def_file=$(2)/6_final.def -rd macro_lefs="$(TMU_FLAT_MACRO_LEFS)" -rd routes=1 $(3) \
+	  -rd image_file=$$@ -rd width=1600 -rd height=820 -r flow/scripts/picture.py \
+	  > $(2)/$(basename $(notdir $(1)))_picture.log 2>&1
+endef
+
+# The routed picture draws the cells, M2 to M4 and the straps of M5 to M7.
+# Fill and taps cover every row, and the straps cover the banks, so the
+# cells picture leaves out both and shows the banks, the reorder-buffer
+# macros, the sensor and the density of the cells.
+TMU_FLAT_CELLS_PICTURE = -rd top_layer=M4 -rd fill=0
+$(eval $(call tmu_flat_def,$(TMU_FLAT_BUILD)))
+$(eval $(call tmu_flat_picture,runs/tmu_flat/route.png,$(TMU_FLAT_BUILD),))
+$(eval $(call tmu_flat_picture,runs/tmu_flat/cells.png,$(TMU_FLAT_BUILD),$(TMU_FLAT_CELLS_PICTURE)))
+
+.PHONY: tmu_flat-picture tmu_flat-cells-picture
 tmu_flat-picture: runs/tmu_flat/route.png
+tmu_flat-cells-picture: runs/tmu_flat/cells.png
 
 # sign-off's early checks on the merged database, and the whole run; drc
 # stays out while the rest does not pass

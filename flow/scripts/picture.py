@@ -1,4 +1,6 @@
 import os
+import re
+
 import pya
 
 # placement picture: cell outlines, supply straps and ports, from a DEF
@@ -13,9 +15,19 @@ options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
 options.lefdef_config.macro_resolution_mode = 1
 
-view = pya.LayoutView()
+# fill=0 leaves out fill, decap and taps, whose outlines cover every row;
+# their instances can be deleted only in an editable view
+without_fill = globals().get("fill") == "0"
+view = pya.LayoutView(without_fill)
 view.load_layout(def_file, options, True)
 view.max_hier()
+if without_fill:
+    cellview = view.active_cellview()
+    layout = cellview.layout()
+    physical = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+    for inst in [inst for inst in cellview.cell.each_inst() if physical.match(layout.cell(inst.cell_index).name)]:
+        inst.delete()
+
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
@@ -27,6 +39,18 @@ shown = {"OUTLINE": (0x4060a0, 1), "M5": (0xc08020, 1), "M6": (0xb04040, 1), "M7
 # a routed picture adds the signal layers under the straps
 if globals().get("routes") == "1":
     shown.update({"M2": (0x6080c0, 1), "M3": (0x60a060, 1), "M4": (0xa060a0, 1)})
+
+
+# top_layer=MN draws nothing above MN
+def level_of(name):
+    metal = re.match(r"M(\d)", name)
+    return int(metal.group(1)) if metal else 0
+
+
+top_layer = globals().get("top_layer")
+if top_layer:
+    shown = {name: style for name, style in shown.items() if level_of(name) <= level_of(top_layer)}
+
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current().dup()

@@ -7,9 +7,12 @@ summed at the top and returned as whole warps of RGBA8 results on the east edge.
 copies of one hardened slice partition (`tmu_slice`, four 256x32 banks each), four 64x64 reorder-buffer
 macros and a droop-sensor black box.
 
-![Flat block: the top and four slice copies](runs/tmu_flat/route.png)
+![Flat block: the top and four slice copies](runs/tmu_flat/cells.png)
 
-The flat layout at `74360c3`: the top's final database with the four slice copies (`make runs/tmu_flat/route.png`).
+The flat layout at `74360c3`, the top's final database with the four slice copies, drawn without fill,
+taps and the layers above M4 (`make tmu_flat-cells-picture`). The slices' banks lie at the four corners,
+the reorder-buffer macros at the east end of the spine and the sensor at its centre.
+`runs/tmu_flat/route.png` shows the same layout with the straps of M5 to M7 (`make tmu_flat-picture`).
 
 ## Status
 
@@ -140,7 +143,8 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make check-handoff-model` | the block's timing model against the flat block's layout at SS and FF |
 | `make LEVEL-final-report` | the level's final database timed on its own extraction, one corner a session |
 | `make check-boundary` | load and slew at 7 slice inputs of each copy, top alone against the flat block, within 10% |
-| `make tmu_flat-clock`, `make runs/tmu_flat/route.png` | flat clock report across both levels; flat layout picture |
+| `make tmu_flat-clock`, `make tmu_flat-picture` | flat clock report across both levels; flat layout picture with the straps (`runs/tmu_flat/route.png`) |
+| `make tmu_flat-cells-picture` | the flat layout without fill, taps and the layers above M4, which shows the banks, macros, sensor and cell density (`runs/tmu_flat/cells.png`) |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
 
