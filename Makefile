@@ -68,3 +68,4 @@ signoff:
 -include checks/checks.mk
 -include tb/netlist/netlist.mk
 -include eco/force_stop/eco.mk
+-include eco/force_stop/release.mk

@@ -8,6 +8,7 @@ CHECKS_LEVELS ?= tmu_slice tmu tmu_flat
 RTL_FROZEN ?= 0
 CHECKS_SLICE_DATABASE ?=
 CHECKS_TOP_DATABASE ?=
+CHECKS_FLAT_DATABASE ?=
 CHECKS_IR ?= build/signoff/tmu_flat/ir
 
 CHECKS = check-slvt check-utilisation check-outline check-channels check-sensor-halo \
@@ -23,12 +24,15 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
+CHECKS_DATABASE_tmu_slice = $(CHECKS_SLICE_DATABASE)
+CHECKS_DATABASE_tmu = $(CHECKS_TOP_DATABASE)
+CHECKS_DATABASE_tmu_flat = $(CHECKS_FLAT_DATABASE)
+
 check-slvt:
 	@mkdir -p $(CHECKS_BUILD)
 	@set -o pipefail; ( status=0; \
-	  for level in $(CHECKS_LEVELS); do \
-	    $(CHECKS_PYTHON) checks/vt_share.py --level $$level || status=1; \
-	  done; exit $$status ) 2>&1 | tee $(CHECKS_BUILD)/slvt_share.log
+	  $(foreach level,$(CHECKS_LEVELS),$(CHECKS_PYTHON) checks/vt_share.py --level $(level) $(CHECKS_DATABASE_$(level)) || status=1;) \
+	  exit $$status ) 2>&1 | tee $(CHECKS_BUILD)/slvt_share.log
 
 check-utilisation:
 	@mkdir -p $(CHECKS_BUILD)
@@ -81,7 +85,8 @@ check-floorplan:
 # flat block; not part of make checks, whose checks judge the design
 check-handoff-model: $(HANDOFF_MODELS)
 	@mkdir -p $(CHECKS_BUILD)
-	@set -o pipefail; bash checks/model_check.sh SS FF 2>&1 | tee $(CHECKS_BUILD)/handoff_model.log
+	@set -o pipefail; CHECK_MODELS=$(HANDOFF) CHECK_FLAT=$(HANDOFF_FLAT) CHECK_LAYOUT=$(CHECKS_BUILD)/handoff_model \
+	  bash checks/model_check.sh SS FF 2>&1 | tee $(CHECKS_BUILD)/handoff_model.log
 
 # every check must fail on its bad input (tests/cases/checks)
 checks-selftest:

@@ -4,12 +4,13 @@ cd "$(dirname "$0")/.."
 
 # The block's timing model against the flat block's layout, at each corner
 # named. CHECK_MODELS names the folder of tmu_CORNER.lib (build/handoff),
-# CHECK_OUT the folder of the model's tables. A corner's layout table is
-# kept until its database, extraction or scripts change, since its session
-# holds the flat block.
+# CHECK_FLAT the flat block's database and extraction without their suffix,
+# CHECK_LAYOUT the folder of the layout's tables and CHECK_OUT that of the
+# model's. A corner's layout table is kept until its database, extraction
+# or scripts change, since its session holds the flat block.
 models=${CHECK_MODELS:-build/handoff}
-flat=build/tmu_flat/6_final
-out=build/checks/handoff_model
+flat=${CHECK_FLAT:-build/tmu_flat/6_final}
+out=${CHECK_LAYOUT:-build/checks/handoff_model}
 tables=${CHECK_OUT:-$out}
 mkdir -p $out $tables
 status=0

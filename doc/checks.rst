@@ -24,8 +24,12 @@ Running
   check, does not count. Seven controls repair one part of a bad input and must pass it. The run takes about
   3 minutes with 4 threads.
 * ``RTL_FROZEN=1`` holds the slice to the utilisation limit at RTL freeze. ``CHECKS_SLICE_DATABASE``,
-  ``CHECKS_TOP_DATABASE`` and ``CHECKS_IR`` name other inputs. ``CHECKS_LEVELS`` lists the levels whose Vt
-  mix is counted (default ``tmu_slice tmu tmu_flat``).
+  ``CHECKS_TOP_DATABASE``, ``CHECKS_FLAT_DATABASE`` and ``CHECKS_IR`` name other inputs, and
+  ``CHECKS_BUILD`` another output folder. ``CHECKS_LEVELS`` lists the levels whose Vt mix is counted
+  (default ``tmu_slice tmu tmu_flat``).
+* ``make eco-checks`` runs every check on the databases of release 1.1: the ECO's top database
+  ``build/eco/force_stop/8_eco.odb``, the flat block merged from it and the 1.0 slice, with the sensor's
+  drop from ``build/signoff/tmu_flat_force_stop/ir``. Its output goes to ``build/eco/force_stop/checks/``.
 
 Definitions
 -----------
@@ -198,7 +202,8 @@ the clock gates' enables are low and only their ``SE`` pins let the gated regist
 shifted at once with 0011 repeated until the longest chain is full, then eight zeros, one walking one and
 zeros until the longest chain has emptied. For a chain of length *n*, the output in cycle *t* ≥ *n* must
 equal the input of cycle *t* − *n*, inverted when the chain's parity is 1. The length and the parity come
-from the stitch stage's ``chains.txt``. The parity is the length modulo 2, because the scan flip-flop
+from the stitch stage's ``chains.txt``, or from the table that ``SCAN_CHAINS`` names (``make eco-scan-flush``
+takes the ECO's). The parity is the length modulo 2, because the scan flip-flop
 (``SDFH``) has only ``QN``. At the top, chain 4\ *s*\ +\ *k* is chain *k* of slice *s* and takes its row
 from the slice's ``chains.txt``.
 

@@ -139,7 +139,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make checks` | every own check on the newest databases |
 | `make checks-selftest` | each own check fails on its planted bad input |
 | `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
-| `make handoff` | the hand-off views for chip integration into `build/handoff/`: GDS, abstract, timing model, netlist, SPEF, SDC, slice budgets, sensor views (`doc/integration.rst`) |
+| `make handoff` | the hand-off views for chip integration into `build/handoff/`: GDS, abstract, timing model, netlist, SPEF, SDC, slice budgets, sensor views (`doc/integration.rst`); builds the databases and extractions that it reads |
 | `make check-handoff-model` | the block's timing model against the flat block's layout at SS and FF |
 | `make LEVEL-final-report` | the level's final database timed on its own extraction, one corner a session |
 | `make check-boundary` | load and slew at 7 slice inputs of each copy, top alone against the flat block, within 10% |
@@ -147,6 +147,23 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make tmu_flat-cells-picture` | the flat layout without fill, taps and the layers above M4, which shows the banks, macros, sensor and cell density (`runs/tmu_flat/cells.png`) |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
+
+Release 1.1 (`eco/force_stop/`) takes the ECO's top database (`build/eco/force_stop/8_eco`) and the
+1.0 routed slice through the same steps as 1.0 takes `7_eco`. Results go to `build/eco/force_stop/` and
+`runs/tmu_flat_force_stop/`, and each step reruns when the content of its inputs changes. These targets
+have run only on copies of the 1.0 top database standing in for `8_eco`, so no 1.1 result is recorded
+yet.
+
+| Command | What it does |
+|---|---|
+| `make eco-flat` | the 1.1 flat block: merged database, GDS, extraction and both levels' synthesised netlists (`build/eco/force_stop/flat/`) |
+| `make eco-flat-timing`, `make eco-flat-clock` | flat timing across both levels (`6_final_timing.txt`) and the flat clock report (`clock_tree.txt`) |
+| `make eco-check-boundary` | slice-input load and slew, the ECO's top alone against the 1.1 flat block (`boundary_loads.txt`) |
+| `make eco-picture` | the 1.1 flat layout, without fill and straps (`cells.png`) and as drawn for 1.0 (`route.png`) |
+| `make eco-checks` | every own check on the 1.1 databases; the sensor's drop needs the 1.1 flat sign-off run's `ir` results |
+| `make eco-scan-flush`, `make eco-reset-x` | chain flush with the ECO's chain table and four-state reset on the ECO's netlist (`build/eco/force_stop/netlist/`) |
+| `make eco-handoff`, `make eco-check-handoff-model` | the 1.1 hand-off views into `build/eco/force_stop/handoff/`, and their timing model against the 1.1 flat block |
+| `make eco-release` | all of the above, each going on when another fails |
 
 ## Closed and open
 
