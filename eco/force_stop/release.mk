@@ -10,6 +10,9 @@ RELEASE_FLAT_STAGE = FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(RELEASE_FLAT) openro
 RELEASE_FLAT_SESSION = $(FLOW_SCRIPTS) flow/tmu_flat/settings.tcl flow/sdc/tmu_func.sdc flow/sdc/tmu_shift.sdc \
   flow/sdc/tmu_flat_func.sdc flow/sdc/tmu_flat_shift.sdc views/droop_sensor.lef $(wildcard views/droop_sensor_*.lib)
 
+# the ECO stage writes its netlist and chain table with its database
+$(RELEASE_TOP).v $(ECO_BUILD)/chains.txt: $(RELEASE_TOP).odb
+
 # the ECO's top with the routed slice in its four places
 $(RELEASE_FLAT)/6_final.hash: $(RELEASE_TOP).odb $(RELEASE_SLICE).odb FORCE
 	$(call flow_stamp,$(RELEASE_TOP).odb $(RELEASE_SLICE).odb flow/scripts/flat_merge.py)
