@@ -73,3 +73,4 @@ signoff:
 -include checks/checks.mk
 -include tb/netlist/netlist.mk
 -include eco/force_stop/eco.mk
+-include eco/force_stop/release.mk
