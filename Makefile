@@ -7,8 +7,10 @@ JOBS ?= 8
 
 .PHONY: ci check-fold bench mutants coverage function early tmu-early-synth tmu_flat-early-synth ci-checks signoff
 
-# tests run in CI; coverage since the RTL freeze
-ci: check-fold function early ci-checks
+# tests run in CI; coverage since the RTL freeze. Release 1.1's patched
+# design has its own bench, coverage and mutants, and its synthesis its own
+# early run.
+ci: check-fold function early ci-checks eco-function eco-early-synth eco-flat-early-synth
 
 # sign-off's early constraint runs on every level: the slice on its placed
 # database, the top and the flat block on their synthesised netlists, since

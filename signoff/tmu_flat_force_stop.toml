@@ -84,6 +84,9 @@ reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the c
 [frozen]
 start = "$build/tmu_flat/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring.force_stop*", "u_alert.u_force_stop_sync*",
+  "_0701_", "_0924_", "_0927_", "_0931_", "_0932_", "_0933_", "_0934_", "_0935_", "_0936_", "_0937_"]
+reason = "the FORCE_STOP register and its synchroniser are new sinks of their neighbours' clock leaves; the inverter that drove intake_stop and the gates of the replaced cone of ring_out_data[2] drive nothing after the patch and are removed"
 
 # targets of the ECO, as at the top (signoff/tmu_force_stop.toml)
 [[goal]]

@@ -10,8 +10,8 @@ build = "build"
 # database (eco/force_stop)
 [files]
 synth = "$build/eco/force_stop/1_synth.v"
-odb = "$build/eco/force_stop/8_eco.odb"
-gds = "$build/eco/force_stop/8_eco.gds"
+odb = "$build/eco/force_stop/9_final.odb"
+gds = "$build/eco/force_stop/9_final.gds"
 
 # the four slices, hardened: the released views of the slice's own layout,
 # equal to the rebuilt slice's by make check-slice-views
@@ -89,6 +89,9 @@ reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the c
 [frozen]
 start = "$build/tmu/7_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring.force_stop*", "u_alert.u_force_stop_sync*",
+  "_0701_", "_0924_", "_0927_", "_0931_", "_0932_", "_0933_", "_0934_", "_0935_", "_0936_", "_0937_"]
+reason = "the FORCE_STOP register and its synchroniser are new sinks of their neighbours' clock leaves; the inverter that drove intake_stop and the gates of the replaced cone of ring_out_data[2] drive nothing after the patch and are removed"
 
 # Targets of the ECO, from the patch (build/eco/force_stop/cones.txt): 19
 # gates of the changed cones, 3 scan flip-flops and at most 10 hold

@@ -26,6 +26,7 @@ PATCH = sys.argv[5]
 REPORT = sys.argv[6]
 
 WORDS = 16
+TOP_WORDS = 320
 MASK = (1 << 64) - 1
 
 
@@ -311,12 +312,30 @@ class Graph:
         return gates
 
 
-def signatures(graph):
+# Leaves take biased values in some words (1 with a probability of 1/2,
+# 1/4, 3/4, 1/16 or 15/16), so that a condition on several leaves at
+# once, such as a ring write to one address, is met often enough: a cone
+# that differs from an old net only in such a case must not be taken for
+# that net
+BIAS = (0, 1, -1, 3, -3)
+
+
+def biased(generator, bias):
+    value = generator.getrandbits(64)
+    for _ in range(abs(bias)):
+        if bias > 0:
+            value &= generator.getrandbits(64)
+        else:
+            value |= generator.getrandbits(64)
+    return value
+
+
+def signatures(graph, words):
     result = {}
     nets = {}
-    for word in range(WORDS):
+    for word in range(words):
         def seed_words(key):
-            return random.Random(zlib.crc32(f'{word}:{key}'.encode())).getrandbits(64)
+            return biased(random.Random(zlib.crc32(f'{word}:{key}'.encode())), BIAS[word % len(BIAS)])
         endpoints, values = graph.simulate(seed_words)
         for key, value in endpoints.items():
             result.setdefault(key, []).append(value)
@@ -337,8 +356,9 @@ for name, new_module in new_modules.items():
         raise SystemExit(f'cones: module {name} is new')
     old_graph = Graph(old_module, old_modules, cells)
     new_graph = Graph(new_module, new_modules, cells)
-    old_values, old_nets = signatures(old_graph)
-    new_values, new_nets = signatures(new_graph)
+    words = TOP_WORDS if name == 'tmu' else WORDS
+    old_values, old_nets = signatures(old_graph, words)
+    new_values, new_nets = signatures(new_graph, words)
     changed = sorted(key for key in new_values if old_values.get(key) != new_values[key])
     dropped = sorted(key for key in old_values if key not in new_values)
     report.append(f'{name}: {len(new_values)} endpoints, {len(changed)} changed or new, {len(dropped)} gone')
@@ -364,7 +384,7 @@ for name, new_module in new_modules.items():
     # A net of the new cones that has the same values as a gate's output in
     # the old netlist is taken from the database instead of copied; the
     # equivalence check of the final netlist proves the result
-    constant = {tuple([0] * WORDS), tuple([MASK] * WORDS)}
+    constant = {tuple([0] * words), tuple([MASK] * words)}
     old_by_value = {}
     for net, value in old_nets.items():
         # buffers of the synthesised netlist may be gone from the database;

@@ -24,7 +24,8 @@ ECO_ORFS := $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tmu/config.mk WORK_HOME=$(
   TMU_DESIGN=$(CURDIR)/$(ECO_DESIGN)
 
 $(ECO_BUILD)/1_synth.hash: $(ECO_BUILD)/sources.done FORCE
-	$(call flow_stamp,$(ECO_BUILD)/sources.hash $(ECO_DESIGN) $(TMU_SYNTH_BLOCKS) flow/tmu/config.mk flow/sdc/tmu_func.sdc)
+	$(call flow_stamp,$(sort $(wildcard rtl/*.sv)) $(ECO_DIR)/rtl.patch $(ECO_DESIGN) $(TMU_SYNTH_BLOCKS) flow/tmu/config.mk \
+	  flow/sdc/tmu_func.sdc)
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.hash
 	$(ECO_ORFS) clean_synth
@@ -56,53 +57,43 @@ $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/8_eco.hash
 	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START)_cuts.spef ECO_PATCH=$(ECO_BUILD)/patch.json \
 	ECO_CHAINS_IN=$(FLOW_BUILD)/tmu/chains.txt $(ECO_STAGE) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/8_eco.log 2>&1
 
-$(ECO_BUILD)/8_eco_cuts.spef: $(ECO_BUILD)/8_eco.odb flow/scripts/extract_cuts.tcl flow/scripts/cuts.tcl
-	FLOW_EXTRACT_STAGE=8_eco $(ECO_STAGE) flow/scripts/extract_cuts.tcl > $(ECO_BUILD)/8_eco_cuts.log 2>&1
+# each stage's extraction as sign-off extracts it, its timing one corner a
+# session, and its GDS
+ECO_STAGES = 8_eco 9_final
 
-$(ECO_BUILD)/reports/8_eco_SS.txt $(ECO_BUILD)/reports/8_eco_FF.txt: \
-  $(ECO_BUILD)/reports/8_eco_%.txt: $(ECO_BUILD)/8_eco_cuts.spef flow/scripts/report_extracted.tcl
-	FLOW_REPORT_STAGE=8_eco FLOW_CORNER=$* $(ECO_STAGE) flow/scripts/report_extracted.tcl > $(ECO_BUILD)/8_eco_report_$*.log 2>&1
+$(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/$(stage)_cuts.spef): $(ECO_BUILD)/%_cuts.spef: $(ECO_BUILD)/%.odb \
+  flow/scripts/extract_cuts.tcl flow/scripts/cuts.tcl
+	FLOW_EXTRACT_STAGE=$* $(ECO_STAGE) flow/scripts/extract_cuts.tcl > $(ECO_BUILD)/$*_cuts.log 2>&1
 
-$(ECO_BUILD)/8_eco.gds: $(ECO_BUILD)/8_eco.odb $(FLOW_BUILD)/tmu_slice/6_final.gds
+define eco_reports
+$(ECO_BUILD)/reports/$(1)_SS.txt $(ECO_BUILD)/reports/$(1)_FF.txt: $(ECO_BUILD)/reports/$(1)_%.txt: \
+  $(ECO_BUILD)/$(1)_cuts.spef flow/scripts/report_extracted.tcl
+	FLOW_REPORT_STAGE=$(1) FLOW_CORNER=$$* $(ECO_STAGE) flow/scripts/report_extracted.tcl > $(ECO_BUILD)/$(1)_report_$$*.log 2>&1
+endef
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_reports,$(stage))))
+
+$(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/$(stage).gds): $(ECO_BUILD)/%.gds: $(ECO_BUILD)/%.odb $(FLOW_BUILD)/tmu_slice/6_final.gds
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(PLATFORM_LEFS) $(TMU_MACROS) --reference-dir $(ECO_BUILD)
-	GDS_ALLOW_EMPTY='droop_sensor|fakeregfile.*|fakeram.*' klayout -zz -rd design_name=tmu -rd in_def=$(ECO_BUILD)/8_eco.def \
+	GDS_ALLOW_EMPTY='droop_sensor|fakeregfile.*|fakeram.*' klayout -zz -rd design_name=tmu -rd in_def=$(ECO_BUILD)/$*.def \
 	  -rd in_files="$(PLATFORM_GDS) $(FLOW_BUILD)/tmu_slice/6_final.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/8_eco_gds.log 2>&1
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/$*_gds.log 2>&1
+
+# setup back at its 1.0 figure by Vt swaps on the routed ECO (setup.tcl);
+# 9_final is release 1.1's top
+$(ECO_BUILD)/9_final.hash: $(ECO_BUILD)/8_eco.odb $(ECO_BUILD)/8_eco_cuts.spef FORCE
+	$(call flow_stamp,$(filter-out FORCE,$^) $(tmu_BACKEND) flow/tmu/finish_settings.tcl $(ECO_DIR)/setup.tcl)
+
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/9_final.hash
+	$(ECO_STAGE) $(ECO_DIR)/setup.tcl > $(ECO_BUILD)/9_final.log 2>&1
+
+$(ECO_BUILD)/9_final.def $(ECO_BUILD)/9_final.v: $(ECO_BUILD)/9_final.odb
 
 .PHONY: eco-patch eco-layout eco-report
 eco-patch: $(ECO_BUILD)/patch.json
-eco-layout: $(ECO_BUILD)/8_eco.gds $(ECO_BUILD)/8_eco_cuts.spef
-eco-report: $(ECO_BUILD)/reports/8_eco_SS.txt $(ECO_BUILD)/reports/8_eco_FF.txt
-
-# the flat block of release 1.1: the ECO's top and four copies of the 1.0
-# routed slice
-ECO_FLAT := $(ECO_BUILD)/flat
-
-$(ECO_FLAT)/1_synth.v: $(ECO_BUILD)/1_synth.v $(FLOW_BUILD)/tmu_slice/1_synth.v
-	mkdir -p $(dir $@)
-	cat $^ > $@
-
-$(ECO_FLAT)/6_final.hash: $(ECO_BUILD)/8_eco.odb $(FLOW_BUILD)/tmu_slice/6_final.odb FORCE
-	$(call flow_stamp,$(filter-out FORCE,$^) flow/scripts/flat_merge.py)
-
-$(ECO_FLAT)/6_final.odb: $(ECO_FLAT)/6_final.hash
-	FLAT_TOP_DB=$(ECO_BUILD)/8_eco.odb FLAT_SLICE_DB=$(FLOW_BUILD)/tmu_slice/6_final.odb \
-	FLAT_MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef FLAT_OUTPUT_DB=$@ \
-	  $(TMU_FLAT_PYTHON) flow/scripts/flat_merge.py > $(ECO_FLAT)/6_final_merge.log 2>&1
-
-$(ECO_FLAT)/6_final.gds: $(ECO_BUILD)/8_eco.gds $(FLOW_BUILD)/tmu_slice/6_final.gds flow/tmu_flat/gds.py
-	mkdir -p $(dir $@)
-	klayout -zz -rd top_gds=$(ECO_BUILD)/8_eco.gds -rd slice_gds=$(FLOW_BUILD)/tmu_slice/6_final.gds \
-	  -rd slice_name=tmu_slice -rd output_gds=$@ -r flow/tmu_flat/gds.py > $(ECO_FLAT)/6_final_gds.log 2>&1
-
-$(ECO_FLAT)/6_final.spef: $(ECO_FLAT)/6_final.odb flow/tmu_flat/extract.tcl flow/scripts/cuts.tcl
-	FLAT_DATABASE=$< FLAT_SPEF=$@ FLOW_LEVEL=tmu_flat FLOW_LEVEL_BUILD=$(ECO_FLAT) \
-	  openroad -no_init -no_splash -exit -threads 4 flow/tmu_flat/extract.tcl > $(ECO_FLAT)/6_final_extract.log 2>&1
-
-.PHONY: eco-flat
-eco-flat: $(ECO_FLAT)/1_synth.v $(ECO_FLAT)/6_final.odb $(ECO_FLAT)/6_final.gds
+eco-layout: $(ECO_BUILD)/9_final.gds $(ECO_BUILD)/9_final_cuts.spef
+eco-report: $(foreach stage,$(ECO_STAGES),$(ECO_BUILD)/reports/$(stage)_SS.txt $(ECO_BUILD)/reports/$(stage)_FF.txt)
 
 # the ECO's sign-off runs, as make signoff runs them
 .PHONY: eco-signoff
@@ -112,10 +103,13 @@ eco-signoff: eco-layout eco-flat
 
 # CI: the patched design's bench, coverage and mutants, and sign-off's
 # early run on the patched synthesis
-.PHONY: eco-function eco-early-synth
+.PHONY: eco-function eco-early-synth eco-flat-early-synth
 eco-function: $(ECO_BUILD)/sources.done
 	$(SIGNOFF) run signoff/tmu_force_stop.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out $(FLOW_BUILD)/signoff/eco_function
 
 eco-early-synth: $(ECO_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/tmu_force_stop.toml --early $< --out $(FLOW_BUILD)/eco/signoff_early_synth -j $(JOBS)
+
+eco-flat-early-synth: $(ECO_BUILD)/flat/1_synth.v
+	$(SIGNOFF) run signoff/tmu_flat_force_stop.toml --early $< --out $(FLOW_BUILD)/eco/signoff_flat_early_synth -j $(JOBS)

@@ -1,6 +1,6 @@
-# Release 1.1 after the ECO: its top database (8_eco) and the 1.0 routed
+# Release 1.1 after the ECO: its top database (9_final, the ECO with its setup swaps) and the 1.0 routed
 # slice are taken the way 1.0 takes 7_eco.
-RELEASE_TOP := $(ECO_BUILD)/8_eco
+RELEASE_TOP := $(ECO_BUILD)/9_final
 RELEASE_SLICE := $(FLOW_BUILD)/tmu_slice/$(tmu_slice_FINAL)
 RELEASE_FLAT := $(ECO_BUILD)/flat
 RELEASE_RUNS := runs/tmu_flat_$(ECO_NAME)
