@@ -67,6 +67,8 @@ signoff:
 	$(MAKE) -k checks scan-flush reset-x LEVEL=tmu_slice
 	$(MAKE) -k scan-flush reset-x LEVEL=tmu
 	$(MAKE) tmu_flat-timing
+	$(MAKE) handoff
+	$(MAKE) -k eco-release
 
 -include flow/flow.mk
 -include flow/macro_views.mk
