@@ -195,8 +195,8 @@ Findings
      - Low
      - None needed: the run shows that the release rebuilds from its own checkout.
      - ``make signoff`` on a clean checkout of release 1.0 with an empty build folder
-     - Passes: one run of 3 h 39 min, exit status 0, SIGNOFF PASS at ``tmu_slice``, ``tmu`` and
-       ``tmu_flat`` with the figures of the README
+     - Passes in one run outside this repository's records: 3 h 39 min, exit status 0, SIGNOFF PASS at
+       ``tmu_slice``, ``tmu`` and ``tmu_flat`` with the figures of the README
    * - R4-2
      - ``make handoff`` on the build of R4-1 stops at its SPEF step (``handoff: no
        build/tmu/7_eco_cuts.spef``). Neither ``make signoff`` nor ``make handoff`` builds the
@@ -204,14 +204,16 @@ Findings
      - Medium
      - The two extractions become prerequisites of the hand-off.
      - ``make handoff`` after ``make signoff`` on an empty build folder
-     - Not yet run
+     - Partly run: with ``build/tmu/7_eco_cuts.spef`` deleted, ``make handoff`` extracted it again
+       (35 s) and went on; the run from an empty build folder is still to come
    * - R4-3
-     - The README's layout picture shows the M8 and M9 straps over the whole block. They hide the banks,
-       the macros, the sensor and the cell density.
+     - The README's layout picture hides the banks, the macros, the sensor and the cell density under the
+       power straps, fill and tap outlines.
      - Low
      - A picture without the layers above M7.
-     - The flat block's picture (``make runs/tmu_flat/route.png``)
-     - Not yet run
+     - The flat block's picture (``make tmu_flat-cells-picture``, ``make eco-picture``)
+     - Passes: the picture is drawn without fill, taps and the layers above M4 (the straps that hid the
+       block were those of M5 to M7), and shows the banks, macros, sensor and cells
    * - R4-4
      - Flat hold at FF is +0.7 ps, from ``tap_valid[2]`` into ``u_front.u_intake/tail_shape[19]``. The top
        alone reads +4.2 ps on the same path, with a reference register 3.4 ps later than the flat
@@ -223,7 +225,8 @@ Findings
        west-edge inputs (``tap_*``, ``fill_*``), so that the flat figure does not rest on the reroute.
      - Hold at FF in the sign-off of ``signoff/tmu_force_stop.toml`` and
        ``signoff/tmu_flat_force_stop.toml``
-     - Not yet run
+     - Passes: five hold buffers; flat hold at FF +4.4 ps, now inside ``u_back``, and top +4.4 ps
+       (sign-off at ``1295844``)
    * - E-1
      - The released bench's ring run writes 0xFF to ``CTRL`` and expects 0x03. With ``CTRL[2]`` writable,
        the write sets ``FORCE_STOP``, reads back 0x07 and stops intake.
@@ -231,7 +234,8 @@ Findings
      - The bench patch of the ECO expects 0x07 and clears the bit. The interface specification and the
        integration note say that a write with bit 2 set now stops intake.
      - Bench run ``ring`` of the patched bench
-     - Not yet run
+     - Passes: 0xFF reads back 0x07, intake stops from edge 4 and resumes from edge 4 after the clear
+       (sign-off's ``bench`` and ``gatesim`` at ``1295844``)
    * - E-2
      - ``rst_n`` low for about 3 ns between two ``ring_clk`` edges resets the core alone, and the ring
        keeps ``FORCE_STOP`` = 1. A synchroniser that resets to 0 lets beats in at two or three edges after
@@ -241,7 +245,8 @@ Findings
        interface specification gives (section Software intake stop).
      - A bench run with a short ``rst_n`` pulse that resets the core alone while ``FORCE_STOP`` = 1, with
        taps offered at every edge
-     - Not yet run
+     - Passes: no beat is taken in 40 edges after a 3 ns core reset with ``FORCE_STOP`` = 1, and a
+       synchroniser that resets to 0 fails the same run (bench run ``reset`` at ``1295844``)
    * - E-3
      - The crossing patterns of release 1.0 match ``sensor_enable`` and ``stop_enable`` only, so the new
        path from ``ring_clk`` to ``clk`` is not listed. The ``[frozen]`` item ``logic`` allows no new
@@ -250,7 +255,8 @@ Findings
      - A crossing entry for ``force_stop``. The ECO configurations keep ports, pins, pin order, outline,
        placement and clock tree, with the new cells and sinks under ``except`` with their reason.
      - Sign-off of ``signoff/tmu_force_stop.toml`` and ``signoff/tmu_flat_force_stop.toml``
-     - Not yet run
+     - Passes: ``crossings`` (the ``force_stop`` synchroniser) and ``frozen`` pass at both levels; the
+       verdict is open on the ECO's own target ``nets_rerouted`` (586, at most 200)
    * - E-4
      - The floorplan check wants every register to be an ``SDFH`` flip-flop, and the chain flush wants
        every scan flip-flop on one chain. A new flip-flop that is not an ``SDFH`` flip-flop, or is on no
@@ -260,7 +266,8 @@ Findings
        (742 to 744), never ending on a synchroniser's first stage. The chain tables of the specification
        and the integration note change.
      - ``make scan-flush`` on the ECO netlist; ``make check-floorplan`` on the ECO database
-     - Not yet run
+     - Passes: 25 chains flushed on the 1.1 netlist, chain 16 of 744 and chain 24 of 81 (parity 1)
+       (``make eco-scan-flush``)
 
 Known risks
 -----------

@@ -58,6 +58,13 @@ tmu        1eaac72  5_3_grt     +32.3     0         +10.0  0         ---  44,553
 tmu        1eaac72  5_4_route   ---       ---       ---    ---       0    5 iterations, 1 h 42 min
 tmu        74360c3  7_eco       +11.5     0         +4.2   ---       0    44,553, 2.4% SLVT, no ECO needed
 tmu        74360c3  sign-off    +11.5     0         +4.2   ---       0    SIGNOFF PASS, release bars pass
+tmu        513979f  8_eco       +10.8     0         +4.4   ---       0    release 1.1 ECO, stock route: 597 nets rerouted
+tmu        513979f  sign-off    +10.8     0         +4.4   ---       0    SIGNOFF FAIL (equiv: ring_out_data[2]), trial
+tmu        9479038  8_eco       ---       ---       ---    ---       347  held route (not landed): stopped on DRT-1231
+tmu        1295844  8_eco       +10.8     0         +4.4   ---       0    stock route, 7 iterations, 44,572 cells
+tmu        1295844  9_final     +12.4     0         +4.4   ---       0    one Vt swap, 44,573 cells, 2.4% SLVT
+tmu        1295844  sign-off    +12.4     0         +4.4   ---       0    SIGNOFF OPEN (nets_rerouted 586)
+tmu_flat   1295844  sign-off    +1.9      0         +4.4   ---       0    SIGNOFF OPEN (nets_rerouted 586)
 tmu_flat   74360c3  sign-off    +1.9      0         +0.7   ---       0    SIGNOFF PASS, release bars pass
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is tagged ``v1.0``. Its databases:
+Release 1.0 is commit ``08d96fb``. Its databases:
 
 =============  ===========================================  ==========================================
 Level          Database                                     Built

@@ -37,6 +37,50 @@ tmu_flat,setup_slack_ns,0.001904
 tmu_flat,synth_cells,94162
 tmu_flat,timed_endpoints,40904
 tmu_flat,wire_length_um,761948
+tmu_flat_force_stop,bench_alert_stop_cycles,3
+tmu_flat_force_stop,bench_force_resume_edge,4
+tmu_flat_force_stop,bench_force_stop_edge,4
+tmu_flat_force_stop,bench_latency_cycles,13
+tmu_flat_force_stop,bench_peak_warp_cycles,8
+tmu_flat_force_stop,bench_tap_after_reset_edges,5
+tmu_flat_force_stop,bench_taps_end_ns,6681
+tmu_flat_force_stop,bench_taps_start_ns,4120
+tmu_flat_force_stop,bench_warp_cycles,11.74
+tmu_flat_force_stop,cell_area_um2,13094.5
+tmu_flat_force_stop,core_area_um2,37389.1
+tmu_flat_force_stop,die_area_um2,37389.1
+tmu_flat_force_stop,excepted_endpoints,92
+tmu_flat_force_stop,exceptions,14
+tmu_flat_force_stop,hold_slack_ns,0.004354
+tmu_flat_force_stop,max_delays_ns,1
+tmu_flat_force_stop,period_ns,1
+tmu_flat_force_stop,power_mw,78.3494
+tmu_flat_force_stop,setup_slack_ns,0.001904
+tmu_flat_force_stop,synth_cells,94137
+tmu_flat_force_stop,timed_endpoints,40916
+tmu_flat_force_stop,wire_length_um,762128
+tmu_force_stop,bench_alert_stop_cycles,3
+tmu_force_stop,bench_force_resume_edge,4
+tmu_force_stop,bench_force_stop_edge,4
+tmu_force_stop,bench_latency_cycles,13
+tmu_force_stop,bench_peak_warp_cycles,8
+tmu_force_stop,bench_tap_after_reset_edges,5
+tmu_force_stop,bench_taps_end_ns,6681
+tmu_force_stop,bench_taps_start_ns,4120
+tmu_force_stop,bench_warp_cycles,11.74
+tmu_force_stop,cell_area_um2,6359.81
+tmu_force_stop,core_area_um2,37389.1
+tmu_force_stop,die_area_um2,37389.1
+tmu_force_stop,excepted_endpoints,92
+tmu_force_stop,exceptions,14
+tmu_force_stop,hold_slack_ns,0.004354
+tmu_force_stop,max_delays_ns,1
+tmu_force_stop,period_ns,1
+tmu_force_stop,power_mw,78.5918
+tmu_force_stop,setup_slack_ns,0.012408
+tmu_force_stop,synth_cells,40825
+tmu_force_stop,timed_endpoints,27724
+tmu_force_stop,wire_length_um,435617
 tmu_slice,cell_area_um2,1683.67
 tmu_slice,core_area_um2,5585.66
 tmu_slice,die_area_um2,5721.89

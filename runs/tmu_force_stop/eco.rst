@@ -62,7 +62,8 @@ stock router, second patch     73        stopped     stopped for the held route 
                                                      after iteration 0)
 held route, second patch       77        66 min      590, 349, 347 markers, then DRT-1231 on
                                                      an SE pin; stopped
-stock router, second patch     73                    the release route (below)
+stock router, second patch     77        49 min      0 markers after 7 iterations (569, 372,
+                                                     369, 8, 7, 7, 0); 586 nets rerouted
 =============================  ========  ==========  ===========================================
 
 The ECO's own target is at most 200 rerouted nets (``signoff/tmu_force_stop.toml``), twice the nets
@@ -89,3 +90,30 @@ second stage takes one cell at a time of the worst path to the next faster Vt, t
 until setup is back at 12.0 ps (the 1.0 figure and 0.5 ps), at most 5 swaps, with no new wire::
 
   u_front.u_window/_10298_: AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_L, worst setup slack 10.8 to 12.4 ps
+
+Release sign-off
+----------------
+
+On ``9_final`` at ``1295844``, one corner a session on sign-off's extraction:
+
+==========================  ================  ================
+Figure                      1.0 (``7_eco``)   1.1 (``9_final``)
+==========================  ================  ================
+top setup, SS               +11.5 ps          +12.4 ps
+top hold, FF                +4.2 ps           +4.4 ps
+flat setup, SS              +1.9 ps           +1.9 ps
+flat hold, FF               +0.7 ps           +4.4 ps
+flat port skew, SS          39.3 ps           39.3 ps
+top IR drop, VDD, TT        1.318%            1.318%
+flat IR drop, VDD, TT       1.358%            1.358%
+top cells                   44,553            44,573
+==========================  ================  ================
+
+``signoff/tmu_force_stop.toml``: SIGNOFF OPEN, 29 checks pass, ``goals`` open on ``nets_rerouted: 586
+(at most 200)``; the other ECO targets pass (30 cells added, 10 removed, 1 resized, 0 moved).
+``signoff/tmu_flat_force_stop.toml``: SIGNOFF OPEN, 28 checks pass, the same item open. Both runs were
+made with ``--record``. The flat hold figure moved from the input ``tap_valid[2]`` to a path inside
+``u_back`` because of the 6 ps of extra margin on the west-edge inputs.
+
+Not run: ``make signoff`` in one piece from an empty build folder for release 1.1, and a third route
+method against the rerouted-nets target.

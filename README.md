@@ -7,29 +7,63 @@ summed at the top and returned as whole warps of RGBA8 results on the east edge.
 copies of one hardened slice partition (`tmu_slice`, four 256x32 banks each), four 64x64 reorder-buffer
 macros and a droop-sensor black box.
 
-![Flat block: the top and four slice copies](runs/tmu_flat/cells.png)
+Release 1.1 adds a software intake stop: firmware sets `CTRL[2]` `FORCE_STOP` through the register
+ring to hold tap intake without the sensor, and clears it to resume (`doc/interface.rst`, section
+Software intake stop). It is a functional ECO on release 1.0: the RTL and bench changes are patches in
+`eco/force_stop/`, and the ECO stage works on the top's 1.0 routed database.
 
-The flat layout at `74360c3`, the top's final database with the four slice copies, drawn without fill,
-taps and the layers above M4 (`make tmu_flat-cells-picture`). The slices' banks lie at the four corners,
-the reorder-buffer macros at the east end of the spine and the sensor at its centre.
-`runs/tmu_flat/route.png` shows the same layout with the straps of M5 to M7 (`make tmu_flat-picture`).
+![Flat block: the top and four slice copies](runs/tmu_flat_force_stop/cells.png)
+
+The flat layout of release 1.1, the ECO's top (`9_final`) with the four slice copies, drawn without
+fill, taps and the layers above M4 (`make eco-picture`). The slices' banks lie at the four corners, the
+reorder-buffer macros at the east end of the spine and the sensor at its centre.
+`runs/tmu_flat_force_stop/route.png` shows the same layout with the straps of M5 to M7, and
+`runs/tmu_flat/cells.png` release 1.0's.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`): all three levels SIGNOFF PASS**, and `signoff run --release` passes at
-each level (`runs/release.rst`). The databases: the slice of `6c92af4`, the top of `74360c3`, and the
-flat block merged from them. Nothing is open in sign-off; two plan items stay pending (below).
+Release 1.1 (the ECO databases of commit `1295844`) is **not signed off**: its top and flat block miss the
+ECO's own target on rerouted nets (pending `nets_rerouted`), and `make signoff` has not run for it in
+one piece. Release 1.0 (commit `08d96fb`) is signed off at all three levels, and its configurations are
+unchanged.
 
-| Level | Verdict | Run |
+| Configuration | Verdict | Run |
 |---|---|---|
-| `tmu_slice` | SIGNOFF PASS, every check, both modes | sign-off at `6c92af4` (`runs/tmu_slice/signoff.txt`) |
-| `tmu` | SIGNOFF PASS, 29 checks | sign-off of `7_eco` at `74360c3` (`runs/tmu/signoff.txt`) |
-| `tmu_flat` | SIGNOFF PASS, 28 checks | sign-off of the flat merge at `74360c3` (`runs/tmu_flat/signoff.txt`) |
+| `tmu_force_stop` (1.1 top) | SIGNOFF OPEN, 29 checks pass; open: `goals` (`nets_rerouted` 586, at most 200) | sign-off of `9_final` at `1295844` (`runs/tmu_force_stop/signoff.txt`) |
+| `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF OPEN, 28 checks pass; open: `goals` (`nets_rerouted` 586) | sign-off of the 1.1 flat merge at `1295844` (`runs/tmu_flat_force_stop/signoff.txt`) |
+| `tmu_slice`, `tmu`, `tmu_flat` (1.0) | SIGNOFF PASS, `--release` passes | sign-off at `74360c3` and `6c92af4` (`runs/release.rst`) |
 
-Records: `runs/tmu/rebuild.rst` (this build), `runs/index.rst` (run table), `runs/first_pass.md` (the
-first full pass).
+Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (release 1.0), `runs/index.rst`
+(run table), `runs/tmu/rebuild.rst` (the 1.0 build), `runs/first_pass.md` (the first full pass).
 
-## Targets and results
+## Release 1.1 targets and results
+
+| Target | Limit | Result | Commit and run |
+|---|---|---|---|
+| Sustained rate, latency, alert stop, peak | ≤ 12, ≤ 20, ≤ 3 cycles, 8 | 11.74, 13, 3, 8.00 | patched bench in sign-off at `1295844` |
+| `FORCE_STOP` bound k, set and clear | no tap from edge 5; taps again by edge 5 | first edge without a tap 4, first tap after a clear 4 (7 of each) | patched bench, runs `alert`, `ring`, `reset` (`bench_force_stop_edge`, `bench_force_resume_edge`) |
+| First tap after reset | edge a+5 | a+5 (full reset); none after a core-only reset while `FORCE_STOP` = 1 | patched bench, run `reset` (`bench_tap_after_reset_edges`) |
+| Coverage and mutants, patched design | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 20 of 20 | sign-off at `1295844` |
+| Equivalence and RTL match of the final netlist | proved | `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 24 of 24 | sign-off at `1295844` |
+| Frozen against 1.0 | ports, pins, order, outline, placement, clock tree | 0 changes outside the new sinks and removed gates | sign-off at `1295844` |
+| ECO targets | added ≤ 32, removed ≤ 12, resized ≤ 5, moved 0, rerouted ≤ 200 | 30, 10, 1, 0, **586** | sign-off at `1295844` (pending) |
+| Top setup and hold, both modes | ≥ 1.0's +11.5 ps (SS), +4.2 ps (FF) | +12.4 ps (SS), +4.4 ps (FF) | sign-off at `1295844` |
+| Flat setup and hold, both modes | ≥ 1.0's +1.9 ps (SS), +0.7 ps (FF) | +1.9 ps (SS, inside `u_slice3`), +4.4 ps (FF) | flat sign-off at `1295844`; `make eco-flat-timing` (`runs/tmu_flat_force_stop/6_final_timing.txt`) |
+| Top clock slew TT, port skew SS | ≤ 60 ps, ≤ 50 ps | 46.0 ps, 31.8 ps | sign-off at `1295844` |
+| Flat port skew, SS | ≤ 40 ps | 39.3 ps | flat sign-off at `1295844` |
+| Static IR drop, TT | top ≤ 2.0%, flat ≤ 3.0% a rail | top 1.318% VDD, 1.033% VSS; flat 1.358%, 1.059% | sign-offs at `1295844` |
+| Workload power, TT | stated | top 78.59 mW, flat block 78.35 mW | sign-offs at `1295844` |
+| Alert path, flop A to `tap_ready` | meets its cycle | setup +614.2 ps (SS), hold +103.2 ps (FF), flat | `make eco-flat-timing` |
+| Scan chains and reset, 1.1 netlist | flush and known outputs | 25 chains flushed (chain 16: 744, chain 24: 81, parity 1); reset-X passes | `make eco-scan-flush eco-reset-x` (`runs/tmu_force_stop/scan_flush.txt`) |
+| Slice inputs, 1.1 top alone against flat | within 10% | 28 of 28 pass | `make eco-check-boundary` (`runs/tmu_flat_force_stop/boundary_loads.txt`) |
+| Hand-off timing model against the 1.1 flat layout | within 5 ps | worst 2.4 ps (SS), 2.1 ps (FF) | `make eco-check-handoff-model` |
+| Vt mix | ≤ 28% SLVT | top 2.4%, flat block 2.8% | `make eco-checks` |
+| Sensor halo, no M1 to M3 over the sensor, supply-pin drop | intact, 0 nets, ≤ 2% | intact, 0 of 45,785 nets, 0.85% VDD and 0.80% VSS | `make eco-checks` on `9_final` and the 1.1 flat sign-off's IR |
+
+Everything not in this table is unchanged from 1.0: the slice, the outline, the channels, the ports
+and pins, and the 1.0 rows below.
+
+## Release 1.0 targets and results
 
 | Target (Indus-TMU requirements) | Limit | Result | Commit and run |
 |---|---|---|---|
@@ -148,14 +182,18 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
 
-Release 1.1 (`eco/force_stop/`) takes the ECO's top database (`build/eco/force_stop/8_eco`) and the
-1.0 routed slice through the same steps as 1.0 takes `7_eco`. Results go to `build/eco/force_stop/` and
-`runs/tmu_flat_force_stop/`, and each step reruns when the content of its inputs changes. These targets
-have run only on copies of the 1.0 top database standing in for `8_eco`, so no 1.1 result is recorded
-yet.
+Release 1.1 (`eco/force_stop/`) patches a copy of the RTL and bench under `build/eco/force_stop/`,
+resynthesises it, runs the ECO on the top's 1.0 database (`8_eco`), brings setup back by Vt swaps
+(`9_final`), and takes `9_final` and the 1.0 routed slice through the same steps as 1.0 takes `7_eco`.
+Each step reruns when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
+| `make eco-sources`, `make eco-synth` | the patched RTL and bench, and the patched top's synthesis |
+| `make eco-patch` | the changed cones between the 1.0 and the patched synthesis (`cones.py`, `patch.json`, `cones.txt`) |
+| `make eco-layout`, `make eco-report` | the ECO stage (`8_eco`), the setup swaps (`9_final`), their GDS, extraction and timing at SS and FF |
+| `make eco-function`, `make eco-early-synth`, `make eco-flat-early-synth` | CI: the patched design's bench, coverage and mutants, and early runs of its synthesis |
+| `make eco-signoff` | sign-off of `signoff/tmu_force_stop.toml` and `signoff/tmu_flat_force_stop.toml` |
 | `make eco-flat` | the 1.1 flat block: merged database, GDS, extraction and both levels' synthesised netlists (`build/eco/force_stop/flat/`) |
 | `make eco-flat-timing`, `make eco-flat-clock` | flat timing across both levels (`6_final_timing.txt`) and the flat clock report (`clock_tree.txt`) |
 | `make eco-check-boundary` | slice-input load and slew, the ECO's top alone against the 1.1 flat block (`boundary_loads.txt`) |
@@ -167,28 +205,27 @@ yet.
 
 ## Closed and open
 
-Closed:
+Closed in release 1.1:
 
-- Specification, interface specification, review table, integration note (`doc/`).
-- RTL of both levels, frozen at `86d815c`; the later change adds the assertion `ret_data_holds` (review case R3-4).
-- Slice: port buffers at their pins, views from its own extraction, SIGNOFF PASS; views released into
-  `views/tmu_slice`.
-- Top: SIGNOFF PASS on those views. Clock slew 46.0 ps at TT after the leaf reach went from 50 to
-  35 um; port skew 31.7 ps at SS after the gated branches were balanced to 20 ps of the mean in rounds
-  (`runs/tmu/rebuild.rst`).
-- Flat block: SIGNOFF PASS. Slice boundary (review R3-1): 28 of 28 inputs within 4.5%; `electrical`
-  passes. Slice clocks (review R3-2): the four copies within 6.5 ps at SS and 5.4 ps at FF, port skew
-  39.3 ps at SS.
-- The flow's reports after routing come from the stage's own extraction (review R3-3).
-- Hand-off views and their model check (`make handoff`, `make check-handoff-model`: worst 2.4 ps of 5);
-  own checks on the final databases and their self-test, 29 of 29 (`runs/checks.txt`).
-- `signoff run --release` passes at `tmu_slice`, `tmu` and `tmu_flat` (`runs/release.rst`).
+- `CTRL[2]` `FORCE_STOP` specified (interface specification, section Software intake stop; review rows
+  E-1 to E-4), RTL and bench patches in `eco/force_stop/`, resynthesis, the changed cones found by
+  simulation of both netlists and copied into the 1.0 database (22 gates, 3 scan flip-flops, 5 hold
+  buffers, 10 gates removed), setup restored by one Vt swap (`runs/tmu_force_stop/eco.rst`).
+- Sign-off of both ECO configurations: every check but the ECO's `nets_rerouted` target passes, among
+  them `frozen`, `equiv`, `rtl`, `crossings` (the `force_stop` synchroniser), `gatesim`, `drc`, `lvs`.
+- Flat hold at FF from +0.7 ps to +4.4 ps (review R4-4): the ECO's hold repair gave the west-edge inputs
+  6 ps more margin (`tap_valid[2]` now holds with margin; the worst path is inside `u_back`).
+- The hand-off builds the extractions that it reads (review R4-2); the README's picture shows banks,
+  macros, sensor and cells (review R4-3); 1.1 hand-off and model check (`make eco-handoff`).
 
-Open (`signoff/pending`; sign-off judges neither):
+Open (`signoff/pending`):
 
+- `nets_rerouted`: 586 rerouted nets against the ECO's target of 200. Two routes were tried: the stock
+  router (597 and 586, it rips up neighbours to mend its markers) and a route with every other net held
+  as special wiring (no convergence, 347 markers, then DRT-1231). The release goes out from the stock
+  route, and is not signed off.
+- `release-1.1-one-piece`: `make signoff` (which now builds and signs off 1.1 after 1.0) has not run in
+  one piece for 1.1. A clean `make signoff` of 1.0 in one piece took 3 h 39 min; the ECO adds about
+  1 h 15 min of route and sign-off.
 - `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
-- `mutants-survivors`: one mutant at `tmu`, above (review R3-4).
-
-Not run: `make signoff` from an empty build folder in one piece (about 4 h 30 min at 8 threads). The
-release figures come from builds of committed files, stage by stage, whose inputs' hashes equal the
-release commit's (`runs/release.rst`).
+- `mutants-survivors`: one mutant at `tmu` (review R3-4); it survives on the patched design too.
