@@ -19,8 +19,7 @@ The block is signed off: ``tmu_slice``, ``tmu`` and the flat block ``tmu_flat`` 
 and ``signoff run --release`` passes at each (the record Release 1.0).
 
 Release 1.1 adds a software intake stop to the register ring by an ECO on the top (section Release 1.1).
-Its sign-off, chain flush and hand-off have not been run, so every figure marked *run* in this note is
-of release 1.0.
+Figures marked *run* before that section are of release 1.0; the section gives those of release 1.1.
 
 Views
 -----
@@ -451,7 +450,23 @@ and its routing blockage are as in release 1.0. No new cell lies in the halo, an
 M3 passes over the sensor.
 
 Release 1.1 is judged by its own sign-off configurations, ``signoff/tmu_force_stop.toml`` and
-``signoff/tmu_flat_force_stop.toml``, with the locked limits of release 1.0.
+``signoff/tmu_flat_force_stop.toml``, with the locked limits of release 1.0. Both read SIGNOFF OPEN at
+``1295844``: every check passes but the ECO's own target on rerouted nets (586, at most 200), so release
+1.1 is not signed off. Its figures on that run:
+
+=====================================  ==============================================
+Figure                                 Release 1.1
+=====================================  ==============================================
+setup at SS, top alone and flat        +12.4 ps, +1.9 ps
+hold at FF, top alone and flat         +4.4 ps, +4.4 ps
+port skew at SS, top alone and flat    31.8 ps, 39.3 ps
+IR drop at TT, VDD, top and flat       1.318%, 1.358%
+workload power at TT, flat block       78.35 mW
+scan chains                            25 flushed on the 1.1 netlist (``make eco-scan-flush``)
+timing model against the layout        worst 2.4 ps at SS, 2.1 ps at FF (``make eco-check-handoff-model``)
+=====================================  ==============================================
+
+``make eco-handoff`` writes the 1.1 views into ``build/eco/force_stop/handoff/``.
 
 Estimates
 ---------
