@@ -53,7 +53,7 @@ Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (release 1.
 | Flat port skew, SS | ≤ 40 ps | 39.3 ps | flat sign-off at `1295844` |
 | Static IR drop, TT | top ≤ 2.0%, flat ≤ 3.0% a rail | top 1.318% VDD, 1.033% VSS; flat 1.358%, 1.059% | sign-offs at `1295844` |
 | Workload power, TT | stated | top 78.59 mW, flat block 78.35 mW | sign-offs at `1295844` |
-| Alert path, flop A to `tap_ready` | meets its cycle | setup +614.2 ps (SS), hold +103.2 ps (FF), flat | `make eco-flat-timing` |
+| Alert path (sensor to flop A, flop A to `tap_ready`) | meets its cycles | setup slack 673.3 ps and 614.2 ps at SS | `make eco-checks` (`runs/tmu_force_stop/checks.txt`) |
 | Scan chains and reset, 1.1 netlist | flush and known outputs | 25 chains flushed (chain 16: 744, chain 24: 81, parity 1); reset-X passes | `make eco-scan-flush eco-reset-x` (`runs/tmu_force_stop/scan_flush.txt`) |
 | Slice inputs, 1.1 top alone against flat | within 10% | 28 of 28 pass | `make eco-check-boundary` (`runs/tmu_flat_force_stop/boundary_loads.txt`) |
 | Hand-off timing model against the 1.1 flat layout | within 5 ps | worst 2.4 ps (SS), 2.1 ps (FF) | `make eco-check-handoff-model` |
