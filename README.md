@@ -153,7 +153,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks |
+| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks, and the same function checks and early runs for the 1.1 patched design (17 min on a fresh clone of this commit) |
 | `make check-fold` | exhaustive check of the tile-index fold, and its failure on the obvious fold |
 | `make bench` | `signoff run signoff/tmu.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | mutant draw and coverage at `tmu` |
