@@ -51,11 +51,11 @@ ECO_START = $(FLOW_BUILD)/tmu/$(tmu_FINAL)
 ECO_STAGE = FLOW_LEVEL=tmu FLOW_LEVEL_BUILD=$(ECO_BUILD) $(FLOW_OPENROAD)
 
 $(ECO_BUILD)/8_eco.hash: $(ECO_BUILD)/patch.json $(ECO_START).odb $(ECO_START)_cuts.spef FORCE
-	$(call flow_stamp,$(filter-out FORCE,$^) $(FLOW_BUILD)/tmu/chains.txt $(tmu_BACKEND) $(ECO_DIR)/eco.tcl flow/scripts/eco.tcl)
+	$(call flow_stamp,$(filter-out FORCE,$^) $(FLOW_BUILD)/tmu/chains.txt $(tmu_BACKEND) $(ECO_DIR)/eco.tcl $(ECO_DIR)/wires.py flow/scripts/eco.tcl)
 
 $(ECO_BUILD)/8_eco.odb: $(ECO_BUILD)/8_eco.hash
 	ECO_START=$(ECO_START).odb ECO_START_SPEF=$(ECO_START)_cuts.spef ECO_PATCH=$(ECO_BUILD)/patch.json \
-	ECO_CHAINS_IN=$(FLOW_BUILD)/tmu/chains.txt $(ECO_STAGE) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/8_eco.log 2>&1
+	ECO_CHAINS_IN=$(FLOW_BUILD)/tmu/chains.txt ECO_PYTHON=$(FLOW_PYTHON) ECO_DIR=$(ECO_DIR) $(ECO_STAGE) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/8_eco.log 2>&1
 
 # each stage's extraction as sign-off extracts it, its timing one corner a
 # session, and its GDS

@@ -375,8 +375,59 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# On the 1.0 database the router's first pass finds some 340 spacing
+# markers on M1 and M2 at the clock nets' non-default spacing (569 markers
+# in all with the rules on, 227 with them off), which the kit's rules do
+# not ask for. With the rules on, it mends them and rips up about 500 nets
+# across the die (the second patch's route: 586 rerouted, 77 with new
+# pins). The rules stay off
+# the nets that keep their wires while the changed nets are routed; the
+# changed nets carry none. Before the route, the database and its nets
+# are kept, so that nets whose wires come back with the same shapes get
+# their record back (wires.py).
+set before_route $level_build/8_eco_route_before
+write_db $before_route.odb
+write_def $before_route.def
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    error "[$net getName] has a non-default rule and a new route"
+  }
+  lappend rules $net $rule
+  $net setNonDefaultRule NULL
+}
+puts "eco: non-default rules off [expr {[llength $rules] / 2}] nets for the route"
 set retries [route_eco $level_build/reports/8_eco_drc.rpt 5]
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
 puts "eco: $nets nets routed again, $retries routes again for pins without access"
+
+# nets that the router wrote again on the same shapes take their record
+# from before the route
+write_def $level_build/8_eco_route_after.def
+exec $::env(ECO_PYTHON) $::env(ECO_DIR)/wires.py $before_route.def $level_build/8_eco_route_after.def \
+  $level_build/8_eco_same_shapes.txt >@ stdout
+set before_db [odb::dbDatabase_create]
+odb::read_db $before_db $before_route.odb
+set before_block [[$before_db getChip] getBlock]
+set restored 0
+foreach name [split [string trim [read [open $level_build/8_eco_same_shapes.txt]]] \n] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  set old [$before_block findNet $name]
+  if {$net eq "NULL" || $old eq "NULL" || [$old getWire] eq "NULL"} {
+    error "wires.py listed $name, which has no wire before the route"
+  }
+  odb::dbWire_destroy [$net getWire]
+  [odb::dbWire_create $net] append [$old getWire]
+  incr restored
+}
+odb::dbDatabase_destroy $before_db
+puts "eco: $restored nets take their wire record from before the route"
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
