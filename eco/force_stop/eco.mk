@@ -113,3 +113,15 @@ eco-early-synth: $(ECO_BUILD)/1_synth.v
 
 eco-flat-early-synth: $(ECO_BUILD)/flat/1_synth.v
 	$(SIGNOFF) run signoff/tmu_flat_force_stop.toml --early $< --out $(FLOW_BUILD)/eco/signoff_flat_early_synth -j $(JOBS)
+
+# places where a wire runs nearer a clock wire than the clock's non-default
+# spacing, on the top of 1.0 and on the ECO's (the ECO routes with those
+# rules off the nets that keep their wires)
+runs/tmu_$(ECO_NAME)/ndr_spacing.txt: $(FLOW_BUILD)/tmu/$(tmu_FINAL).def $(ECO_BUILD)/9_final.def $(ECO_DIR)/ndr_spacing.py
+	( echo "# written by make eco-ndr-spacing ($(ECO_DIR)/ndr_spacing.py)"; \
+	  echo "## 1.0 top, $(tmu_FINAL)"; $(FLOW_PYTHON) $(ECO_DIR)/ndr_spacing.py $(FLOW_BUILD)/tmu/$(tmu_FINAL).def all | head -1; \
+	  echo "## 1.1 top, 9_final"; $(FLOW_PYTHON) $(ECO_DIR)/ndr_spacing.py $(ECO_BUILD)/9_final.def all ) > $@.new
+	mv $@.new $@
+
+.PHONY: eco-ndr-spacing
+eco-ndr-spacing: runs/tmu_$(ECO_NAME)/ndr_spacing.txt
