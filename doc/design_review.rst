@@ -225,8 +225,8 @@ Findings
        west-edge inputs (``tap_*``, ``fill_*``), so that the flat figure does not rest on the reroute.
      - Hold at FF in the sign-off of ``signoff/tmu_force_stop.toml`` and
        ``signoff/tmu_flat_force_stop.toml``
-     - Passes: five hold buffers; flat hold at FF +4.4 ps, now inside ``u_back``, and top +4.4 ps
-       (sign-off at ``1295844``)
+     - Passes: five hold buffers; flat hold at FF +5.3 ps, now inside ``u_back``, and top +5.3 ps
+       (sign-off at ``d7a8c32``; +4.4 ps at both levels with the stock route of ``1295844``)
    * - E-1
      - The released bench's ring run writes 0xFF to ``CTRL`` and expects 0x03. With ``CTRL[2]`` writable,
        the write sets ``FORCE_STOP``, reads back 0x07 and stops intake.
@@ -235,7 +235,7 @@ Findings
        integration note say that a write with bit 2 set now stops intake.
      - Bench run ``ring`` of the patched bench
      - Passes: 0xFF reads back 0x07, intake stops from edge 4 and resumes from edge 4 after the clear
-       (sign-off's ``bench`` and ``gatesim`` at ``1295844``)
+       (sign-off's ``bench`` and ``gatesim`` at ``1295844`` and ``d7a8c32``)
    * - E-2
      - ``rst_n`` low for about 3 ns between two ``ring_clk`` edges resets the core alone, and the ring
        keeps ``FORCE_STOP`` = 1. A synchroniser that resets to 0 lets beats in at two or three edges after
@@ -246,7 +246,7 @@ Findings
      - A bench run with a short ``rst_n`` pulse that resets the core alone while ``FORCE_STOP`` = 1, with
        taps offered at every edge
      - Passes: no beat is taken in 40 edges after a 3 ns core reset with ``FORCE_STOP`` = 1, and a
-       synchroniser that resets to 0 fails the same run (bench run ``reset`` at ``1295844``)
+       synchroniser that resets to 0 fails the same run (bench run ``reset`` at ``1295844`` and ``d7a8c32``)
    * - E-3
      - The crossing patterns of release 1.0 match ``sensor_enable`` and ``stop_enable`` only, so the new
        path from ``ring_clk`` to ``clk`` is not listed. The ``[frozen]`` item ``logic`` allows no new
@@ -255,8 +255,9 @@ Findings
      - A crossing entry for ``force_stop``. The ECO configurations keep ports, pins, pin order, outline,
        placement and clock tree, with the new cells and sinks under ``except`` with their reason.
      - Sign-off of ``signoff/tmu_force_stop.toml`` and ``signoff/tmu_flat_force_stop.toml``
-     - Passes: ``crossings`` (the ``force_stop`` synchroniser) and ``frozen`` pass at both levels; the
-       verdict is open on the ECO's own target ``nets_rerouted`` (586, at most 200)
+     - Passes: ``crossings`` (the ``force_stop`` synchroniser), ``frozen`` and ``goals`` pass at both
+       levels, SIGNOFF PASS at ``d7a8c32`` (92 rerouted nets of at most 200; 586 with the stock route of
+       ``1295844``)
    * - E-4
      - The floorplan check wants every register to be an ``SDFH`` flip-flop, and the chain flush wants
        every scan flip-flop on one chain. A new flip-flop that is not an ``SDFH`` flip-flop, or is on no

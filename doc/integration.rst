@@ -450,16 +450,15 @@ and its routing blockage are as in release 1.0. No new cell lies in the halo, an
 M3 passes over the sensor.
 
 Release 1.1 is judged by its own sign-off configurations, ``signoff/tmu_force_stop.toml`` and
-``signoff/tmu_flat_force_stop.toml``, with the locked limits of release 1.0. Both read SIGNOFF OPEN at
-``1295844``: every check passes but the ECO's own target on rerouted nets (586, at most 200), so release
-1.1 is not signed off. Its figures on that run:
+``signoff/tmu_flat_force_stop.toml``, with the locked limits of release 1.0. Both read SIGNOFF PASS at
+``d7a8c32``, the ECO's own targets included (92 rerouted nets of at most 200). Its figures on that run:
 
 =====================================  ==============================================
 Figure                                 Release 1.1
 =====================================  ==============================================
-setup at SS, top alone and flat        +12.4 ps, +1.9 ps
-hold at FF, top alone and flat         +4.4 ps, +4.4 ps
-port skew at SS, top alone and flat    31.8 ps, 39.3 ps
+setup at SS, top alone and flat        +12.7 ps, +1.9 ps
+hold at FF, top alone and flat         +5.3 ps, +5.3 ps
+port skew at SS, top alone and flat    31.7 ps, 39.2 ps
 IR drop at TT, VDD, top and flat       1.318%, 1.358%
 workload power at TT, flat block       78.35 mW
 scan chains                            25 flushed on the 1.1 netlist (``make eco-scan-flush``)

@@ -397,7 +397,8 @@ sensor's 2 um halo, and no new wire on M1 to M3 passes over the sensor. The ring
 
 The ECO also repairs hold on the west-edge inputs (``tap_*``, ``fill_*``) with a few picoseconds of
 margin beyond the limit, so that the flat block's hold does not rest on how the reroute falls (review
-R4-4). Only the nets whose pins change are rerouted.
+R4-4). The ECO routes the nets whose pins change; the router may move a few neighbours, within the
+ECO's target on rerouted nets.
 
 Release 1.1 is signed off with its own configurations, ``signoff/tmu_force_stop.toml`` and
 ``signoff/tmu_flat_force_stop.toml``. Each must have:

@@ -65,6 +65,10 @@ tmu        1295844  8_eco       +10.8     0         +4.4   ---       0    stock 
 tmu        1295844  9_final     +12.4     0         +4.4   ---       0    one Vt swap, 44,573 cells, 2.4% SLVT
 tmu        1295844  sign-off    +12.4     0         +4.4   ---       0    SIGNOFF OPEN (nets_rerouted 586)
 tmu_flat   1295844  sign-off    +1.9      0         +4.4   ---       0    SIGNOFF OPEN (nets_rerouted 586)
+tmu        76bf739  8_eco       +11.4     0         ---    ---       0    rules off the held nets: 4 iterations, 92 rerouted
+tmu        76bf739  9_final     +12.7     0         +5.3   ---       0    one Vt swap, 44,573 cells, 2.4% SLVT
+tmu        d7a8c32  sign-off    +12.7     0         +5.3   ---       0    SIGNOFF PASS (nets_rerouted 92)
+tmu_flat   d7a8c32  sign-off    +1.9      0         +5.3   ---       0    SIGNOFF PASS (nets_rerouted 92)
 tmu_flat   74360c3  sign-off    +1.9      0         +0.7   ---       0    SIGNOFF PASS, release bars pass
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
@@ -114,6 +118,12 @@ of ``1eaac72`` (``make tmu-layout FLOW_THREADS=8``; stage reports ``build/tmu/re
 ``tmu/rebuild.rst``), whose finish stage ran with the fix of ``74360c3``; its final ECO read hold
 +4.2 ps at FF on its own extraction, above the 2 ps trigger, and changed nothing. The sign-off rows
 are ``tmu/signoff.txt``, ``tmu_flat/signoff.txt`` and the release runs (``release.rst``).
+
+The rows of ``513979f``, ``9479038``, ``1295844``, ``76bf739`` and ``d7a8c32`` are release 1.1's ECO
+on the top's 1.0 database (``tmu_force_stop/eco.rst``): its stages' logs
+(``build/eco/force_stop/8_eco.log``, ``9_final.log``) and the sign-off runs
+(``tmu_force_stop/signoff.txt``, ``tmu_flat_force_stop/signoff.txt``). The DRC column of the held route
+is the router's marker count when it was stopped.
 
 Records: ``tmu_slice/boundary.rst`` (slice boundary and timing views), ``tmu/rebuild.rst`` (top on the
 new views: clock hub, stopped global route, gate balance), ``release.rst`` (release 1.0), ``first_pass.md`` (results of the first full pass),

@@ -51,14 +51,14 @@ tmu_flat_force_stop,core_area_um2,37389.1
 tmu_flat_force_stop,die_area_um2,37389.1
 tmu_flat_force_stop,excepted_endpoints,92
 tmu_flat_force_stop,exceptions,14
-tmu_flat_force_stop,hold_slack_ns,0.004354
+tmu_flat_force_stop,hold_slack_ns,0.005336
 tmu_flat_force_stop,max_delays_ns,1
 tmu_flat_force_stop,period_ns,1
-tmu_flat_force_stop,power_mw,78.3494
+tmu_flat_force_stop,power_mw,78.3485
 tmu_flat_force_stop,setup_slack_ns,0.001904
 tmu_flat_force_stop,synth_cells,94137
 tmu_flat_force_stop,timed_endpoints,40916
-tmu_flat_force_stop,wire_length_um,762128
+tmu_flat_force_stop,wire_length_um,762083
 tmu_force_stop,bench_alert_stop_cycles,3
 tmu_force_stop,bench_force_resume_edge,4
 tmu_force_stop,bench_force_stop_edge,4
@@ -73,14 +73,14 @@ tmu_force_stop,core_area_um2,37389.1
 tmu_force_stop,die_area_um2,37389.1
 tmu_force_stop,excepted_endpoints,92
 tmu_force_stop,exceptions,14
-tmu_force_stop,hold_slack_ns,0.004354
+tmu_force_stop,hold_slack_ns,0.005336
 tmu_force_stop,max_delays_ns,1
 tmu_force_stop,period_ns,1
-tmu_force_stop,power_mw,78.5918
-tmu_force_stop,setup_slack_ns,0.012408
+tmu_force_stop,power_mw,78.5909
+tmu_force_stop,setup_slack_ns,0.012694
 tmu_force_stop,synth_cells,40825
 tmu_force_stop,timed_endpoints,27724
-tmu_force_stop,wire_length_um,435617
+tmu_force_stop,wire_length_um,435572
 tmu_slice,cell_area_um2,1683.67
 tmu_slice,core_area_um2,5585.66
 tmu_slice,die_area_um2,5721.89

@@ -125,3 +125,13 @@ runs/tmu_$(ECO_NAME)/ndr_spacing.txt: $(FLOW_BUILD)/tmu/$(tmu_FINAL).def $(ECO_B
 
 .PHONY: eco-ndr-spacing
 eco-ndr-spacing: runs/tmu_$(ECO_NAME)/ndr_spacing.txt
+
+# the worst setup path at SS, then the worst hold path at FF and at SS, of
+# release 1.1's top on its own extraction
+runs/tmu_$(ECO_NAME)/route_timing.txt: $(ECO_BUILD)/reports/9_final_SS.txt $(ECO_BUILD)/reports/9_final_FF.txt
+	sed -n '1,/slack (/p' $(ECO_BUILD)/reports/9_final_timing.txt > $@
+	sed -n '1,/slack (/p' $(ECO_BUILD)/reports/9_final_FF.txt >> $@
+	sed -n '1,/slack (/p' $(ECO_BUILD)/reports/9_final_SS.txt >> $@
+
+.PHONY: eco-route-timing
+eco-route-timing: runs/tmu_$(ECO_NAME)/route_timing.txt

@@ -22,15 +22,15 @@ reorder-buffer macros at the east end of the spine and the sensor at its centre.
 
 ## Status
 
-Release 1.1 (the ECO databases of commit `1295844`) is **not signed off**: its top and flat block miss the
-ECO's own target on rerouted nets (pending `nets_rerouted`), and `make signoff` has not run for it in
-one piece. Release 1.0 (commit `08d96fb`) is signed off at all three levels, and its configurations are
-unchanged.
+Release 1.1 is commit `d7a8c32`: its top and flat block give **SIGNOFF PASS** on the ECO databases of
+that commit, with every target of the ECO met. `make signoff` from a clean checkout of `d7a8c32` into an
+empty build folder has not yet run to its end for it (pending `release-1.1-one-piece`). Release 1.0
+(commit `08d96fb`) is signed off at all three levels, and its configurations are unchanged.
 
 | Configuration | Verdict | Run |
 |---|---|---|
-| `tmu_force_stop` (1.1 top) | SIGNOFF OPEN, 29 checks pass; open: `goals` (`nets_rerouted` 586, at most 200) | sign-off of `9_final` at `1295844` (`runs/tmu_force_stop/signoff.txt`) |
-| `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF OPEN, 28 checks pass; open: `goals` (`nets_rerouted` 586) | sign-off of the 1.1 flat merge at `1295844` (`runs/tmu_flat_force_stop/signoff.txt`) |
+| `tmu_force_stop` (1.1 top) | SIGNOFF PASS, 30 checks pass | sign-off of `9_final` at `d7a8c32` (`runs/tmu_force_stop/signoff.txt`) |
+| `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
 | `tmu_slice`, `tmu`, `tmu_flat` (1.0) | SIGNOFF PASS, `--release` passes | sign-off at `74360c3` and `6c92af4` (`runs/release.rst`) |
 
 Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (release 1.0), `runs/index.rst`
@@ -40,25 +40,25 @@ Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (release 1.
 
 | Target | Limit | Result | Commit and run |
 |---|---|---|---|
-| Sustained rate, latency, alert stop, peak | ≤ 12, ≤ 20, ≤ 3 cycles, 8 | 11.74, 13, 3, 8.00 | patched bench in sign-off at `1295844` |
+| Sustained rate, latency, alert stop, peak | ≤ 12, ≤ 20, ≤ 3 cycles, 8 | 11.74, 13, 3, 8.00 | patched bench in sign-off at `d7a8c32` |
 | `FORCE_STOP` bound k, set and clear | no tap from edge 5; taps again by edge 5 | first edge without a tap 4, first tap after a clear 4 (7 of each) | patched bench, runs `alert`, `ring`, `reset` (`bench_force_stop_edge`, `bench_force_resume_edge`) |
 | First tap after reset | edge a+5 | a+5 (full reset); none after a core-only reset while `FORCE_STOP` = 1 | patched bench, run `reset` (`bench_tap_after_reset_edges`) |
-| Coverage and mutants, patched design | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 20 of 20 | sign-off at `1295844` |
-| Equivalence and RTL match of the final netlist | proved | `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 24 of 24 | sign-off at `1295844` |
-| Frozen against 1.0 | ports, pins, order, outline, placement, clock tree | 0 changes outside the new sinks and removed gates | sign-off at `1295844` |
-| ECO targets | added ≤ 32, removed ≤ 12, resized ≤ 5, moved 0, rerouted ≤ 200 | 30, 10, 1, 0, **586** | sign-off at `1295844` (pending) |
-| Top setup and hold, both modes | ≥ 1.0's +11.5 ps (SS), +4.2 ps (FF) | +12.4 ps (SS), +4.4 ps (FF) | sign-off at `1295844` |
-| Flat setup and hold, both modes | ≥ 1.0's +1.9 ps (SS), +0.7 ps (FF) | +1.9 ps (SS, inside `u_slice3`), +4.4 ps (FF) | flat sign-off at `1295844`; `make eco-flat-timing` (`runs/tmu_flat_force_stop/6_final_timing.txt`) |
-| Top clock slew TT, port skew SS | ≤ 60 ps, ≤ 50 ps | 46.0 ps, 31.8 ps | sign-off at `1295844` |
-| Flat port skew, SS | ≤ 40 ps | 39.3 ps | flat sign-off at `1295844` |
-| Static IR drop, TT | top ≤ 2.0%, flat ≤ 3.0% a rail | top 1.318% VDD, 1.033% VSS; flat 1.358%, 1.059% | sign-offs at `1295844` |
-| Workload power, TT | stated | top 78.59 mW, flat block 78.35 mW | sign-offs at `1295844` |
-| Alert path (sensor to flop A, flop A to `tap_ready`) | meets its cycles | setup slack 673.3 ps and 614.2 ps at SS | `make eco-checks` (`runs/tmu_force_stop/checks.txt`) |
-| Scan chains and reset, 1.1 netlist | flush and known outputs | 25 chains flushed (chain 16: 744, chain 24: 81, parity 1); reset-X passes | `make eco-scan-flush eco-reset-x` (`runs/tmu_force_stop/scan_flush.txt`) |
-| Slice inputs, 1.1 top alone against flat | within 10% | 28 of 28 pass | `make eco-check-boundary` (`runs/tmu_flat_force_stop/boundary_loads.txt`) |
-| Hand-off timing model against the 1.1 flat layout | within 5 ps | worst 2.4 ps (SS), 2.1 ps (FF) | `make eco-check-handoff-model` |
-| Vt mix | ≤ 28% SLVT | top 2.4%, flat block 2.8% | `make eco-checks` |
-| Sensor halo, no M1 to M3 over the sensor, supply-pin drop | intact, 0 nets, ≤ 2% | intact, 0 of 45,785 nets, 0.85% VDD and 0.80% VSS | `make eco-checks` on `9_final` and the 1.1 flat sign-off's IR |
+| Coverage and mutants, patched design | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 20 of 20 | sign-off at `d7a8c32` |
+| Equivalence and RTL match of the final netlist | proved | `equiv` 6 of 6, `rtl` 6 of 6, `gatesim` 24 of 24 | sign-off at `d7a8c32` |
+| Frozen against 1.0 | ports, pins, order, outline, placement, clock tree | 0 changes outside the new sinks and removed gates | sign-off at `d7a8c32` |
+| ECO targets | added ≤ 32, removed ≤ 12, resized ≤ 5, moved 0, rerouted ≤ 200 | 30, 10, 1, 0, 92 | sign-off at `d7a8c32` (`frozen`) |
+| Top setup and hold, both modes | ≥ 1.0's +11.5 ps (SS), +4.2 ps (FF) | +12.7 ps (SS), +5.3 ps (FF) | sign-off at `d7a8c32` |
+| Flat setup and hold, both modes | ≥ 1.0's +1.9 ps (SS), +0.7 ps (FF) | +1.9 ps (SS, inside `u_slice3`), +5.3 ps (FF, inside `u_back`) | flat sign-off at `d7a8c32`; `make eco-flat-timing` (`runs/tmu_flat_force_stop/6_final_timing.txt`) |
+| Top clock slew TT, port skew SS | ≤ 60 ps, ≤ 50 ps | 46.0 ps, 31.7 ps | sign-off at `d7a8c32` |
+| Flat port skew, SS | ≤ 40 ps | 39.2 ps | flat sign-off at `d7a8c32` |
+| Static IR drop, TT | top ≤ 2.0%, flat ≤ 3.0% a rail | top 1.318% VDD, 1.033% VSS; flat 1.358%, 1.059% | sign-offs at `d7a8c32` |
+| Workload power, TT | stated | top 78.59 mW, flat block 78.35 mW | sign-offs at `d7a8c32` |
+| Alert path (sensor to flop A, flop A to `tap_ready`) | meets its cycles | setup slack 673.2 ps and 614.1 ps at SS | `make eco-checks` at `d7a8c32` (`runs/tmu_force_stop/checks.txt`) |
+| Scan chains and reset, 1.1 netlist | flush and known outputs | 25 chains flushed (chain 16: 744, chain 24: 81, parity 1); reset-X passes | `make eco-scan-flush eco-reset-x` at `1295844` (`runs/tmu_force_stop/scan_flush.txt`); the netlist of `d7a8c32` is the same file (the same SHA-256), so their content stamps kept these results |
+| Slice inputs, 1.1 top alone against flat | within 10% | 28 of 28 pass | `make eco-check-boundary` at `d7a8c32` (`runs/tmu_flat_force_stop/boundary_loads.txt`) |
+| Hand-off timing model against the 1.1 flat layout | within 5 ps | worst 2.4 ps (SS), 2.1 ps (FF) | `make eco-check-handoff-model` at `d7a8c32` |
+| Vt mix | ≤ 28% SLVT | top 2.4%, flat block 2.8% | `make eco-checks` at `d7a8c32` |
+| Sensor halo, no M1 to M3 over the sensor, supply-pin drop | intact, 0 nets, ≤ 2% | intact, 0 of 45,785 nets, 0.85% VDD and 0.80% VSS | `make eco-checks` at `d7a8c32` on `9_final` and the 1.1 flat sign-off's IR |
 
 Everything not in this table is unchanged from 1.0: the slice, the outline, the channels, the ports
 and pins, and the 1.0 rows below.
@@ -201,6 +201,8 @@ Each step reruns when the content of its inputs changes.
 | `make eco-checks` | every own check on the 1.1 databases; the sensor's drop needs the 1.1 flat sign-off run's `ir` results |
 | `make eco-scan-flush`, `make eco-reset-x` | chain flush with the ECO's chain table and four-state reset on the ECO's netlist (`build/eco/force_stop/netlist/`) |
 | `make eco-handoff`, `make eco-check-handoff-model` | the 1.1 hand-off views into `build/eco/force_stop/handoff/`, and their timing model against the 1.1 flat block |
+| `make eco-route-timing` | the worst setup and hold paths of `9_final` on its own extraction (`runs/tmu_force_stop/route_timing.txt`) |
+| `make eco-ndr-spacing` | places where a wire runs nearer a clock wire than the clock's non-default spacing, 1.0 top and 1.1 top (`runs/tmu_force_stop/ndr_spacing.txt`) |
 | `make eco-release` | all of the above, each going on when another fails |
 
 ## Closed and open
@@ -211,21 +213,24 @@ Closed in release 1.1:
   E-1 to E-4), RTL and bench patches in `eco/force_stop/`, resynthesis, the changed cones found by
   simulation of both netlists and copied into the 1.0 database (22 gates, 3 scan flip-flops, 5 hold
   buffers, 10 gates removed), setup restored by one Vt swap (`runs/tmu_force_stop/eco.rst`).
-- Sign-off of both ECO configurations: every check but the ECO's `nets_rerouted` target passes, among
-  them `frozen`, `equiv`, `rtl`, `crossings` (the `force_stop` synchroniser), `gatesim`, `drc`, `lvs`.
-- Flat hold at FF from +0.7 ps to +4.4 ps (review R4-4): the ECO's hold repair gave the west-edge inputs
+- SIGNOFF PASS of both ECO configurations at `d7a8c32`, among them `frozen`, `goals` (92 rerouted nets
+  of at most 200), `equiv`, `rtl`, `crossings` (the `force_stop` synchroniser), `gatesim`, `drc`, `lvs`.
+- Rerouted nets, from 586 to 92 (third route). The stock router had moved about 500 nets across the
+  die to mend some 340 markers of the clock nets' double spacing on 1.0's own wires. The ECO now routes
+  the changed nets with the non-default rules off the 162 clock nets that keep their wires, and nets that
+  come back on the same shapes take their record from before the route (`eco/force_stop/wires.py`).
+  The cost: 9 places where a new wire keeps the kit's spacing, not the clock's double spacing, to a
+  clock wire (69 such places on the 1.1 top, 60 on 1.0's; `make eco-ndr-spacing`,
+  `runs/tmu_force_stop/ndr_spacing.txt`). This flow analyses no crosstalk.
+- Flat hold at FF from +0.7 ps to +5.3 ps (review R4-4): the ECO's hold repair gave the west-edge inputs
   6 ps more margin (`tap_valid[2]` now holds with margin; the worst path is inside `u_back`).
 - The hand-off builds the extractions that it reads (review R4-2); the README's picture shows banks,
   macros, sensor and cells (review R4-3); 1.1 hand-off and model check (`make eco-handoff`).
 
 Open (`signoff/pending`):
 
-- `nets_rerouted`: 586 rerouted nets against the ECO's target of 200. Two routes were tried: the stock
-  router (597 and 586, it rips up neighbours to mend its markers) and a route with every other net held
-  as special wiring (no convergence, 347 markers, then DRT-1231). The release goes out from the stock
-  route, and is not signed off.
-- `release-1.1-one-piece`: `make signoff` (which now builds and signs off 1.1 after 1.0) has not run in
-  one piece for 1.1. A clean `make signoff` of 1.0 in one piece took 3 h 39 min; the ECO adds about
-  1 h 15 min of route and sign-off.
+- `release-1.1-one-piece`: `make signoff` (which builds and signs off 1.1 after 1.0) has not run to its
+  end in one piece for 1.1. A clean `make signoff` of 1.0 in one piece took 3 h 39 min; the ECO adds
+  about 45 minutes of route, merge and sign-off.
 - `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
 - `mutants-survivors`: one mutant at `tmu` (review R3-4); it survives on the patched design too.
