@@ -296,4 +296,5 @@ Known risks
      - Bench run ``alert``; placed slack of flop A to ``tap_ready`` (``make check-alert``)
      - Passes: 3 cycles; slack +673.1 ps (sensor to A) and +628.4 ps (A to ``tap_ready``) at SS on the
        top's final database of ``74360c3``, extracted parasitics (``runs/checks.txt``). The OR of release
-       1.1 adds one gate to the second path; not yet run on the ECO database
+       1.1 adds one gate to the second path: +673.2 ps and +614.1 ps on ``9_final`` of ``d7a8c32``
+       (``make eco-checks``, ``runs/tmu_force_stop/checks.txt``)

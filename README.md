@@ -122,6 +122,11 @@ under the 12 of the requirements; no W in 4 to 16 reaches the plan's 4% (pending
   low). With the return register's load enable stuck at 1 by hand, every run of the top bench fails on
   it. Sign-off's mutant runs simulate the RTL without assertions, and the top registers slice data only
   with its valid, so that mutant still survives at `tmu` (pending `mutants-survivors`).
+- Limits of the 1.1 bench: no flip-flop goes metastable in simulation, so the runs see intake stop and
+  resume at edge 4 and never at edge 5, the upper end of the bound k = 5, which rests on the
+  synchroniser's timing (interface specification, section Software intake stop). The ring reset alone
+  is made by holding `clk` low through an `rst_n` pulse, since with `clk` running the core sees the pulse
+  too. Setting `STOP_EN` while the alert holds has no row in the specification and no run.
 - `make scan-flush`, `make reset-x`: chain flush and four-state reset simulation on each level's netlist.
 - `make checks`, `make checks-selftest`: the own checks (`doc/checks.rst`) and their planted failures.
 - `make check-boundary`: slice-input load and slew, top alone against the flat block, within 10%. On the
