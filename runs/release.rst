@@ -45,3 +45,48 @@ writes every view and ``make check-handoff-model`` passes (worst 2.4 ps of 5 at 
 Items that stay pending and that sign-off does not judge: ``rate-margin`` (11.74 cycles a warp, 2.3%
 under the 12 of the requirements, where the plan wanted 4%) and ``mutants-survivors`` (one surviving
 mutant at ``tmu``, review R3-4).
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``d7a8c32``: release 1.0 with the software intake stop (``CTRL[2]``
+``FORCE_STOP``) as a functional ECO on the top's 1.0 database (``tmu_force_stop/eco.rst``). Its
+databases:
+
+========================  ==============================================  ==================================
+Level                     Database                                        Built
+========================  ==============================================  ==================================
+``tmu_slice``             ``build/tmu_slice/6_final.odb``                 as in release 1.0
+``tmu`` (1.1)             ``build/eco/force_stop/9_final.odb``            ``make eco-layout`` at ``76bf739``
+                                                                          on the 1.0 databases,
+                                                                          FLOW_THREADS=8
+``tmu_flat`` (1.1)        ``build/eco/force_stop/flat/6_final.odb``       ``make eco-flat`` of the two above
+========================  ==============================================  ==================================
+
+The commits from ``76bf739`` to ``d7a8c32`` change no input of those stages (``d7a8c32`` adds
+``make eco-ndr-spacing`` and takes two rows out of ``signoff/pending``).
+
+Sign-off runs with ``--release`` (``signoff run signoff/LEVEL.toml --release --out
+build/signoff_release/LEVEL``) at ``3488bed``, on the databases above, with ``signoff/pending`` of
+``d7a8c32``:
+
+=========================  ============================================  ==========  ==========  ==========
+Configuration              Verdict                                       Setup, SS   Hold, FF    Power, TT
+=========================  ============================================  ==========  ==========  ==========
+``tmu_force_stop``         SIGNOFF PASS, 31 checks, release bars pass    +12.7 ps    +5.3 ps     78.59 mW
+``tmu_flat_force_stop``    SIGNOFF PASS, 30 checks, release bars pass    +1.9 ps     +5.3 ps     78.35 mW
+=========================  ============================================  ==========  ==========  ==========
+
+``report.json`` of each run reads ``"verdict": "PASS"`` and ``"release": true``
+(``tmu_force_stop/signoff_release.txt``, ``tmu_flat_force_stop/signoff_release.txt``). The runs
+without ``--release`` at ``d7a8c32`` give the same figures (``tmu_force_stop/signoff.txt``,
+``tmu_flat_force_stop/signoff.txt``), recorded in ``signoff.csv``.
+
+One piece from an empty build folder. ``make signoff FLOW_THREADS=8 JOBS=8`` on a clean clone of
+``d7a8c32`` with an empty build folder and an empty HOME started at 14:56 UTC. Its DEFs of the slice
+(``6_final``), the 1.0 top (``7_eco``) and the 1.1 top (``9_final``), and the 1.1 netlist, are byte for
+byte those of the build above (the same SHA-256), and its ECO logs read the same lines (162 nets with
+their rules off, 77 routed, 6 moved, one Vt swap to +12.7 ps). Its sign-off of ``tmu_slice`` and ``tmu``
+read SIGNOFF PASS. Its ``lock`` check read not applicable: the clone stood in a folder without the
+locked copy that the check compares against, so nothing was compared. At the time of this record the
+run was at the sign-off of the 1.0 flat block; its end is not recorded here.

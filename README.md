@@ -31,9 +31,10 @@ empty build folder has not yet run to its end for it (pending `release-1.1-one-p
 |---|---|---|
 | `tmu_force_stop` (1.1 top) | SIGNOFF PASS, 30 checks pass | sign-off of `9_final` at `d7a8c32` (`runs/tmu_force_stop/signoff.txt`) |
 | `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
+| `tmu_force_stop`, `tmu_flat_force_stop` with `--release` | SIGNOFF PASS, release bars pass (31 and 30 checks) | at `3488bed` on the same databases (`runs/release.rst`, section Release 1.1) |
 | `tmu_slice`, `tmu`, `tmu_flat` (1.0) | SIGNOFF PASS, `--release` passes | sign-off at `74360c3` and `6c92af4` (`runs/release.rst`) |
 
-Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (release 1.0), `runs/index.rst`
+Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (releases 1.0 and 1.1), `runs/index.rst`
 (run table), `runs/tmu/rebuild.rst` (the 1.0 build), `runs/first_pass.md` (the first full pass).
 
 ## Release 1.1 targets and results
