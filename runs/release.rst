@@ -86,7 +86,9 @@ One piece from an empty build folder. ``make signoff FLOW_THREADS=8 JOBS=8`` on 
 ``d7a8c32`` with an empty build folder and an empty HOME started at 14:56 UTC. Its DEFs of the slice
 (``6_final``), the 1.0 top (``7_eco``) and the 1.1 top (``9_final``), and the 1.1 netlist, are byte for
 byte those of the build above (the same SHA-256), and its ECO logs read the same lines (162 nets with
-their rules off, 77 routed, 6 moved, one Vt swap to +12.7 ps). Its sign-off of ``tmu_slice`` and ``tmu``
-read SIGNOFF PASS. Its ``lock`` check read not applicable: the clone stood in a folder without the
-locked copy that the check compares against, so nothing was compared. At the time of this record the
-run was at the sign-off of the 1.0 flat block; its end is not recorded here.
+their rules off, 77 routed, 6 moved, one Vt swap to +12.7 ps). All five sign-off runs read SIGNOFF PASS
+(``tmu_slice`` 28 checks, ``tmu`` 29, ``tmu_flat`` 28, ``tmu_force_stop`` 30, ``tmu_flat_force_stop``
+29) by 19:20 UTC, 4 h 24 min into the run. Their ``lock`` check read not applicable: the clone stood in
+a folder without the locked copy that the check compares against, so nothing was compared. At the time
+of this record the run was in its own checks, netlist simulations and hand-off; its end is not recorded
+here.

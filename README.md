@@ -24,7 +24,9 @@ reorder-buffer macros at the east end of the spine and the sensor at its centre.
 
 Release 1.1 is commit `d7a8c32`: its top and flat block give **SIGNOFF PASS** on the ECO databases of
 that commit, with every target of the ECO met. `make signoff` from a clean checkout of `d7a8c32` into an
-empty build folder has not yet run to its end for it (pending `release-1.1-one-piece`). Release 1.0
+empty build folder gave SIGNOFF PASS at all five configurations 4 h 24 min into the run, with DEFs byte
+for byte those of the release build; its own checks and hand-off had not ended when this was written
+(pending `release-1.1-one-piece`, `runs/release.rst`). Release 1.0
 (commit `08d96fb`) is signed off at all three levels, and its configurations are unchanged.
 
 | Configuration | Verdict | Run |
