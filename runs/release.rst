@@ -88,7 +88,10 @@ One piece from an empty build folder. ``make signoff FLOW_THREADS=8 JOBS=8`` on 
 byte those of the build above (the same SHA-256), and its ECO logs read the same lines (162 nets with
 their rules off, 77 routed, 6 moved, one Vt swap to +12.7 ps). All five sign-off runs read SIGNOFF PASS
 (``tmu_slice`` 28 checks, ``tmu`` 29, ``tmu_flat`` 28, ``tmu_force_stop`` 30, ``tmu_flat_force_stop``
-29) by 19:20 UTC, 4 h 24 min into the run. Their ``lock`` check read not applicable: the clone stood in
-a folder without the locked copy that the check compares against, so nothing was compared. At the time
-of this record the run was in its own checks, netlist simulations and hand-off; its end is not recorded
-here.
+29) by 19:20 UTC, 4 h 24 min into the run. The run ended at 20:29 UTC with exit status 0 after 5 h 33
+min (peak memory 19.9 GB): the 1.0 and 1.1 own checks (25 of 25 pass on the 1.1 databases), scan flush
+and reset-X, flat timing, hand-off and the hand-off model check (10 of 10, worst 2.4 ps at SS and 2.1 ps
+at FF) passed, and the run tables that it rewrites (``tmu_flat/6_final_timing.txt`` and the 1.1 flat
+block's timing, boundary, clock and picture files) came out byte for byte as committed. Its ``lock``
+check read not applicable: the clone stood in a folder without the locked copy that the check compares
+against, so nothing was compared; the runs in the project's folder pass it.

@@ -24,9 +24,9 @@ reorder-buffer macros at the east end of the spine and the sensor at its centre.
 
 Release 1.1 is commit `d7a8c32`: its top and flat block give **SIGNOFF PASS** on the ECO databases of
 that commit, with every target of the ECO met. `make signoff` from a clean checkout of `d7a8c32` into an
-empty build folder gave SIGNOFF PASS at all five configurations 4 h 24 min into the run, with DEFs byte
-for byte those of the release build; its own checks and hand-off had not ended when this was written
-(pending `release-1.1-one-piece`, `runs/release.rst`). Release 1.0
+empty build folder ran in one piece in 5 h 33 min and exited 0: SIGNOFF PASS at all five configurations,
+own checks, netlist simulations, hand-off and model check passing, with DEFs byte for byte those of the
+release build (`runs/release.rst`, section Release 1.1). Release 1.0
 (commit `08d96fb`) is signed off at all three levels, and its configurations are unchanged.
 
 | Configuration | Verdict | Run |
@@ -221,6 +221,7 @@ Closed in release 1.1:
   E-1 to E-4), RTL and bench patches in `eco/force_stop/`, resynthesis, the changed cones found by
   simulation of both netlists and copied into the 1.0 database (22 gates, 3 scan flip-flops, 5 hold
   buffers, 10 gates removed), setup restored by one Vt swap (`runs/tmu_force_stop/eco.rst`).
+- `make signoff` in one piece from an empty build folder at `d7a8c32`: 5 h 33 min, exit 0.
 - SIGNOFF PASS of both ECO configurations at `d7a8c32`, among them `frozen`, `goals` (92 rerouted nets
   of at most 200), `equiv`, `rtl`, `crossings` (the `force_stop` synchroniser), `gatesim`, `drc`, `lvs`.
 - Rerouted nets, from 586 to 92 (third route). The stock router had moved about 500 nets across the
@@ -237,8 +238,5 @@ Closed in release 1.1:
 
 Open (`signoff/pending`):
 
-- `release-1.1-one-piece`: `make signoff` (which builds and signs off 1.1 after 1.0) has not run to its
-  end in one piece for 1.1. A clean `make signoff` of 1.0 in one piece took 3 h 39 min; the ECO adds
-  about 45 minutes of route, merge and sign-off.
 - `rate-margin`: 2.3% margin against the 12 cycles a warp of the requirements, not the plan's 4%.
 - `mutants-survivors`: one mutant at `tmu` (review R3-4); it survives on the patched design too.
