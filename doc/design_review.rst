@@ -196,7 +196,9 @@ Findings
      - None needed: the run shows that the release rebuilds from its own checkout.
      - ``make signoff`` on a clean checkout of release 1.0 with an empty build folder
      - Passes in one run outside this repository's records: 3 h 39 min, exit status 0, SIGNOFF PASS at
-       ``tmu_slice``, ``tmu`` and ``tmu_flat`` with the figures of the README
+       ``tmu_slice``, ``tmu`` and ``tmu_flat`` with the figures of the README. Release 1.1 at ``d7a8c32``
+       (which builds 1.1 after 1.0): 5 h 33 min, exit status 0, SIGNOFF PASS at all five configurations,
+       hand-off included (``runs/release.rst``, section Release 1.1)
    * - R4-2
      - ``make handoff`` on the build of R4-1 stops at its SPEF step (``handoff: no
        build/tmu/7_eco_cuts.spef``). Neither ``make signoff`` nor ``make handoff`` builds the
