@@ -4,11 +4,12 @@ Design review
 The plan was reviewed before any design work by reading only. The reviewers had the requirements and the
 plan, worked concrete cases through them, and reported only faults they could show. A second reading of
 the plan added the cases R2-1 to R2-6. The cases R3-1 to R3-4 came from the layouts and sign-off runs of
-the three levels, and changed the slice boundary and the top's clock delivery. The cases R4-1 to R4-4 came
-from a rebuild of release 1.0 from a clean checkout and from reading its records and layout. The software
-intake stop of release 1.1 changes the architecture, so its plan was reviewed before the ECO by one
-reviewer, who read the plan of the change, the requirements and the released interface, RTL, testbench and
-sign-off configuration. That review gave the cases E-1 to E-4. Every finding below has a fix, or the
+the three levels, and changed the slice boundary and the top's clock delivery. The cases R4-1 to R4-4
+came from a rebuild of release 1.0 from a clean checkout and from reading its records and layout. The
+software intake stop of release 1.1 changes the architecture, so its plan was reviewed before the ECO by
+one reviewer, who read the plan of the change, the requirements and the released interface, RTL,
+testbench and sign-off configuration. That review gave the cases E-1 to E-4. The cases from R5-1 came
+after release 1.1, from reading its specification, bench and views. Every finding below has a fix, or the
 reason for none, and a test or run that covers it. No requirement was eased.
 
 Findings
@@ -271,6 +272,21 @@ Findings
      - ``make scan-flush`` on the ECO netlist; ``make check-floorplan`` on the ECO database
      - Passes: 25 chains flushed on the 1.1 netlist, chain 16 of 744 and chain 24 of 81 (parity 1)
        (``make eco-scan-flush``)
+
+   * - R5-1
+     - Setting ``STOP_EN`` while the alert holds had no row in the interface specification and no bench
+       run. The row for clearing it named no edge, left out the stop register, and its run read the last
+       beat taken by the time the write's response came back, which passes anywhere from edge 3 to edge 8
+       after the write.
+     - Low
+     - Both writes in the interface specification (section Crossings, and the Collisions table): one
+       register more than ``FORCE_STOP``, bound 6 edges after the ring edge that takes the write, edge 5
+       in simulation. The bench reads the first beat after a clear from the edges of the beats taken,
+       and a new run part sets ``STOP_EN`` while the alert holds, with taps offered at every edge.
+     - Bench run ``alert`` (``stop_cleared_while_alert``, ``stop_set_while_alert``), in the released bench
+       and in the patched one
+     - Passes: first beat at edge 5 after the clear, first edge without a beat at edge 5 after the set.
+       With the ``STOP_EN`` synchroniser bypassed in a scratch copy of the RTL, both parts fail (edge 3)
 
 Known risks
 -----------

@@ -399,7 +399,9 @@ holds intake until bit 2 is cleared, so code that writes 0xFF to set both enable
 ``FORCE_STOP`` is 1, ``tap_ready`` is low. Fills go on, every warp already taken completes, and the alert
 registers do not change. Counted in ``clk`` edges after the ``ring_clk`` edge that takes the write, no tap
 is taken from edge 5 after a set, and taps can be taken again from edge 5 at the latest after a clear (k = 5,
-the interface specification, section Software intake stop).
+the interface specification, section Software intake stop). A write to ``STOP_EN`` while the alert holds
+passes one register more: no tap from edge 6 after a set, taps again from edge 6 at the latest after a
+clear, as in release 1.0 (the interface specification, section Crossings).
 
 Reset. ``FORCE_STOP`` reaches the core through a synchroniser that resets to 1 with the core. With the
 bit at 0, the first tap after reset can be taken at edge a+5, where edge a is the first ``clk`` edge that

@@ -285,6 +285,21 @@ Crossings:
 * ``SENSOR_EN`` reaches the sensor's ``en`` through a two-flip-flop ``clk`` synchroniser beside the sensor.
   ``STOP_EN`` reaches the alert stop through a two-flip-flop ``clk`` synchroniser. ``FORCE_STOP`` has a
   two-flip-flop ``clk`` synchroniser of its own beside them, which resets to 1.
+* A write to ``STOP_EN`` while the alert holds passes the synchroniser, the stop register and the
+  ``tap_ready`` register, one register more than ``FORCE_STOP``. Counted as in the table of the bound k
+  above, from the ``ring_clk`` edge R that takes the write:
+
+  =========================  =============================================  =================
+  Write, alert held          Taps at ``clk`` edges after R                  Bound
+  =========================  =============================================  =================
+  ``STOP_EN`` 0 to 1         may be taken up to edge 5; none from edge 6    6
+  ``STOP_EN`` 1 to 0         none before edge 5; taken from edge 6 at the   6
+                             latest, where the intake has room and
+                             ``FORCE_STOP`` = 0
+  =========================  =============================================  =================
+
+  In simulation the first edge without a taken beat after a set is edge 5, and the first beat after a
+  clear is taken at edge 5.
 * The thresholds go to the sensor directly. They are static: they change only while ``en`` is low.
 * ``ALERT_COUNT`` and ``WARP_COUNT`` are counted in ``clk`` in Gray code and synchronised into
   ``ring_clk`` by two flip-flops a bit. Each count changes at most once in 8 ``clk`` cycles; an alert edge
@@ -323,8 +338,12 @@ Collisions
    * - An alert edge and a write of 1 to ``ALERT_SEEN`` in the same ``ring_clk`` cycle
      - The set wins; ``ALERT_SEEN`` stays 1.
    * - ``STOP_EN`` cleared while the alert holds
-     - Intake resumes once the cleared ``STOP_EN`` has passed its two-flip-flop ``clk`` synchroniser and
-       the ``tap_ready`` register.
+     - Intake resumes once the cleared ``STOP_EN`` has passed its two-flip-flop ``clk`` synchroniser, the
+       stop register and the ``tap_ready`` register: from edge 6 after the ring edge that takes the write
+       at the latest (Crossings above).
+   * - ``STOP_EN`` set while the alert holds
+     - Intake stops once the set ``STOP_EN`` has passed the same three stages: no beat from edge 6 after
+       the ring edge that takes the write, until the alert falls. The alert is counted as before.
    * - Reset asserted with taps, fills or results in flight
      - All are dropped. No result beat leaves while the core is in reset.
    * - A ring word offered while the ring node is in reset or its output register is full

@@ -12,6 +12,11 @@ module tmu_tb;
   localparam int LATENCY_LIMIT = 20;
   localparam int STOP_LIMIT = 3;
   localparam int RESUME_LIMIT = 8;
+  // STOP_EN written while the alert holds, in core edges after the ring edge that takes the write:
+  // the bound (the synchroniser's first stage may take the new value one edge late), and the edge of
+  // the change in simulation, where no flip-flop goes metastable
+  localparam int STOP_EN_BOUND = 6;
+  localparam int STOP_EN_EDGE = 5;
   localparam int READY_AFTER_RESET = 4;
   // the oldest eligible tap always issues: at most W cycles to enter the window and W to issue,
   // 13 stations, and at most 15 complete warps of 8 beats ahead in the release order
@@ -691,7 +696,9 @@ module tmu_tb;
   task automatic stop_cleared_while_alert(tile_row_t rows [2]);
     tap_beat_t beats [$];
     int beats_before;
+    int edges_before;
     int waited;
+    longint resume;
     logic [7:0] after;
     conflict_free_warps(80, 16, rows, beats);
     send(beats);
@@ -702,6 +709,7 @@ module tmu_tb;
     cycles(10);
     if (beats_taken != beats_before)
       fail("STOP_EN cleared while the alert holds: intake not stopped before the write");
+    edges_before = beat_edges.size();
     ring_write(4'h0, 8'h01, after);
     if (after !== 8'h01)
       fail($sformatf("STOP_EN cleared while the alert holds: CTRL answers %02h", after));
@@ -710,16 +718,70 @@ module tmu_tb;
       cycles(1);
       waited++;
     end
+    // the response may come back after intake has resumed, so the first beat is read from the
+    // edges of the beats taken since the write
+    resume = beat_edges.size() > edges_before ? beat_edges[edges_before] - ring_taken_core_edge : -1;
     if (beats_taken == beats_before)
       fail("STOP_EN cleared while the alert holds: intake does not resume");
-    else if (last_beat_edge <= ring_taken_core_edge + 2 || last_beat_edge > ring_taken_core_edge + RESUME_LIMIT)
-      fail($sformatf("STOP_EN cleared while the alert holds: intake resumes at edge %0d, the write was taken before edge %0d",
-                     last_beat_edge, ring_taken_core_edge + 1));
+    else if (resume != STOP_EN_EDGE)
+      fail($sformatf("STOP_EN cleared while the alert holds: first beat at edge %0d after the write, expected %0d (bound %0d)",
+                     resume, STOP_EN_EDGE, STOP_EN_BOUND));
     else
-      $display("alert: STOP_EN cleared while the alert holds, taken before edge %0d; intake resumes at edge %0d",
-               ring_taken_core_edge + 1, last_beat_edge);
+      $display("alert: STOP_EN cleared while the alert holds, taken before edge %0d; first beat at edge %0d (edge %0d of %0d)",
+               ring_taken_core_edge + 1, ring_taken_core_edge + resume, resume, STOP_EN_BOUND);
     droop_stim_pkg::droop_level = 0;
     wait_idle(2000, "STOP_EN cleared while the alert holds");
+  endtask
+
+  // STOP_EN set while the alert holds, with taps offered at every edge: the alert leaves intake
+  // running while STOP_EN = 0; once the write has passed the two-flop synchroniser, the stop register
+  // and the tap_ready register, no beat is taken until the alert falls
+  task automatic stop_set_while_alert(int first_warp, tile_row_t rows [2]);
+    tap_beat_t beats [$];
+    longint stalls_before;
+    longint write_edge;
+    int stop;
+    int waited;
+    string what;
+    what = "STOP_EN set while the alert holds";
+    expect_write(4'h0, 8'h01, 8'h01, what);
+    conflict_free_warps(first_warp, 24, rows, beats);
+    send(beats);
+    cycles(20);
+    droop_stim_pkg::droop_level = 200;
+    cycles(10);
+    stalls_before = stall_count;
+    cycles(10);
+    if (stall_count != stalls_before) begin
+      fail($sformatf("%s: intake stalled with STOP_EN = 0 before the write", what));
+      droop_stim_pkg::droop_level = 0;
+      return;
+    end
+    stall_edge = -1;
+    stall_watch_from = core_edge + 1;
+    expect_write(4'h0, 8'h03, 8'h03, what);
+    write_edge = ring_taken_core_edge;
+    waited = 0;
+    while (stall_edge < 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    stall_watch_from = -1;
+    stop = int'(stall_edge - write_edge);
+    if (stall_edge < 0)
+      fail($sformatf("%s: intake not stopped within 20 cycles of the write's response", what));
+    else if (stop != STOP_EN_EDGE)
+      fail($sformatf("%s: first edge without a taken beat is %0d after the write, expected %0d (bound %0d)",
+                     what, stop, STOP_EN_EDGE, STOP_EN_BOUND));
+    else
+      $display("alert: %s, taken before edge %0d; first edge without a taken beat %0d (edge %0d of %0d)",
+               what, write_edge + 1, stall_edge, stop, STOP_EN_BOUND);
+    cycles(20);
+    if (stall_edge >= 0 && beats_taken != stall_beats)
+      fail($sformatf("%s: %0d beats taken while the alert holds with STOP_EN = 1", what, beats_taken - stall_beats));
+
+    droop_stim_pkg::droop_level = 0;
+    wait_idle(2000, what);
   endtask
 
   // the alert with STOP_EN or SENSOR_EN clear must leave intake running
@@ -784,6 +846,12 @@ module tmu_tb;
     ring_cycles(4);
     expect_register(4'h4, 8'd6, "alert count with the sensor off");
     expect_register(4'h3, 8'h00, "status with the sensor off");
+
+    stop_set_while_alert(224, rows);
+    ring_cycles(4);
+    expect_register(4'h4, 8'd7, "alert count after STOP_EN set while the alert holds");
+    expect_write(4'h3, 8'h01, 8'h00, "alert seen cleared");
+    expect_write(4'h0, 8'h02, 8'h02, "control back to reset value");
   endtask
 
   task automatic run_peak();

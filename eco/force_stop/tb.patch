@@ -1,10 +1,10 @@
 diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
 --- a/tb/tmu_tb.sv
 +++ b/tb/tmu_tb.sv
-@@ -12,7 +12,15 @@
-   localparam int LATENCY_LIMIT = 20;
-   localparam int STOP_LIMIT = 3;
-   localparam int RESUME_LIMIT = 8;
+@@ -17,7 +17,15 @@
+   // the change in simulation, where no flip-flop goes metastable
+   localparam int STOP_EN_BOUND = 6;
+   localparam int STOP_EN_EDGE = 5;
 -  localparam int READY_AFTER_RESET = 4;
 +  // edges from the first edge that samples rst_n high to the first beat and the first fill taken,
 +  // and the bound for the first ring word in ring edges
@@ -18,7 +18,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
    // the oldest eligible tap always issues: at most W cycles to enter the window and W to issue,
    // 13 stations, and at most 15 complete warps of 8 beats ahead in the release order
    localparam int HOTSPOT_LIMIT = 2 * WINDOW_TAPS + 13 + 8 * 15;
-@@ -100,6 +108,7 @@
+@@ -105,6 +113,7 @@
    longint stall_edge = -1;
    int stall_beats = 0;
    int released_at_reset = 0;
@@ -26,7 +26,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
    bit ring_hold = 1'b0;
    bit ring_jitter = 1'b0;
    bit core_started = 1'b0;
-@@ -114,14 +123,23 @@
+@@ -119,14 +128,23 @@
    int ring_last_low_run = 0;
    bit ring_was_stalled = 1'b0;
    logic [15:0] ring_stalled_word = '0;
@@ -51,7 +51,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      end
    end
  
-@@ -143,7 +161,9 @@
+@@ -148,7 +166,9 @@
  
    // core edge: what the block took and returned, then the next offer
    always @(posedge clk) begin
@@ -61,7 +61,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
  
      // synchronised reset as seen from the pin: active from the third edge that samples rst_n low,
      // inactive from the third edge that samples it high
-@@ -200,6 +220,7 @@
+@@ -205,6 +225,7 @@
          beats_taken++;
          last_beat_edge = core_edge;
          beat_edges.push_back(core_edge);
@@ -69,7 +69,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
          if (tap_queue.size() > 0)
            void'(tap_queue.pop_front());
        end
-@@ -234,6 +255,7 @@
+@@ -239,6 +260,7 @@
        released_at_reset = board.released.size();
      end
  
@@ -77,7 +77,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      drive_taps();
      drive_fills();
    end
-@@ -297,6 +319,10 @@
+@@ -302,6 +324,10 @@
      ring_quiet = (rst_n === 1'b0 && ring_low_run >= 3) || (rst_n === 1'b1 && ring_high_run <= 2 && ring_last_low_run >= 2);
      if (ring_quiet)
        ring_started = 1'b1;
@@ -88,7 +88,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
  
      if (ring_started && ring_quiet && ring_in_valid === 1'b1)
        quiet_offers[2]++;
-@@ -320,6 +346,7 @@
+@@ -325,6 +351,7 @@
          ring_taken++;
          last_ring_edge = ring_edge;
          ring_taken_core_edge = core_edge;
@@ -96,7 +96,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
          if (ring_queue.size() > 0)
            void'(ring_queue.pop_front());
        end
-@@ -431,14 +458,18 @@
+@@ -436,14 +463,18 @@
      end
    endtask
  
@@ -116,7 +116,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      while (ring_received.size() <= position) begin
        if (waited++ >= 200) begin
          fail($sformatf("ring: no word back for %04h after 200 ring cycles", word));
-@@ -447,6 +478,7 @@
+@@ -452,6 +483,7 @@
        ring_cycles(1);
      end
      out = ring_received[position];
@@ -124,7 +124,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
    endtask
  
    task automatic ring_write(logic [3:0] addr, logic [7:0] data, output logic [7:0] after);
-@@ -487,6 +519,116 @@
+@@ -492,6 +524,116 @@
      end
    endtask
  
@@ -241,7 +241,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
    // tiles[s] lies in slice s
    function automatic tile_row_t row_of_tiles(int slot, int tx0, int ty);
      tile_row_t tiles;
-@@ -742,6 +884,8 @@
+@@ -804,6 +946,8 @@
      tile_row_t rows [2];
      int worst;
      int stop;
@@ -250,10 +250,10 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      logic [7:0] value;
      rows[0] = row_of_tiles(0, 0, 0);
      rows[1] = row_of_tiles(0, 4, 1);
-@@ -784,6 +928,183 @@
-     ring_cycles(4);
-     expect_register(4'h4, 8'd6, "alert count with the sensor off");
-     expect_register(4'h3, 8'h00, "status with the sensor off");
+@@ -852,6 +996,183 @@
+     expect_register(4'h4, 8'd7, "alert count after STOP_EN set while the alert holds");
+     expect_write(4'h3, 8'h01, 8'h00, "alert seen cleared");
+     expect_write(4'h0, 8'h02, 8'h02, "control back to reset value");
 +
 +    // FORCE_STOP alone, then with the alert
 +    worst_stop = 0;
@@ -266,7 +266,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
 +    force_stop_with_alert(192, rows, 1'b1, worst_stop, worst_resume);
 +    force_stop_without_stop_enable(208, rows, worst_stop, worst_resume);
 +    ring_cycles(4);
-+    expect_register(4'h4, 8'd9, "alert count after the FORCE_STOP trials");
++    expect_register(4'h4, 8'd10, "alert count after the FORCE_STOP trials");
 +    expect_register(4'h3, 8'h01, "status after the FORCE_STOP trials");
 +    expect_write(4'h0, 8'h02, 8'h02, "control back to reset value");
 +    $display("FIGURE force_stop_edge %0d", worst_stop);
@@ -434,7 +434,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
    endtask
  
    task automatic run_peak();
-@@ -1510,18 +1831,25 @@
+@@ -1578,18 +1899,25 @@
        cycles(1);
        waited++;
      end
@@ -466,7 +466,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
        fail($sformatf("reset round %0d: ring word taken %0d ring edges after rst_n rises", round, last_ring_edge - ring_rise_edge));
      expect_register(4'h0, 8'h02, "after reset");
      expect_register(4'h1, 8'hFF, "after reset");
-@@ -1529,6 +1857,176 @@
+@@ -1597,6 +1925,176 @@
      expect_register(4'h5, 8'(board.released.size() - released_at_reset), "warps released since reset");
    endtask
  
@@ -643,7 +643,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
    task automatic run_reset();
      tile_row_t rows [2];
      tile_t spare;
-@@ -1543,6 +2041,9 @@
+@@ -1611,6 +2109,9 @@
      offers = quiet_offers;
      reset_round(0, 14, rows, spare);
      reset_round(1, 9, rows, spare);
@@ -653,7 +653,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      $display("reset: edges in reset with a tap beat offered %0d, with a fill offered %0d, ring edges with a word offered %0d",
               quiet_offers[0] - offers[0], quiet_offers[1] - offers[1], quiet_offers[2] - offers[2]);
      if (quiet_offers[0] == offers[0] || quiet_offers[1] == offers[1] || quiet_offers[2] == offers[2])
-@@ -1552,6 +2053,7 @@
+@@ -1620,6 +2121,7 @@
    task automatic run_ring();
      logic [7:0] reset_value [16];
      logic [15:0] out;
@@ -661,7 +661,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      tile_row_t rows [2];
      tap_beat_t beats [$];
      int taken_before;
-@@ -1576,10 +2078,14 @@
+@@ -1644,10 +2146,14 @@
      expect_write(4'h4, 8'h77, 8'h00, "alert count is read only");
      expect_write(4'h5, 8'h77, 8'h00, "warp count is read only");
      expect_write(4'h3, 8'h02, 8'h00, "alert now is read only");
@@ -678,7 +678,7 @@ diff -ruN a/tb/tmu_tb.sv b/tb/tmu_tb.sv
      expect_write(4'h1, 8'h33, 8'h5A, "droop threshold with SENSOR_EN = 1");
      expect_write(4'h2, 8'h44, 8'hA5, "temperature threshold with SENSOR_EN = 1");
      expect_register(4'h1, 8'h5A, "droop threshold with SENSOR_EN = 1");
-@@ -1779,9 +2285,11 @@
+@@ -1847,9 +2353,11 @@
        word = 16'(random.next());
        if (random.chance(50))
          word[15:12] = 4'b0000;
