@@ -73,6 +73,7 @@ signoff:
 -include flow/flow.mk
 -include flow/macro_views.mk
 -include flow/handoff.mk
+-include flow/view_drivers/view_drivers.mk
 -include model/model.mk
 -include checks/checks.mk
 -include tb/netlist/netlist.mk

@@ -287,6 +287,22 @@ Findings
        and in the patched one
      - Passes: first beat at edge 5 after the clear, first edge without a beat at edge 5 after the set.
        With the ``STOP_EN`` synchroniser bypassed in a scratch copy of the RTL, both parts fail (edge 3)
+   * - R5-2
+     - The slice's released timing views are written from ``flow/sdc/tmu_slice_func.sdc``, which puts a
+       ``BUFx2`` driving cell on every data input, and ``write_timing_model`` adds that driver's delay to
+       each input's setup and hold arcs. The top, which drives the pins with its own cells, then reads
+       hold into the slice better than it is, and setup worse: at FF the hold arcs are up to 3.77 ps too
+       small (``req_corner``; ``rst_n`` 3.68 ps, the data buses about 1 ps), at SS up to 7.44 ps. The
+       clock port's driver was already left out, and the hand-off model leaves out every driver.
+     - Low
+     - None in releases 1.0 and 1.1: the top is built and signed off against the released views, and new
+       views would rebuild it. The flat block, whose sign-off times the top and the slices' routed
+       netlists together, is the check of record for paths into the slices, and it passes at FF with
+       +0.7 ps (1.0) and +5.3 ps (1.1), the worst of any path. A later release of the slice writes its
+       views without the data inputs' drivers.
+     - ``make tmu_slice-view-drivers`` (``runs/tmu_slice/view_drivers.txt``): the slice's models at SS
+       and FF written without the drivers, one corner a session, against the released ones
+     - Open: measured, not changed
 
 Known risks
 -----------
