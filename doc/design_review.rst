@@ -286,7 +286,8 @@ Findings
      - Bench run ``alert`` (``stop_cleared_while_alert``, ``stop_set_while_alert``), in the released bench
        and in the patched one
      - Passes: first beat at edge 5 after the clear, first edge without a beat at edge 5 after the set.
-       With the ``STOP_EN`` synchroniser bypassed in a scratch copy of the RTL, both parts fail (edge 3)
+       With the ``STOP_EN`` synchroniser bypassed in a scratch copy of the RTL, both parts fail (edge 3).
+       Sign-off's ``bench`` and ``gatesim`` of ``tmu`` and ``tmu_force_stop`` at ``fa8e0f8``
    * - R5-2
      - The slice's released timing views are written from ``flow/sdc/tmu_slice_func.sdc``, which puts a
        ``BUFx2`` driving cell on every data input, and ``write_timing_model`` adds that driver's delay to

@@ -95,3 +95,68 @@ at FF) passed, and the run tables that it rewrites (``tmu_flat/6_final_timing.tx
 block's timing, boundary, clock and picture files) came out byte for byte as committed. Its ``lock``
 check read not applicable: the clone stood in a folder without the locked copy that the check compares
 against, so nothing was compared; the runs in the project's folder pass it.
+
+After release 1.1
+=================
+
+Commit ``3dc64ea`` adds to the bench's run ``alert`` a part that sets ``STOP_EN`` while the alert holds,
+and reads the first beat after a ``STOP_EN`` clear from the beats' edges (review R5-1); the patch
+``eco/force_stop/tb.patch`` carries the alert count that the new part raises. Commit ``fa8e0f8`` adds
+``make tmu_slice-view-drivers`` (review R5-2). Neither changes an input of a layout stage.
+
+Rebuild on a new machine. The build folder of the earlier runs was gone, so ``make signoff
+FLOW_THREADS=8 JOBS=8`` ran at ``f2cc403`` in the project's folder, with an empty build folder and an
+empty HOME, from 21:05 UTC. Its stages, by the files' times: the slice's GDS at 21:29, the 1.0 top's
+final database and GDS (``7_eco``) at 00:05 (its detailed route took about two hours), the 1.0 flat block
+at 00:06, the ECO (``8_eco``, ``9_final``) from 00:08 to 00:28 and the 1.1 flat block at 00:28.
+``make check-slice-views`` passed, so the rebuilt slice's views equal the released ones. The ECO's logs
+read the lines of the release build: 10 dead gates removed, the rules off 162 nets for the route, 77
+nets routed again, 162 with the same shapes and 6 moved (``wires.py``), setup +11.4 ps at SS and +12.7
+ps after one Vt swap. SHA-256 of the rebuilt databases, for the next rebuild to compare:
+
+========================================  ================================================================
+File                                      SHA-256
+========================================  ================================================================
+``build/tmu_slice/6_final.def``           ``058f43b7de8167db9e3a8011536853be0bf87d084dac11a1ae1e9d1f70289d9b``
+``build/tmu/7_eco.def``                   ``1b8920cd054bb23ec678390e48802a7f97760d58d0f3d0b9a6b27bff3e78fe59``
+``build/eco/force_stop/9_final.def``      ``11b5ef6174206cd1c5404bf75e0e207e9945fe19303c6c9c5c59d9fa4a9b0027``
+``build/eco/force_stop/9_final.v``        ``e18e0cce5212008c5167f20dd8af2fb6221feafdb6e68457d94812a26e7a99c4``
+========================================  ================================================================
+
+Its sign-off runs, in the order that ``make signoff`` takes them, each with ``record`` passing (every
+main figure within 2% of ``signoff.csv``):
+
+========================  ==================================  ==========  ==========  ==========
+Configuration             Verdict                             Setup, SS   Hold, FF    Power, TT
+========================  ==================================  ==========  ==========  ==========
+``tmu_slice``             SIGNOFF PASS, 29 checks, 00:34      +3.2 ps     +14.2 ps    12.37 mW
+``tmu``                   SIGNOFF PASS, 30 checks, 01:08      +11.5 ps    +4.2 ps     78.59 mW
+``tmu_flat``              SIGNOFF PASS, 29 checks, 01:38      +1.9 ps     +0.7 ps     78.35 mW
+``tmu_force_stop``        SIGNOFF PASS, 31 checks, 02:11      +12.7 ps    +5.3 ps     78.59 mW
+========================  ==================================  ==========  ==========  ==========
+
+The run was still going at 02:30 UTC (the sign-off of ``tmu_flat_force_stop``, then own checks, scan
+flush, reset-X, flat timing and hand-off), and this record ends there: its exit status and its last
+steps are not recorded. Detailed routing of the 1.0 top took about two hours here, against about 1 h 30
+min in the release build, so the whole run would take over 6 h on this machine.
+
+Sign-off at ``fa8e0f8``. The bench of ``3dc64ea`` was signed off in a second checkout of ``fa8e0f8``,
+whose build folder links the rebuilt databases above, while the rebuild went on, with ``-j 3`` or 4
+beside it:
+
+====================  =================================  ==========  ==========  ==========
+Configuration         Verdict                            Setup, SS   Hold, FF    Power, TT
+====================  =================================  ==========  ==========  ==========
+``tmu_slice``         SIGNOFF PASS, 29 checks            +3.2 ps     +14.2 ps    12.37 mW
+``tmu``               SIGNOFF PASS, 30 checks            +11.5 ps    +4.2 ps     78.59 mW
+``tmu_force_stop``    SIGNOFF PASS, 31 checks            +12.7 ps    +5.3 ps     78.59 mW
+====================  =================================  ==========  ==========  ==========
+
+In the runs of ``tmu`` and ``tmu_force_stop``, the bench's 12 runs pass (run ``alert`` with the new
+part), ``gatesim`` 24 of 24 on the synthesised and final netlists, coverage 100% of lines and branches
+(524 and 525 lines, 162 branches), and mutants 29 of 30 and 20 of 20, the survivor being that of review
+R3-4; ``frozen`` and ``goals`` of ``tmu_force_stop`` pass as at ``d7a8c32``. The flat configurations ``tmu_flat`` and
+``tmu_flat_force_stop`` were not signed off at ``fa8e0f8``: both runs were killed for memory (out of
+memory beside the rebuild's own sign-off runs, which were kept) and were not run again. Their last
+SIGNOFF PASS stands at ``74360c3`` and ``d7a8c32`` with the bench before ``3dc64ea``; the new bench's
+runs pass in the two top runs above, but the flat netlists' gate simulations of it were not run.

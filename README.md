@@ -29,11 +29,20 @@ own checks, netlist simulations, hand-off and model check passing, with DEFs byt
 release build (`runs/release.rst`, section Release 1.1). Release 1.0
 (commit `08d96fb`) is signed off at all three levels, and its configurations are unchanged.
 
+After release 1.1, commit `3dc64ea` adds bench parts for `STOP_EN` written while the alert holds (review
+R5-1), and `fa8e0f8` measures what the slice views' input drivers do to the top's arcs (review R5-2).
+RTL, flow, layouts and limits are unchanged. At `fa8e0f8`, on databases rebuilt from an empty build
+folder on a new machine (`runs/release.rst`, section After release 1.1): `tmu_slice`, `tmu` and
+`tmu_force_stop` give SIGNOFF PASS with the figures of the release runs; bench, gate simulation,
+coverage and mutants with the new bench parts pass in the two top runs. The flat configurations were not
+signed off at `fa8e0f8` (below).
+
 | Configuration | Verdict | Run |
 |---|---|---|
 | `tmu_force_stop` (1.1 top) | SIGNOFF PASS, 30 checks pass | sign-off of `9_final` at `d7a8c32` (`runs/tmu_force_stop/signoff.txt`) |
 | `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
 | `tmu_force_stop`, `tmu_flat_force_stop` with `--release` | SIGNOFF PASS, release bars pass (31 and 30 checks) | at `3488bed` on the same databases (`runs/release.rst`, section Release 1.1) |
+| `tmu_slice`, `tmu`, `tmu_force_stop` with the bench of `3dc64ea` | SIGNOFF PASS (29, 30 and 31 checks) | at `fa8e0f8` on the rebuilt databases (`runs/release.rst`, section After release 1.1) |
 | `tmu_slice`, `tmu`, `tmu_flat` (1.0) | SIGNOFF PASS, `--release` passes | sign-off at `74360c3` and `6c92af4` (`runs/release.rst`) |
 
 Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (releases 1.0 and 1.1), `runs/index.rst`
@@ -124,12 +133,19 @@ under the 12 of the requirements; no W in 4 to 16 reaches the plan's 4% (pending
 - The slice's return port carries the assertion `ret_data_holds` (`ret_data` holds while `ret_valid` is
   low). With the return register's load enable stuck at 1 by hand, every run of the top bench fails on
   it. Sign-off's mutant runs simulate the RTL without assertions, and the top registers slice data only
-  with its valid, so that mutant still survives at `tmu` (pending `mutants-survivors`).
+  with its valid, so that mutant still survives at `tmu` (pending `mutants-survivors`). No bench can watch
+  the slice's return port from the top instead: sign-off's `design` check counts the places where a bench
+  reaches inside the design (`bench/inside`, 0 here), and its mutant runs simulate a flattened netlist in
+  which that port has no name.
 - Limits of the 1.1 bench: no flip-flop goes metastable in simulation, so the runs see intake stop and
   resume at edge 4 and never at edge 5, the upper end of the bound k = 5, which rests on the
   synchroniser's timing (interface specification, section Software intake stop). The ring reset alone
   is made by holding `clk` low through an `rst_n` pulse, since with `clk` running the core sees the pulse
-  too. Setting `STOP_EN` while the alert holds has no row in the specification and no run.
+  too.
+- `STOP_EN` written while the alert holds (review R5-1): run `alert` sets it with taps offered at every
+  edge and checks the first edge without a taken beat, edge 5 after the ring edge that takes the write
+  (bound 6), and clears it and checks the first beat, edge 5, in the released bench and the patched one.
+  With the `STOP_EN` synchroniser bypassed in a scratch copy of the RTL, both parts fail at edge 3.
 - `make scan-flush`, `make reset-x`: chain flush and four-state reset simulation on each level's netlist.
 - `make checks`, `make checks-selftest`: the own checks (`doc/checks.rst`) and their planted failures.
 - `make check-boundary`: slice-input load and slew, top alone against the flat block, within 10%. On the
@@ -183,6 +199,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make tmu-eco` | the top's final ECO on its finish stage's database: hold at FF timed as sign-off times it (`7_eco`, the top's final database) |
 | `make handoff` | the hand-off views for chip integration into `build/handoff/`: GDS, abstract, timing model, netlist, SPEF, SDC, slice budgets, sensor views (`doc/integration.rst`); builds the databases and extractions that it reads |
 | `make check-handoff-model` | the block's timing model against the flat block's layout at SS and FF |
+| `make tmu_slice-view-drivers` | the slice's timing models at SS and FF written without the data inputs' driving cell, against the released views (`runs/tmu_slice/view_drivers.txt`, review R5-2) |
 | `make LEVEL-final-report` | the level's final database timed on its own extraction, one corner a session |
 | `make check-boundary` | load and slew at 7 slice inputs of each copy, top alone against the flat block, within 10% |
 | `make tmu_flat-clock`, `make tmu_flat-picture` | flat clock report across both levels; flat layout picture with the straps (`runs/tmu_flat/route.png`) |
@@ -235,6 +252,26 @@ Closed in release 1.1:
   6 ps more margin (`tap_valid[2]` now holds with margin; the worst path is inside `u_back`).
 - The hand-off builds the extractions that it reads (review R4-2); the README's picture shows banks,
   macros, sensor and cells (review R4-3); 1.1 hand-off and model check (`make eco-handoff`).
+
+After release 1.1:
+
+- `STOP_EN` set while the alert holds specified and run, and the first beat after a `STOP_EN` clear read
+  from the beats' edges (review R5-1; bound 6 edges, edge 5 in simulation).
+- The slice views' input drivers measured (review R5-2, `runs/tmu_slice/view_drivers.txt`).
+- `make signoff` at `f2cc403` from an empty build folder on a new machine: every layout rebuilt, with the ECO's logs as in the
+  release build; `tmu_slice`, `tmu`, `tmu_flat` and `tmu_force_stop` SIGNOFF PASS with the release figures
+  (`runs/release.rst`, section After release 1.1). The run's last steps (the 1.1 flat block's sign-off,
+  own checks, netlist simulations, hand-off) are not recorded.
+
+Open, outside `signoff/pending`:
+
+- Review R5-2: the released slice views carry a `BUFx2` driver on each data input, so the top reads hold
+  into the slice up to 3.77 ps better at FF than the slice gives (7.44 ps at SS), and setup up to 4.63
+  ps worse at FF (9.50 ps at SS). The flat block's sign-off, which times both levels' routed netlists,
+  passes at both releases; new views would rebuild the top, so they wait for a later slice release.
+- `tmu_flat` and `tmu_flat_force_stop` are not signed off at `fa8e0f8`: both runs were killed for memory
+  beside the rebuild's own runs and were not run again. Their SIGNOFF PASS stands at `74360c3` and
+  `d7a8c32`, with the bench before `3dc64ea`; the new bench parts have not run on the flat netlists.
 
 Open (`signoff/pending`):
 
