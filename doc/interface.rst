@@ -85,8 +85,8 @@ The texel at (u+dx, v+dy) has corner c = {dy, dx}.
 Tile. Tiles are 4 × 4 texels. A texel (x, y) lies in tile tx = x[9:2], ty = y[9:2] of its slot.
 
 Slice. slice = (tx[1:0] + 2·ty[0]) mod 4. Four consecutive tiles of a row lie in four slices and the next
-row is rotated by two, as in the bank mapping of "Fast frame memory access method for H.264/AVC",
-section 3. Horizontally, vertically and diagonally adjacent tiles are in different slices.
+row is rotated by two, after the bank mapping of "Fast frame memory access method for H.264/AVC",
+section 3, with one tile in place of its group of four macroblocks. Horizontally, vertically and diagonally adjacent tiles are in different slices.
 
 Bank. bank = {y[0], x[0]}. The four texels of a footprint always use four different banks. The texel of
 bank *b* of tap (u, v) has dx = b[0] XOR u[0] and dy = b[1] XOR v[0].
@@ -151,8 +151,7 @@ Taps.
 * A tap of a tag's next warp must come in a later beat than the last tap of the tag's previous warp. A
   beat holds at most one warp of each tag. The intake asserts this rule (``intake_one_warp_per_tag``).
 * ``tap_ready`` is low while the synchronised core reset is active, while the intake cannot take a beat,
-  while a tap waiting in the intake belongs to a closed slot, while the alert stop holds, and while the
-  synchronised ``FORCE_STOP`` is 1 (register ring section). ``tap_ready`` is a register output ANDed with
+  while the alert stop holds, and while the synchronised ``FORCE_STOP`` is 1 (register ring section). ``tap_ready`` is a register output ANDed with
   the synchronised reset, so it is low from the edge at which that reset asserts.
 
 Fills.
@@ -164,6 +163,8 @@ Fills.
   the fill and reads the tile as it was before the fill. Every tap taken at a later edge reads it after.
 * The residency tracker guarantees that every footprint's tiles are resident when its tap is taken, and
   that a fill never writes a tile whose taps are still needed unless it orders them as above.
+* ``tap_ready`` and ``fill_ready`` do not depend on the offer at the same edge, so a sender may change or
+  withdraw an offer while ready is low.
 
 Results.
 
@@ -185,7 +186,8 @@ Reset.
   synchroniser after both are out of reset.
 * ``tap_ready``, ``fill_ready`` and ``ring_in_ready`` are low while their domain's synchronised reset is
   active, so no port takes a transfer into logic in reset. Taps, fills and results in flight when reset
-  asserts are dropped. No result beat leaves while the core is in reset.
+  asserts are dropped. No result beat leaves while the core is in reset. The banks are not reset: tiles
+  keep their contents through a reset, and a fill in flight may or may not be written.
 
 Register ring
 -------------
@@ -224,7 +226,7 @@ Addr    Name             Access  Reset    Fields
 0x3     ``STATUS``       R/W1C   0x00     [0] ``ALERT_SEEN``, sticky, cleared by writing 1;
                                           [1] ``ALERT_NOW``, read only
 0x4     ``ALERT_COUNT``  RO      0x00     alert rising edges at flop A, modulo 256
-0x5     ``WARP_COUNT``   RO      0x00     warps released, modulo 256
+0x5     ``WARP_COUNT``   RO      0x00     warps whose beat 7 has left, modulo 256
 ======  ===============  ======  =======  ==================================================
 
 Other addresses read 0 and ignore writes. A write to ``CTRL`` that sets ``SENSOR_EN`` together with a new
@@ -328,7 +330,8 @@ Collisions
    * - The last taps of a tag's warp and the first of its next warp in one beat
      - Not allowed (link rule above). The intake assertion ``intake_one_warp_per_tag`` fails.
    * - A beat with a tap of a tag whose slot is closed
-     - The whole beat waits in the intake until the slot frees; ``tap_ready`` falls.
+     - The whole beat waits in the intake until the slot frees. The intake takes at most one beat behind
+       it; then ``tap_ready`` stays low until the slot frees.
    * - Two warps complete at the same edge
      - The warp whose first tap was taken first leaves first; for first taps in one beat, the lower tag.
    * - A warp completes while another warp's beats are leaving

@@ -88,7 +88,9 @@ Edge    Station
 
 Latency. ``latency_cycles`` is the number of edges from the edge at which a warp's last tap is taken to
 the edge that loads the warp's first beat into the ``res_*`` register: 13 cycles without conflicts, 20 at
-most (the Indus-TMU requirements, section 4).
+most (the Indus-TMU requirements, section 4). Without conflicts means that no two taps in flight need one
+slice or one reorder-buffer lane bank in the same cycle, and that the east port is free when the warp
+completes. The requirements bound this case at 20; contention adds cycles.
 
 Sustained rate. ``warp_cycles`` is the mean number of cycles between the first result beats of
 consecutive warps on the incoherent workload, measured over warps 16 to the last. It must be at most 12.
@@ -168,7 +170,8 @@ an obstruction over M1 to M3 of the whole cell, and a 2 um placement halo set by
 Liberty, at SS, TT and FF: ``alert`` 150 ps after the rising edge of ``clk``; ``en`` has setup and hold to
 ``clk``; the thresholds have no arc; leakage 1 mA × the corner's supply.
 
-Bench model. The sensor reads a droop level and a temperature from a package of the bench. While ``en``
+Bench model. The sensor reads ``droop_stim_pkg::droop_level`` and ``droop_stim_pkg::temp_level`` (int, 0
+unless the testbench sets them). While ``en``
 is 1, ``alert`` is registered on ``clk`` as (droop level > ``thr_droop``) OR (temperature >
 ``thr_temp``); while ``en`` is 0 it is 0.
 
