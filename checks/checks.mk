@@ -2,10 +2,9 @@ CHECKS_BUILD := build/checks
 CHECKS_PYTHON = openroad -python -no_splash -no_init -exit
 CHECKS_TCL = openroad -no_init -no_splash -exit -threads 4
 
-# levels whose cells are counted; RTL_FROZEN=1 holds the slice to 54 +/- 1%;
-# an empty database name takes the level's newest stage
+# levels whose cells are counted; an empty database name takes the level's
+# newest stage
 CHECKS_LEVELS ?= tmu_slice tmu tmu_flat
-RTL_FROZEN ?= 0
 CHECKS_SLICE_DATABASE ?=
 CHECKS_TOP_DATABASE ?=
 CHECKS_FLAT_DATABASE ?=
@@ -34,10 +33,13 @@ check-slvt:
 	  $(foreach level,$(CHECKS_LEVELS),$(CHECKS_PYTHON) checks/vt_share.py --level $(level) $(CHECKS_DATABASE_$(level)) || status=1;) \
 	  exit $$status ) 2>&1 | tee $(CHECKS_BUILD)/slvt_share.log
 
+# utilisation at RTL freeze is the placed slice's, before the clock tree and repair
+CHECKS_UTILISATION_DATABASE ?= build/tmu_slice/5_dpl.odb
+
 check-utilisation:
 	@mkdir -p $(CHECKS_BUILD)
-	@set -o pipefail; $(CHECKS_PYTHON) checks/slice_utilisation.py $(if $(filter 1,$(RTL_FROZEN)),--frozen) \
-	  $(CHECKS_SLICE_DATABASE) 2>&1 | tee $(CHECKS_BUILD)/slice_utilisation.log
+	@set -o pipefail; $(CHECKS_PYTHON) checks/slice_utilisation.py $(CHECKS_UTILISATION_DATABASE) 2>&1 \
+	  | tee $(CHECKS_BUILD)/slice_utilisation.log
 
 check-outline:
 	@mkdir -p $(CHECKS_BUILD)

@@ -54,14 +54,11 @@ expect() {
 plant slvt_heavy $slice
 expect slvt_heavy '^FAIL slvt_share: tmu_slice .*cells SLVT' $python_check checks/vt_share.py --level tmu_slice $planted
 
-# 2 slice utilisation, both modes
+# 2 slice utilisation, far from and near the limit
 plant utilisation_low $slice
-expect utilisation_low '^FAIL slice_utilisation: .*before RTL freeze' $python_check checks/slice_utilisation.py $planted
+expect utilisation_low '^FAIL slice_utilisation: .*at RTL freeze' $python_check checks/slice_utilisation.py $planted
 plant utilisation_near $slice
-expect utilisation_near_frozen '^FAIL slice_utilisation: .*at RTL freeze' \
-  $python_check checks/slice_utilisation.py --frozen $planted
-expect utilisation_near_trial '^PASS slice_utilisation: .*before RTL freeze' \
-  $python_check checks/slice_utilisation.py $planted
+expect utilisation_near '^FAIL slice_utilisation: .*at RTL freeze' $python_check checks/slice_utilisation.py $planted
 
 # 3 outline ratio
 plant outline_tall $top

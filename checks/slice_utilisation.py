@@ -1,18 +1,11 @@
 from database import Verdict, arguments, kind_of, open_block
 
-# the Indus-TMU requirements, section 4: 54% at RTL freeze; before the
-# freeze a trial netlist only has to land near it
+# the Indus-TMU requirements, section 4: 54% at RTL freeze
 TARGET_PCT = 54.0
-FROZEN_TOLERANCE_PCT = 1.0
-TRIAL_RANGE_PCT = (45.0, 60.0)
-
-
-def frozen_flag(parser):
-    parser.add_argument("--frozen", action="store_true")
-
+TOLERANCE_PCT = 1.0
 
 verdict = Verdict("slice_utilisation")
-options = arguments(verdict, "tmu_slice", frozen_flag)
+options = arguments(verdict, "tmu_slice")
 block = open_block(verdict, options.database)
 
 # cells, taps and macros over the core area; fill and decap do not count
@@ -31,12 +24,6 @@ verdict.note("um2: cells {:.1f}, taps {:.1f}, macros {:.1f}, fill and decap {:.1
     area["cell"] / square, area["tap"] / square, area["macro"] / square, area["fill"] / square, core_area / square))
 
 figure = f"{options.level} {options.database}: utilisation {utilisation:.1f}%"
-if options.frozen:
-    verdict.judge(abs(utilisation - TARGET_PCT) <= FROZEN_TOLERANCE_PCT,
-                  f"{figure} (at RTL freeze: {TARGET_PCT:.0f} +/- {FROZEN_TOLERANCE_PCT:.0f}%)")
-else:
-    low, high = TRIAL_RANGE_PCT
-    verdict.judge(low <= utilisation <= high,
-                  f"{figure} (before RTL freeze: {low:.0f} to {high:.0f}%; {TARGET_PCT:.0f} +/- "
-                  f"{FROZEN_TOLERANCE_PCT:.0f}% applies at the freeze)")
+verdict.judge(abs(utilisation - TARGET_PCT) <= TOLERANCE_PCT,
+              f"{figure} (at RTL freeze: {TARGET_PCT:.0f} +/- {TOLERANCE_PCT:.0f}%)")
 verdict.end()

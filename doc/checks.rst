@@ -14,11 +14,11 @@ the highest stage number *N*, unless a database is named. It prints one ``PASS``
 part and exits with status 1 if any part failed. A check that cannot run fails. A missing database or result
 file, a database that is not routed where wires are judged, an unreadable row and a crash are failures.
 
-The top's database of release 1.1, ``build/eco/force_stop/8_eco.odb``, is not a stage of ``build/tmu``.
-The checks of release 1.1 name it (``CHECKS_TOP_DATABASE``) with the IR results of the flat block's ECO
-sign-off (``CHECKS_IR``), and the chain flush takes its netlist and chain table (``SCAN_NETLIST``,
-``SCAN_CHAINS``). ``make check-slvt`` counts the newest stage of each level and so does not see that
-database.
+The top's databases of releases 1.1 and 1.2, ``build/eco/force_stop/9_final.odb`` and
+``build/eco/reset_alone/9_final.odb``, are not stages of ``build/tmu``. The checks of each release name
+its database (``CHECKS_TOP_DATABASE``) with the IR results of its flat block's sign-off (``CHECKS_IR``),
+and the chain flush takes its netlist and chain table (``SCAN_NETLIST``, ``SCAN_CHAINS``). ``make
+check-slvt`` counts the newest stage of each level and so does not see those databases.
 
 Running
 -------
@@ -27,15 +27,21 @@ Running
   table run one check. Each writes its output to ``build/checks/``.
 * ``make checks-selftest`` runs every check on its bad input (``checks/selftest.sh``). It passes only if each
   check fails with its own ``FAIL`` line and exit status 1. A crash, or a failure of another part of the same
-  check, does not count. Seven controls repair one part of a bad input and must pass it. The run takes about
+  check, does not count. Six controls repair one part of a bad input and must pass it. The run takes about
   3 minutes with 4 threads.
-* ``RTL_FROZEN=1`` holds the slice to the utilisation limit at RTL freeze. ``CHECKS_SLICE_DATABASE``,
-  ``CHECKS_TOP_DATABASE``, ``CHECKS_FLAT_DATABASE`` and ``CHECKS_IR`` name other inputs, and
-  ``CHECKS_BUILD`` another output folder. ``CHECKS_LEVELS`` lists the levels whose Vt mix is counted
-  (default ``tmu_slice tmu tmu_flat``).
+* ``make signoff-verdicts`` reads the last line of each configuration's sign-off output,
+  ``build/signoff/NAME.log``, which ``make signoff`` writes, and fails unless every one of the seven
+  configurations reads ``SIGNOFF PASS``. A missing log, ``SIGNOFF OPEN``, ``SIGNOFF PARTIAL`` and
+  ``SIGNOFF FAIL`` fail it. ``SIGNOFF_VERDICTS`` names another folder of logs.
+* ``CHECKS_SLICE_DATABASE``, ``CHECKS_UTILISATION_DATABASE``, ``CHECKS_TOP_DATABASE``,
+  ``CHECKS_FLAT_DATABASE`` and ``CHECKS_IR`` name other inputs, and ``CHECKS_BUILD`` another output
+  folder. ``CHECKS_LEVELS`` lists the levels whose Vt mix is counted (default ``tmu_slice tmu
+  tmu_flat``).
 * ``make eco-checks`` runs every check on the databases of release 1.1: the ECO's top database
-  ``build/eco/force_stop/8_eco.odb``, the flat block merged from it and the 1.0 slice, with the sensor's
+  ``build/eco/force_stop/9_final.odb``, the flat block merged from it and the 1.0 slice, with the sensor's
   drop from ``build/signoff/tmu_flat_force_stop/ir``. Its output goes to ``build/eco/force_stop/checks/``.
+  ``make reset-eco-checks`` does the same for release 1.2 (``build/eco/reset_alone/``,
+  ``build/signoff/tmu_flat_reset_alone/ir``).
 
 Definitions
 -----------
@@ -45,9 +51,9 @@ Definitions
   Vt flavour is the suffix of the ASAP7 cell name (``_R``, ``_L``, ``_SL``). Each level is counted alone. In
   ``tmu`` the slices are blocks, so only the top's own cells count.
 * Utilisation is the area of the cells, taps and macros over the core area, as ``signoff`` counts its
-  figure ``utilisation_pct``. Fill and decap do not count. The check has two modes. Before RTL freeze it
-  prints the figure and passes from 45% to 60%, which a trial netlist must reach. With ``RTL_FROZEN=1`` it
-  passes only within 1 point of 54%.
+  figure ``utilisation_pct``. Fill and decap do not count. The check reads the slice's detailed placement
+  (``build/tmu_slice/5_dpl.odb``), before the clock tree and repair add cells, and passes only within 1
+  point of 54%.
 * Flop A is every register whose data input is in the fan-out of the sensor's ``alert`` pin. The
   ``tap_ready`` register is every register in the fan-in of the ``tap_ready`` port. The check times the
   sensor to flop A and flop A to the ``tap_ready`` register, setup at SS with the flow's libraries and

@@ -9,7 +9,8 @@ came from a rebuild of release 1.0 from a clean checkout and from reading its re
 software intake stop of release 1.1 changes the architecture, so its plan was reviewed before the ECO by
 one reviewer, who read the plan of the change, the requirements and the released interface, RTL,
 testbench and sign-off configuration. That review gave the cases E-1 to E-4. The cases from R5-1 came
-after release 1.1, from reading its specification, bench and views. Every finding below has a fix, or the
+after release 1.1, from reading its specification, bench and views, and R6-1 to R6-4 from reading its
+RTL, crossing entries and ``make`` targets against the interface specification and the requirements. Every finding below has a fix, or the
 reason for none, and a test or run that covers it. No requirement was eased.
 
 Findings
@@ -304,6 +305,51 @@ Findings
      - ``make tmu_slice-view-drivers`` (``runs/tmu_slice/view_drivers.txt``): the slice's models at SS
        and FF written without the drivers, one corner a session, against the released ones
      - Open: measured, not changed
+   * - R6-1
+     - A core reset alone reset both Gray counters in one ``clk`` edge, while the ring's count
+       synchronisers are never reset. After five alert edges, a clear of ``STATUS`` and a 3 ns core
+       reset, ``ALERT_COUNT`` reads 0x00 and ``STATUS`` 0x01, and above a count of 1 several Gray bits
+       fall at once, so the ring can sample a value that the counter never held. The crossing entries'
+       reason (one step in 8 cycles) does not hold through the reset, and the crossing check does not
+       judge Gray coding.
+     - High
+     - Release 1.2: the counters and the alert backlog reset with the ring's reset through
+       ``u_count_reset_sync``, and the count synchronisers and ``alert_count_previous`` reset with the
+       node, so the clear falls on an edge at which the node holds them at 0. A core reset alone keeps
+       both counts, and the warp counter steps only while the core is out of reset.
+     - Bench run ``reset`` of release 1.2 (``core_reset_keeps_counts``, ``core_reset_with_alert_backlog``
+       and the counts of ``core_reset_with_stop`` and ``ring_reset_with_stop``); sign-off of
+       ``tmu_reset_alone`` and ``tmu_flat_reset_alone`` (``crossings``)
+     - Mended in 1.2; present in releases 1.0 and 1.1. On 1.1's RTL the reset run fails, on 1.2's it
+       passes (``runs/tmu_reset_alone/tests_before_after.txt``)
+   * - R6-2
+     - A ring reset alone reset ``THR_DROOP`` and ``THR_TEMP`` to 0xFF at the ring edge at which it
+       cleared ``SENSOR_EN``, while the sensor's ``en``, two ``clk`` flip-flops behind, was still 1 for two
+       more edges. The sensor then sampled thresholds that changed 0.25 ns before its clock edge on a
+       path without a timing arc.
+     - High
+     - Release 1.2: the sensor reads copy registers in the node that take the thresholds only at an edge
+       where ``SENSOR_EN`` was already 0, one ``ring_clk`` cycle after it fell. The assertion
+       ``sensor_thresholds_static`` beside the sensor holds its thresholds while ``en`` is 1.
+     - Bench run ``reset`` of release 1.2 (``ring_reset_with_sensor_on``) and the assertion in every run
+     - Mended in 1.2; present in releases 1.0 and 1.1. On 1.1's RTL the run resumes intake at edge 4, and
+       the assertion, added to 1.1's RTL in a scratch copy, fails at 1,661 ns
+   * - R6-3
+     - ``make check-utilisation`` passed any slice from 45% to 60% unless ``RTL_FROZEN=1`` was given, and
+       neither CI nor ``make signoff`` gave it.
+     - Medium
+     - The check has one mode, 54 +/- 1% (the Indus-TMU requirements, section 4), on the slice's detailed
+       placement, and CI and ``make signoff`` run it.
+     - ``make check-utilisation``; ``make checks-selftest`` (planted slices at 40% and 52% fail)
+     - Closed
+   * - R6-4
+     - Every sign-off run of ``make signoff`` ignored its exit status, and no step read the verdicts, so
+       the target exited 0 with every configuration at SIGNOFF FAIL.
+     - Medium
+     - ``make signoff`` keeps each run's output in ``build/signoff/NAME.log``, goes on after a failed
+       level, and ends with ``make signoff-verdicts``, which fails unless all seven read SIGNOFF PASS.
+     - ``make signoff-verdicts`` on logs with one OPEN, one FAIL and one missing run: exit 2, each named
+     - Closed
 
 Known risks
 -----------

@@ -5,9 +5,13 @@ This document specifies what is seen at the ports and registers of ``tmu``. It g
 that the order is free, wherever two requests can meet on one address or resource. The slice's ports and
 the internal design are in the Indus-TMU specification.
 
-It describes release 1.1. Release 1.1 adds the software intake stop, ``CTRL[2]`` ``FORCE_STOP``, as a
+It describes release 1.2. Release 1.1 adds the software intake stop, ``CTRL[2]`` ``FORCE_STOP``, as a
 functional ECO on release 1.0. Release 1.0 had only ``CTRL[1:0]``, and its first tap after reset came two
-edges earlier. Both differences are marked where they apply.
+edges earlier. Release 1.2, an ECO on release 1.1, keeps the counts through a core reset alone and the
+sensor's thresholds through a ring reset alone. Releases 1.0 and 1.1 cleared ``ALERT_COUNT`` and
+``WARP_COUNT`` with the core, set ``ALERT_SEEN`` after a core reset alone, and changed the sensor's
+thresholds at the edge at which a ring reset clears ``SENSOR_EN``. Each difference is marked where it
+applies.
 
 Top ports
 ---------
@@ -184,6 +188,11 @@ Reset.
   cycles after. Each domain's reset acts alone: the core in reset holds the ring node's registers, and
   the ring node in reset holds the core's state. A configuration register reaches the core through its
   synchroniser after both are out of reset.
+* ``ALERT_COUNT`` and ``WARP_COUNT`` are counted in the core but reset with the ring node (release 1.2). A
+  core reset alone keeps both counts, with the alert edges still waiting to be counted, and leaves
+  ``ALERT_SEEN`` as it was. A warp whose beat 7 a core reset masks is not counted. A ring reset clears
+  both counts and ``ALERT_SEEN``. Warps and alert edges are not counted during the ring reset and for up
+  to 3 ``clk`` edges after the node leaves it.
 * ``tap_ready``, ``fill_ready`` and ``ring_in_ready`` are low while their domain's synchronised reset is
   active, so no port takes a transfer into logic in reset. Taps, fills and results in flight when reset
   asserts are dropped. No result beat leaves while the core is in reset. The banks are not reset: tiles
@@ -223,7 +232,8 @@ Addr    Name             Access  Reset    Fields
 0x1     ``THR_DROOP``    RW      0xFF     droop threshold; a write is ignored while
                                           ``SENSOR_EN`` = 1
 0x2     ``THR_TEMP``     RW      0xFF     temperature threshold; as ``THR_DROOP``
-0x3     ``STATUS``       R/W1C   0x00     [0] ``ALERT_SEEN``, sticky, cleared by writing 1;
+0x3     ``STATUS``       R/W1C   0x00     [0] ``ALERT_SEEN``, sticky, set only by an alert edge,
+                                          cleared by writing 1;
                                           [1] ``ALERT_NOW``, read only
 0x4     ``ALERT_COUNT``  RO      0x00     alert rising edges at flop A, modulo 256
 0x5     ``WARP_COUNT``   RO      0x00     warps whose beat 7 has left, modulo 256
@@ -302,11 +312,15 @@ Crossings:
 
   In simulation the first edge without a taken beat after a set is edge 5, and the first beat after a
   clear is taken at edge 5.
-* The thresholds go to the sensor directly. They are static: they change only while ``en`` is low.
+* The sensor reads a copy of the thresholds in the ring node (release 1.2), which takes their value only
+  at a ``ring_clk`` edge after ``SENSOR_EN`` has been 0 for a whole cycle. The sensor's ``en`` has fallen
+  by then, so the sensor's thresholds are static: they change only while ``en`` is low, also in a ring
+  reset alone, which clears ``SENSOR_EN`` and resets the thresholds at one edge.
 * ``ALERT_COUNT`` and ``WARP_COUNT`` are counted in ``clk`` in Gray code and synchronised into
   ``ring_clk`` by two flip-flops a bit. Each count changes at most once in 8 ``clk`` cycles; an alert edge
   that comes sooner is counted when the 8 cycles have passed. ``ALERT_SEEN`` sets when the synchronised
-  alert count changes; ``ALERT_NOW`` is flop A synchronised into ``ring_clk``.
+  alert count changes, which only an alert edge makes it do (Reset above); ``ALERT_NOW`` is flop A
+  synchronised into ``ring_clk``.
 
 Collisions
 ----------

@@ -231,16 +231,21 @@ can be sampled:
      - ``tap_stop``
      - ``u_alert.u_force_stop_sync``
      - 1
+   * - ring reset
+     - ``u_ring_reset_sync``
+     - counters' reset
+     - ``u_count_reset_sync`` (release 1.2)
+     - ---
    * - ``ALERT_COUNT``, Gray code
      - ``u_alert``
      - ``u_ring``
      - ``u_ring.u_alert_count_sync``, each bit
-     - not reset
+     - 0 with the ring
    * - ``WARP_COUNT``, Gray code
      - ``u_warp_counter``
      - ``u_ring``
      - ``u_ring.u_warp_count_sync``, each bit
-     - not reset
+     - 0 with the ring
    * - flop A
      - ``u_alert``
      - ``ALERT_NOW``
@@ -249,17 +254,25 @@ can be sampled:
    * - ``THR_DROOP``, ``THR_TEMP``
      - ``u_ring``
      - sensor thresholds
-     - none, static while ``en`` is 0
+     - none, static while ``en`` is 1
      - ---
 
 * The path into the first stage of each synchroniser must arrive within 1,000 ps, one core period, and
   has no hold check.
 * Each Gray count changes at most once in 8 ``clk`` cycles, so at most one bit changes between two
-  ``ring_clk`` samples and the synchronised count is always a value that the counter held. The count
-  synchronisers follow the core during a ring reset, so the node leaves a ring reset with the core's
-  counts and sees no false change.
-* The ring takes a threshold write only while its ``SENSOR_EN`` register is 0, so the thresholds change
-  only while the sensor is off.
+  ``ring_clk`` samples and the synchronised count is always a value that the counter held.
+* The counters reset only with the ring node, through ``u_count_reset_sync`` (release 1.2), so a core
+  reset alone keeps both counts and ``ALERT_SEEN``. The clear is the only change of more than one bit. It
+  comes at the third or fourth ``clk`` edge after the ring's synchronised reset asserts, so by the first
+  ``ring_clk`` edge that holds the node in reset. At that edge the count synchronisers and
+  ``alert_count_previous`` are held at 0, and at the next they sample the settled count, so the node never
+  samples the clear and leaves reset with both counts at 0 and no change to see.
+* The ring takes a threshold write only while its ``SENSOR_EN`` register is 0. The sensor reads the node's
+  copy of the thresholds (``u_ring.sensor_threshold_droop``, ``u_ring.sensor_threshold_temp``), which
+  takes their value only at a ``ring_clk`` edge where ``SENSOR_EN`` was already 0 before the edge
+  (release 1.2). The sensor's ``en`` synchroniser falls within 3 ``clk`` edges of ``SENSOR_EN``, before
+  the next ``ring_clk`` edge, so the thresholds at the sensor change only while ``en`` is 0, also in a
+  ring reset alone that clears ``SENSOR_EN`` and the thresholds at one edge.
 
 Reset
 -----
@@ -418,6 +431,33 @@ The reference model in ``model/`` has nothing to follow. The cycle model and the
 no register ring, sensor or alert stop, and they start with the intake open, without the edges of
 reset. With ``FORCE_STOP`` = 0 the change moves only the first tap after reset, which the model does not
 represent.
+
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of the resets alone, as a functional ECO on the top's final database of
+release 1.1 (``9_final`` of ``eco/force_stop``). The RTL and scripts of releases 1.0 and 1.1 stay as they
+are. The RTL change is the patch ``eco/reset_alone/rtl.patch``, which ``make`` applies after the patch of
+release 1.1 to a copy of the RTL under ``build/eco/reset_alone/``:
+
+* ``tmu``: ``u_count_reset_sync`` takes the ring's synchronised reset into ``clk`` and resets the two
+  Gray counters in place of the core reset, so a core reset alone keeps ``ALERT_COUNT``, ``WARP_COUNT``
+  and ``ALERT_SEEN`` (section Clock crossings). The warp counter steps only while the core is out of
+  reset, as ``res_valid`` is gated, so it counts a warp only once its beat 7 has left. The assertion
+  ``sensor_thresholds_static`` beside the sensor holds its thresholds stable at every ``clk`` edge with
+  ``en`` = 1.
+* ``tmu_ring_node``: the count synchronisers and ``alert_count_previous`` reset with the ring, and the
+  sensor reads the new copy registers ``sensor_threshold_droop`` and ``sensor_threshold_temp`` in place of
+  the threshold registers.
+* ``tmu_alert``: the alert counter and its backlog reset with ``u_count_reset_sync``, so alert edges that
+  wait to be counted are kept through a core reset alone.
+
+The ECO keeps the ports, pins, outline, slices, macros, the sensor with its halo, the clock tree apart
+from the new sinks, and the place of every cell of release 1.1 that it does not remove. Its new
+flip-flops are ``SDFH`` scan flip-flops beside their like registers, on the chains of their clocks. It is
+signed off with ``signoff/tmu_reset_alone.toml`` and ``signoff/tmu_flat_reset_alone.toml``, which carry
+the locked limits, the crossing entry for ``u_count_reset_sync``, a ``[frozen]`` table against release
+1.1 and the ECO's own targets.
 
 Review table
 ------------
