@@ -160,3 +160,34 @@ R3-4; ``frozen`` and ``goals`` of ``tmu_force_stop`` pass as at ``d7a8c32``. The
 memory beside the rebuild's own sign-off runs, which were kept) and were not run again. Their last
 SIGNOFF PASS stands at ``74360c3`` and ``d7a8c32`` with the bench before ``3dc64ea``; the new bench's
 runs pass in the two top runs above, but the flat netlists' gate simulations of it were not run.
+
+Release 1.2 work
+================
+
+Rebuild on a new machine. The build folder was empty again, so the layouts were built with ``make
+macro-views tmu_slice-gds``, ``check-slice-views``, ``tmu-layout``, ``eco-layout``, ``tmu_flat-merge
+tmu_flat-gds`` and ``eco-flat`` at ``FLOW_THREADS=8`` in a checkout of ``25d5742``, from 08:24 UTC. The
+top's detailed route took about 1 h 30 min. ``make check-slice-views`` passed, and the databases are
+byte for byte those of the rebuild after release 1.1 (the SHA-256 of ``6_final.def``, ``7_eco.def``,
+``9_final.def`` and ``9_final.v`` in the table of that section).
+
+Sign-off in the same checkout, whose inputs for these configurations ``8439355`` keeps:
+
+========================  ==================================  ==========  ==========  ==========
+Configuration             Verdict                             Setup, SS   Hold, FF    Power, TT
+========================  ==================================  ==========  ==========  ==========
+``tmu_slice``             SIGNOFF PASS, 29 checks             +3.2 ps     +14.2 ps    12.37 mW
+``tmu_flat_force_stop``   SIGNOFF PASS, 30 checks             +1.9 ps     +5.3 ps     78.35 mW
+========================  ==================================  ==========  ==========  ==========
+
+The flat run is the first of ``tmu_flat_force_stop`` with the bench of ``3dc64ea``, so its ``gatesim``
+now covers the ``STOP_EN`` parts on the 1.1 flat netlists. ``tmu_flat`` was not run.
+
+Release 1.2's ECO (``make reset-eco-layout``) on 1.1's ``9_final``: the patch of ``cones.py`` holds 200
+gates and 18 flip-flops for 133 changed endpoints. The first run stopped at ``reg:u_sensor:thr_droop:0``
+(``endpoint not found``), because 1.1's script knows no macro input as an endpoint. The second placed
+the flip-flops, removed 127 gates that drove nothing and stopped in the chains
+(``u_ring.sensor_threshold_droop[3]$_DFFE_PN_ would end chain 24``), because
+``u_ring.threshold_droop[3]`` drives ``scan_out[24]``. The script now takes macro inputs and puts a new
+flip-flop before a neighbour that ends its chain. The third run had passed the chains and was still
+going when this record was written.

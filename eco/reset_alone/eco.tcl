@@ -199,6 +199,26 @@ foreach endpoint [dict get $patch endpoints] {
       reconnect $iterm $net
     }
     puts "endpoint $key: [$inst getName]/[lindex $fields 2] on [$net getName]"
+  } elseif {[lindex $fields 0] eq "reg" && [$block findInst [lindex $fields 1]] ne "NULL"} {
+    # an input of a macro, the sensor's thresholds
+    set inst [$block findInst [lindex $fields 1]]
+    set iterm [$inst findITerm "[lindex $fields 2]\[[lindex $fields 3]\]"]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm [lindex $fields 2]]
+    }
+    if {$iterm eq "NULL"} {
+      error "$key: no pin on [$inst getName]"
+    }
+    set bit [dict get $endpoint net]
+    if {[dict exists $redriven $bit]} {
+      set net [dict get $redriven $bit]
+    } else {
+      set net [new_net $bit]
+    }
+    if {[$iterm getNet] ne $net} {
+      reconnect $iterm $net
+    }
+    puts "endpoint $key: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
   } else {
     error "$key: endpoint not found"
   }
@@ -335,18 +355,22 @@ foreach register [dict get $patch registers] {
     if {$position < 0} continue
     set found 1
     set inst [dict get $registers $key]
-    reconnect [$inst findITerm SI] [[$previous findITerm QN] getNet]
     if {$position + 1 < [llength $flops]} {
+      reconnect [$inst findITerm SI] [[$previous findITerm QN] getNet]
       set next [$block findInst [string map {\[ \\\[ \] \\\]} [lindex $flops [expr {$position + 1}]]]]
       if {$next eq "NULL"} {
         set next [dict get $registers [regsub {\$_\w+$} [lindex $flops [expr {$position + 1}]] {}]]
       }
       reconnect [$next findITerm SI] [[$inst findITerm QN] getNet]
+      dict set chain_order $chain [linsert $flops [expr {$position + 1}] $name]
+      puts "chain $chain: $name after $after"
     } else {
-      error "$name would end chain $chain"
+      # the neighbour drives the chain's scan output, so the new flip-flop goes before it
+      reconnect [$inst findITerm SI] [[$previous findITerm SI] getNet]
+      reconnect [$previous findITerm SI] [[$inst findITerm QN] getNet]
+      dict set chain_order $chain [linsert $flops $position $name]
+      puts "chain $chain: $name before $after, which ends the chain"
     }
-    dict set chain_order $chain [linsert $flops [expr {$position + 1}] $name]
-    puts "chain $chain: $name after $after"
   }
   if {!$found} {
     error "$after is on no chain"

@@ -14,6 +14,12 @@ Software intake stop). It is a functional ECO on release 1.0: the RTL and bench 
 
 ![Flat block: the top and four slice copies](runs/tmu_flat_force_stop/cells.png)
 
+Release 1.2, in progress, mends two faults of the resets alone that releases 1.0 and 1.1 have: a core
+reset alone cleared `ALERT_COUNT` and `WARP_COUNT`, set `ALERT_SEEN` and could show the ring a count
+that the counter never held, and a ring reset alone changed the sensor's thresholds while its `en` was
+still 1 (review R6-1 and R6-2; interface specification, sections Reset and Crossings). It is an ECO on
+release 1.1, with its patches in `eco/reset_alone/`.
+
 The flat layout of release 1.1, the ECO's top (`9_final`) with the four slice copies, drawn without
 fill, taps and the layers above M4 (`make eco-picture`). The slices' banks lie at the four corners, the
 reorder-buffer macros at the east end of the spine and the sensor at its centre.
@@ -21,6 +27,20 @@ reorder-buffer macros at the east end of the spine and the sensor at its centre.
 `runs/tmu_flat/cells.png` release 1.0's.
 
 ## Status
+
+Release 1.2 is not laid out or signed off yet. Its RTL and bench patches are in at `8439355`: on release
+1.1's RTL the bench's run `reset` fails with 18 errors, among them `ALERT_COUNT` read 0x00 for 0x05 and
+`STATUS` 0x01 for 0x00 after a core reset alone, and with the mend every run passes, with coverage 100%
+of 532 lines and 166 branches and mutants 29 of 30 and 20 of 20 (`make reset-eco-function`,
+`runs/tmu_reset_alone/tests_before_after.txt`). The assertion beside the sensor, added to 1.1's RTL in
+a scratch copy, fails at 1,661 ns in the same run. Sign-off's early run of the patched top passes. The
+ECO stage on 1.1's `9_final` had reached the scan chains, after placing 18 new flip-flops and 200 gates
+and removing 127 dead gates, when it stopped on a chain end, which the script now handles; it has not
+completed, so the release has no layout, no frozen or goal figures and no sign-off.
+
+The slice utilisation at RTL freeze is now held at 54 ± 1% in CI and in `make signoff` (54.6% on the
+placed slice, review R6-3), and `make signoff` fails unless all seven configurations read SIGNOFF PASS
+(`make signoff-verdicts`, review R6-4).
 
 Release 1.1 is commit `d7a8c32`: its top and flat block give **SIGNOFF PASS** on the ECO databases of
 that commit, with every target of the ECO met. `make signoff` from a clean checkout of `d7a8c32` into an
@@ -39,6 +59,9 @@ signed off at `fa8e0f8` (below).
 
 | Configuration | Verdict | Run |
 |---|---|---|
+| `tmu_slice` | SIGNOFF PASS, 29 checks pass, +3.2 ps, +14.2 ps, 12.37 mW | databases rebuilt from an empty build folder; run in a checkout of `25d5742`, whose slice inputs `8439355` keeps (`runs/release.rst`, section Release 1.2 work) |
+| `tmu_flat_force_stop` with the bench of `3dc64ea` | SIGNOFF PASS, 30 checks pass, +1.9 ps, +5.3 ps, 78.35 mW | the same rebuild and checkout (`runs/release.rst`, section Release 1.2 work) |
+| `tmu_reset_alone`, `tmu_flat_reset_alone` (1.2) | not run: no 1.2 layout yet | |
 | `tmu_force_stop` (1.1 top) | SIGNOFF PASS, 30 checks pass | sign-off of `9_final` at `d7a8c32` (`runs/tmu_force_stop/signoff.txt`) |
 | `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
 | `tmu_force_stop`, `tmu_flat_force_stop` with `--release` | SIGNOFF PASS, release bars pass (31 and 30 checks) | at `3488bed` on the same databases (`runs/release.rst`, section Release 1.1) |
@@ -177,7 +200,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks, and the same function checks and early runs for the 1.1 patched design (17 min on a fresh clone of this commit) |
+| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks, and the same function checks and early runs for the 1.1 and 1.2 patched designs (17 min before the 1.2 checks were added; not timed since) |
 | `make check-fold` | exhaustive check of the tile-index fold, and its failure on the obvious fold |
 | `make bench` | `signoff run signoff/tmu.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | mutant draw and coverage at `tmu` |
@@ -205,6 +228,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 | `make tmu_flat-clock`, `make tmu_flat-picture` | flat clock report across both levels; flat layout picture with the straps (`runs/tmu_flat/route.png`) |
 | `make tmu_flat-cells-picture` | the flat layout without fill, taps and the layers above M4, which shows the banks, macros, sensor and cell density (`runs/tmu_flat/cells.png`) |
 | `make LEVEL-route-clock-report` | skew and insertion delay on the level's final routed database |
+| `make signoff-verdicts` | fails unless each configuration's last sign-off line, in `build/signoff/NAME.log`, is SIGNOFF PASS |
 | `make worst-paths LEVEL=...` | the worst setup and hold path of each mode at SS and FF from a sign-off run, into `runs/LEVEL/worst_paths.txt` |
 
 Release 1.1 (`eco/force_stop/`) patches a copy of the RTL and bench under `build/eco/force_stop/`,
@@ -229,6 +253,11 @@ Each step reruns when the content of its inputs changes.
 | `make eco-route-timing` | the worst setup and hold paths of `9_final` on its own extraction (`runs/tmu_force_stop/route_timing.txt`) |
 | `make eco-ndr-spacing` | places where a wire runs nearer a clock wire than the clock's non-default spacing, 1.0 top and 1.1 top (`runs/tmu_force_stop/ndr_spacing.txt`) |
 | `make eco-release` | all of the above, each going on when another fails |
+
+Release 1.2 (`eco/reset_alone/`) applies its patches after those of release 1.1 and runs its ECO on
+1.1's `9_final`. Its targets are those of release 1.1 with the prefix `reset-eco-` (`make
+reset-eco-function`, `reset-eco-layout`, `reset-eco-flat`, `reset-eco-release` and the rest), and
+`make reset-eco-before-sources` builds 1.1's RTL with 1.2's bench, on which the new bench parts fail.
 
 ## Closed and open
 
@@ -263,15 +292,34 @@ After release 1.1:
   (`runs/release.rst`, section After release 1.1). The run's last steps (the 1.1 flat block's sign-off,
   own checks, netlist simulations, hand-off) are not recorded.
 
+Closed after release 1.1, toward release 1.2:
+
+- The interface specification and specification: the intake's room behind a beat that waits for a
+  closed slot, tiles through a reset, when `WARP_COUNT` counts a warp, latency without conflicts,
+  withdrawn offers, the bench model's sensor variables and the slice mapping's citation (`21856c3`).
+- Review R6-3: `make check-utilisation` has one mode, 54 ± 1% on the placed slice; its planted bad
+  slices at 40% and 52% fail it (`make checks-selftest`: 26 of 28 cases pass; the two hand-off model
+  cases need the hand-off and the 1.0 flat block, which this build has not made).
+- Review R6-4: `make signoff-verdicts`, seen to fail (exit 2) on logs with an OPEN, a FAIL and a missing
+  run, and to pass on seven PASS lines.
+- `tmu_flat_force_stop` SIGNOFF PASS with the bench of `3dc64ea`, so the new bench parts now also ran
+  on the 1.1 flat netlists.
+
 Open, outside `signoff/pending`:
+
+- Release 1.2 (reviews R6-1, R6-2): the ECO stage, its Vt swaps, flat merge and the sign-off of
+  `tmu_reset_alone` and `tmu_flat_reset_alone` with the frozen table's targets (`[[goal]]` figures)
+  still to be set from the ECO's log. Releases 1.0 and 1.1 have both faults.
+- `eco/reset_alone/eco.tcl` and `release.mk` repeat most of release 1.1's ECO script and make file
+  with the new registers' neighbours and names, because 1.1's scripts stay as they ran.
+- Bench weaknesses of the reset run: the part aimed at beat 7 has run at the bench's 1 ns clock only,
+  and a failing `sensor_thresholds_static` stops the whole run.
 
 - Review R5-2: the released slice views carry a `BUFx2` driver on each data input, so the top reads hold
   into the slice up to 3.77 ps better at FF than the slice gives (7.44 ps at SS), and setup up to 4.63
   ps worse at FF (9.50 ps at SS). The flat block's sign-off, which times both levels' routed netlists,
   passes at both releases; new views would rebuild the top, so they wait for a later slice release.
-- `tmu_flat` and `tmu_flat_force_stop` are not signed off at `fa8e0f8`: both runs were killed for memory
-  beside the rebuild's own runs and were not run again. Their SIGNOFF PASS stands at `74360c3` and
-  `d7a8c32`, with the bench before `3dc64ea`; the new bench parts have not run on the flat netlists.
+- `tmu_flat` is not signed off with the bench of `3dc64ea`. Its SIGNOFF PASS stands at `74360c3`.
 
 Open (`signoff/pending`):
 
