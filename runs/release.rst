@@ -191,3 +191,26 @@ the flip-flops, removed 127 gates that drove nothing and stopped in the chains
 ``u_ring.threshold_droop[3]`` drives ``scan_out[24]``. The script now takes macro inputs and puts a new
 flip-flop before a neighbour that ends its chain. The third run had passed the chains and was still
 going when this record was written.
+
+The third run completed ``8_eco`` (364 nets routed again, 164 of them back on their old shapes) and
+stopped in the Vt swap stage, which read a setup miss that 1.1 never had and needed a variable of the
+finish stage (``can't read "eco_setup_margin"``). The miss is a wrong connection. ``8_eco_timing.txt``:
+
+::
+
+   Startpoint: ring_in_valid (input port clocked by ring_clk)
+   Endpoint: u_count_reset_sync.reset_sync_stage1$_DFF_P_
+     ^ _0797_/Y (AND3x1_ASAP7_75t_R)
+     ^ _0807_/Y (OR3x1_ASAP7_75t_R)
+     ^ reset_eco_0820/Y (BUFx2_ASAP7_75t_L)
+                            -983.6   slack (VIOLATED)
+
+The patch's buffer for ``ring_reset_n`` reads "the old gate ``_0800_``". ``cones.py`` names old gates
+after its first netlist, which here was the 1.1 resynthesis (``build/eco/force_stop/1_synth.v``). For
+1.1's own ECO the first netlist was the 1.0 synthesis, from which the 1.0 database was built, so the
+names agreed. The 1.1 database is not built from the 1.1 resynthesis, and there ``_0800_`` is another
+gate. The cones must be taken against the netlist of 1.1's layout (``9_final.v``); ``cones.py`` on that
+netlist had not finished after 10 minutes and was stopped. The extraction also names the new
+flip-flops with escaped brackets, which the ECO does not give them, so ``read_spef`` found no
+parasitics for their nets (``STA-1650``). Neither database of release 1.2 is valid, and none was signed
+off.

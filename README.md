@@ -33,10 +33,13 @@ Release 1.2 is not laid out or signed off yet. Its RTL and bench patches are in 
 `STATUS` 0x01 for 0x00 after a core reset alone, and with the mend every run passes, with coverage 100%
 of 532 lines and 166 branches and mutants 29 of 30 and 20 of 20 (`make reset-eco-function`,
 `runs/tmu_reset_alone/tests_before_after.txt`). The assertion beside the sensor, added to 1.1's RTL in
-a scratch copy, fails at 1,661 ns in the same run. Sign-off's early run of the patched top passes. The
-ECO stage on 1.1's `9_final` had reached the scan chains, after placing 18 new flip-flops and 200 gates
-and removing 127 dead gates, when it stopped on a chain end, which the script now handles; it has not
-completed, so the release has no layout, no frozen or goal figures and no sign-off.
+a scratch copy, fails at 1,661 ns in the same run. Sign-off's early runs of the patched top and flat block
+pass. The ECO stage on 1.1's `9_final` ran to its routed database, but that database is wrong: the
+cones were taken against the 1.1 resynthesis, whose gate names are not those of the 1.1 layout, so a
+shared gate was looked up by a name that means another gate there, and `u_count_reset_sync`'s first
+stage reads a ring-side OR gate in place of the ring's reset (-983.6 ps at SS on that path,
+`runs/release.rst`, section Release 1.2 work). The release has no valid layout, no frozen or goal
+figures and no sign-off.
 
 The slice utilisation at RTL freeze is now held at 54 ± 1% in CI and in `make signoff` (54.6% on the
 placed slice, review R6-3), and `make signoff` fails unless all seven configurations read SIGNOFF PASS
@@ -307,9 +310,12 @@ Closed after release 1.1, toward release 1.2:
 
 Open, outside `signoff/pending`:
 
-- Release 1.2 (reviews R6-1, R6-2): the ECO stage, its Vt swaps, flat merge and the sign-off of
-  `tmu_reset_alone` and `tmu_flat_reset_alone` with the frozen table's targets (`[[goal]]` figures)
-  still to be set from the ECO's log. Releases 1.0 and 1.1 have both faults.
+- Release 1.2 (reviews R6-1, R6-2): a valid ECO database, its Vt swaps, flat merge and the sign-off of
+  `tmu_reset_alone` and `tmu_flat_reset_alone`, with the frozen table's targets (`[[goal]]` figures) set
+  from the patch. The ECO's cones must be taken against the netlist of 1.1's layout, not its
+  resynthesis; `cones.py` did not finish on 1.1's routed netlist in 10 minutes. The new flip-flops also
+  need their names escaped as the database's are (`\[`), since the extraction names them so and the
+  timer found no parasitics for them. Releases 1.0 and 1.1 have both faults.
 - `eco/reset_alone/eco.tcl` and `release.mk` repeat most of release 1.1's ECO script and make file
   with the new registers' neighbours and names, because 1.1's scripts stay as they ran.
 - Bench weaknesses of the reset run: the part aimed at beat 7 has run at the bench's 1 ns clock only,
