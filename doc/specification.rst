@@ -312,14 +312,17 @@ Modes, scan and clock gating
   ==========================  ===============================  =========================================
   slice ``scan_*[3:0]``       the slice's ``clk`` flip-flops   216, 216, 216, 213
   top ``scan_*[15:0]``        chain k of slice s at 4s + k     as the slice
-  top ``scan_*[23:16]``       the top's ``clk`` flip-flops     744 in chain 16, which holds the two
-                                                               flip-flops of ``u_force_stop_sync``,
-                                                               742 in the other seven
-  top ``scan_*[24]``          the ring's ``ring_clk`` flops    81, with the ``FORCE_STOP`` register
+  top ``scan_*[23:16]``       the top's ``clk`` flip-flops     746 in chain 16, which holds the two
+                                                               flip-flops of ``u_force_stop_sync`` and
+                                                               the two of ``u_count_reset_sync``, 742
+                                                               in the other seven
+  top ``scan_*[24]``          the ring's ``ring_clk`` flops    97, with the ``FORCE_STOP`` register and
+                                                               the sensor's 16 threshold copies
   ==========================  ===============================  =========================================
 
-  In release 1.0 every top ``clk`` chain held 742 flip-flops and chain 24 held 80. Chain 24 is now odd,
-  so it inverts its data, as slice chain 3 does.
+  In release 1.0 every top ``clk`` chain held 742 flip-flops and chain 24 held 80; in release 1.1
+  chain 16 held 744 and chain 24 held 81. Chain 24 is odd, so it inverts its data, as slice chain 3
+  does.
 
 * Clock gating. Register groups with a common load enable are clocked through ``tmu_clock_gate``, an
   ``ICGx1_ASAP7_75t_R`` wrapper whose ``SE`` is driven by ``scan_en``, so gated flip-flops shift.
@@ -453,11 +456,13 @@ release 1.1 to a copy of the RTL under ``build/eco/reset_alone/``:
   wait to be counted are kept through a core reset alone.
 
 The ECO keeps the ports, pins, outline, slices, macros, the sensor with its halo, the clock tree apart
-from the new sinks, and the place of every cell of release 1.1 that it does not remove. Its new
-flip-flops are ``SDFH`` scan flip-flops beside their like registers, on the chains of their clocks. It is
-signed off with ``signoff/tmu_reset_alone.toml`` and ``signoff/tmu_flat_reset_alone.toml``, which carry
-the locked limits, the crossing entry for ``u_count_reset_sync``, a ``[frozen]`` table against release
-1.1 and the ECO's own targets.
+from the new sinks, and the place of every cell of release 1.1 that it does not remove. The changed
+cones are copied whole from the 1.2 synthesis down to registers, ports and macros, since the gate names
+of the 1.1 resynthesis are not those of the 1.1 database (``eco/reset_alone/cones.py``). Its new
+flip-flops are ``SDFH`` scan flip-flops beside their like registers, on the chains of their clocks. Its
+sign-off configurations are ``signoff/tmu_reset_alone.toml`` and ``signoff/tmu_flat_reset_alone.toml``,
+which carry the locked limits, the crossing entry for ``u_count_reset_sync``, a ``[frozen]`` table
+against release 1.1 and the ECO's own targets.
 
 Review table
 ------------

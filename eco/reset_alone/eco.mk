@@ -39,8 +39,8 @@ $(RESET_ECO_BUILD)/1_synth.v: $(RESET_ECO_BUILD)/1_synth.hash
 	$(FLOW_PYTHON) flow/scripts/cell_count.py $(RESET_ECO_BUILD)/1_synth_stat.txt tmu | tee $(RESET_ECO_BUILD)/1_synth_cells.txt
 
 # the changed cones between release 1.1's synthesis and this one
-$(RESET_ECO_BUILD)/patch.json: $(RESET_ECO_BASE)/1_synth.v $(RESET_ECO_BUILD)/1_synth.v eco/force_stop/cones.py $(ECO_MACRO_LIBS)
-	$(FLOW_PYTHON) eco/force_stop/cones.py $(FLOW_HOME)/platforms/asap7 $(RESET_ECO_BASE)/1_synth.v $(RESET_ECO_BUILD)/1_synth.v \
+$(RESET_ECO_BUILD)/patch.json: $(RESET_ECO_BASE)/1_synth.v $(RESET_ECO_BUILD)/1_synth.v $(RESET_ECO_DIR)/cones.py $(ECO_MACRO_LIBS)
+	$(FLOW_PYTHON) $(RESET_ECO_DIR)/cones.py $(FLOW_HOME)/platforms/asap7 $(RESET_ECO_BASE)/1_synth.v $(RESET_ECO_BUILD)/1_synth.v \
 	  "$(ECO_MACRO_LIBS)" $@.new $(RESET_ECO_BUILD)/cones.txt
 	mv $@.new $@
 

@@ -76,7 +76,7 @@ proc new_net {name} {
 }
 
 # a leaf of the cones: a port's net behind its buffer, a register's or a
-# macro's output, or the output of a gate that the old netlist shares
+# macro's output
 proc leaf_net {key} {
   global block registers
   set fields [split $key :]
@@ -117,17 +117,15 @@ proc input_net {pin} {
   if {[dict exists $pin leaf]} {
     return [leaf_net [dict get $pin leaf]]
   }
-  if {[dict exists $pin old_gate]} {
-    set inst [$block findInst [dict get $pin old_gate]]
-    if {$inst ne "NULL"} {
-      set net [[$inst findITerm [dict get $pin old_pin]] getNet]
-      if {$net ne "NULL"} {
-        return $net
-      }
+  if {[dict exists $pin kept_gate]} {
+    # a kept module's output, at the gate that drives it in the module
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} [dict get $pin kept_gate]]]
+    if {$inst eq "NULL"} {
+      error "no gate [dict get $pin kept_gate] for [dict get $pin net]"
     }
-    set net [$block findNet [dict get $pin old_net]]
+    set net [[$inst findITerm [dict get $pin kept_pin]] getNet]
     if {$net eq "NULL"} {
-      error "no net for the old gate [dict get $pin old_gate]"
+      error "[dict get $pin kept_gate] drives no net"
     }
     return $net
   }
@@ -142,7 +140,9 @@ foreach register [dict get $patch registers] {
   set name [dict get $register name]
   set key [dict get $register key]
   set master [scan_master [[ord::get_db] findMaster [dict get $register master]]]
-  set inst [odb::dbInst_create $block $master $name]
+  # the database escapes the brackets of a register's name, as the
+  # extraction writes it
+  set inst [odb::dbInst_create $block $master [string map {\[ \\\[ \] \\\]} $name]]
   dict set registers $key $inst
   set neighbour [dict get $registers [dict get $neighbours $key]]
   $inst setLocation {*}[$neighbour getLocation]
