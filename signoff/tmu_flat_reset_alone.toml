@@ -145,3 +145,31 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 760
+
+# Power and static IR at TT, on the workload run. The bench loads the 256
+# tiles first and then sends the taps until the block is idle; it prints
+# both times. The window holds the taps alone, since the load is about 60%
+# of the run and is not the sustained workload.
+# Bumps: a 40 um array on each rail, the rails 20 um apart in x and in y,
+# as flow/tmu/pdn.tcl places them; written by flow/scripts/power_sources.py.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "taps_start_ns"
+to_ns = "taps_end_ns"
+sources.VDD = [
+  ["M9", 36.836, 28.31], ["M9", 76.836, 28.31], ["M9", 116.836, 28.31], ["M9", 156.836, 28.31],
+  ["M9", 196.836, 28.31], ["M9", 236.836, 28.31], ["M9", 36.836, 68.31], ["M9", 76.836, 68.31],
+  ["M9", 116.836, 68.31], ["M9", 156.836, 68.31], ["M9", 196.836, 68.31], ["M9", 236.836, 68.31],
+  ["M9", 36.836, 108.31], ["M9", 76.836, 108.31], ["M9", 116.836, 108.31], ["M9", 156.836, 108.31],
+  ["M9", 196.836, 108.31], ["M9", 236.836, 108.31],
+]
+sources.VSS = [
+  ["M9", 16.836, 8.31], ["M9", 56.836, 8.31], ["M9", 96.836, 8.31], ["M9", 136.836, 8.31],
+  ["M9", 176.836, 8.31], ["M9", 216.836, 8.31], ["M9", 256.836, 8.31], ["M9", 16.836, 48.31],
+  ["M9", 56.836, 48.31], ["M9", 96.836, 48.31], ["M9", 136.836, 48.31], ["M9", 176.836, 48.31],
+  ["M9", 216.836, 48.31], ["M9", 256.836, 48.31], ["M9", 16.836, 88.31], ["M9", 56.836, 88.31],
+  ["M9", 96.836, 88.31], ["M9", 136.836, 88.31], ["M9", 176.836, 88.31], ["M9", 216.836, 88.31],
+  ["M9", 256.836, 88.31], ["M9", 16.836, 128.31], ["M9", 56.836, 128.31], ["M9", 96.836, 128.31],
+  ["M9", 136.836, 128.31], ["M9", 176.836, 128.31], ["M9", 216.836, 128.31], ["M9", 256.836, 128.31],
+]
