@@ -321,7 +321,8 @@ Findings
        and the counts of ``core_reset_with_stop`` and ``ring_reset_with_stop``); sign-off of
        ``tmu_reset_alone`` and ``tmu_flat_reset_alone`` (``crossings``)
      - Mended in 1.2; present in releases 1.0 and 1.1. On 1.1's RTL the reset run fails, on 1.2's it
-       passes (``runs/tmu_reset_alone/tests_before_after.txt``)
+       passes (``runs/tmu_reset_alone/tests_before_after.txt``), and both 1.2 sign-offs pass ``bench``,
+       ``gatesim`` and ``crossings`` on the 1.2 layout (``runs/release.rst``, section Release 1.2)
    * - R6-2
      - A ring reset alone reset ``THR_DROOP`` and ``THR_TEMP`` to 0xFF at the ring edge at which it
        cleared ``SENSOR_EN``, while the sensor's ``en``, two ``clk`` flip-flops behind, was still 1 for two
@@ -333,7 +334,8 @@ Findings
        ``sensor_thresholds_static`` beside the sensor holds its thresholds while ``en`` is 1.
      - Bench run ``reset`` of release 1.2 (``ring_reset_with_sensor_on``) and the assertion in every run
      - Mended in 1.2; present in releases 1.0 and 1.1. On 1.1's RTL the run resumes intake at edge 4, and
-       the assertion, added to 1.1's RTL in a scratch copy, fails at 1,661 ns
+       the assertion, added to 1.1's RTL in a scratch copy, fails at 1,661 ns; both 1.2 sign-offs pass
+       ``bench`` and ``gatesim`` on the 1.2 layout
    * - R6-3
      - ``make check-utilisation`` passed any slice from 45% to 60% unless ``RTL_FROZEN=1`` was given, and
        neither CI nor ``make signoff`` gave it.

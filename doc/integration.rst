@@ -18,8 +18,10 @@ with each figure are written by ``make handoff`` and hold the current values.
 The block is signed off: ``tmu_slice``, ``tmu`` and the flat block ``tmu_flat`` each read SIGNOFF PASS,
 and ``signoff run --release`` passes at each (the record Release 1.0).
 
-Release 1.1 adds a software intake stop to the register ring by an ECO on the top (section Release 1.1).
-Figures marked *run* before that section are of release 1.0; the section gives those of release 1.1.
+Release 1.1 adds a software intake stop to the register ring by an ECO on the top (section Release 1.1),
+and release 1.2 mends the counts and thresholds through a reset of one domain by an ECO on release 1.1
+(section Release 1.2). Figures marked *run* before those sections are of release 1.0; the sections give
+those of releases 1.1 and 1.2.
 
 Views
 -----
@@ -468,6 +470,49 @@ timing model against the layout        worst 2.4 ps at SS, 2.1 ps at FF (``make 
 =====================================  ==============================================
 
 ``make eco-handoff`` writes the 1.1 views into ``build/eco/force_stop/handoff/``.
+
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of the resets alone, as a functional ECO on the top's final database of
+release 1.1 (the specification, section Release 1.2). The slices, the outline, the ports, the pins and
+the register map do not change. What software and the GPU top see:
+
+* ``ALERT_COUNT`` and ``WARP_COUNT`` reset with the ring node, not the core. A core reset alone keeps
+  both counts and ``ALERT_SEEN``; in releases 1.0 and 1.1 it cleared the counts, set ``ALERT_SEEN`` and
+  could show the ring for one ``ring_clk`` cycle a count that the counter never held (the interface
+  specification, section Reset). Software that cleared ``STATUS`` before a core reset alone reads 0x00
+  after it, unless an alert came.
+* The sensor reads a copy of ``THR_DROOP`` and ``THR_TEMP`` that changes only while its ``en`` is low,
+  also in a ring reset alone (the interface specification, section Crossings). A threshold write still
+  takes effect only while ``SENSOR_EN`` is 0.
+* The new ``clk`` synchroniser of the ring's reset, ``u_count_reset_sync``, lies inside the block and
+  falls under the bound between the two clocks, so the GPU top constrains nothing new.
+
+Scan chains in release 1.2, from the chain flush of the ECO's netlist (``make reset-eco-scan-flush``,
+``runs/tmu_reset_alone/scan_flush.txt``):
+
+====================  ==================================  ============  ===============================
+Ports                 Chains                              Clock         Flip-flops, parity
+====================  ==================================  ============  ===============================
+``scan_*[4s+3:4s]``   the four chains of slice *s*        ``clk``       216, 216, 216 (even), 213 (odd),
+                                                                        as in release 1.0
+``scan_*[23:16]``     the top's ``clk`` chains            ``clk``       746 (even) in chain 16, which holds
+                                                                        the ``FORCE_STOP`` synchroniser and
+                                                                        ``u_count_reset_sync``, 742 (even)
+                                                                        in the other seven
+``scan_*[24]``        the ring node's chain               ``ring_clk``  97 (odd), with the sensor's 16
+                                                                        threshold copies; 81 in release 1.1
+====================  ==================================  ============  ===============================
+
+The block holds 9,481 scan flip-flops (6,037 of the top), and a full load takes 746 shift cycles of
+10 ns.
+
+The views change as in release 1.1: ``tmu.gds``, ``tmu.v`` (module ``tmu``), ``tmu.spef`` and the timing
+model and SDC written again from the 1.2 flat block; ``tmu.lef``, ``tmu_pins.txt``, the slice views and
+constraints and the sensor views are as in release 1.0. ``make reset-eco-handoff`` writes them into
+``build/eco/reset_alone/handoff/``. Release 1.2 is judged by ``signoff/tmu_reset_alone.toml`` and
+``signoff/tmu_flat_reset_alone.toml`` (the README, section Status, gives their verdicts and the run).
 
 Estimates
 ---------

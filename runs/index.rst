@@ -70,6 +70,10 @@ tmu        76bf739  9_final     +12.7     0         +5.3   ---       0    one Vt
 tmu        d7a8c32  sign-off    +12.7     0         +5.3   ---       0    SIGNOFF PASS (nets_rerouted 92)
 tmu_flat   d7a8c32  sign-off    +1.9      0         +5.3   ---       0    SIGNOFF PASS (nets_rerouted 92)
 tmu_flat   74360c3  sign-off    +1.9      0         +0.7   ---       0    SIGNOFF PASS, release bars pass
+tmu        9b9f69e  8_eco       +5.0      0         +17.1  ---       0    release 1.2 ECO: 253 gates, 18 flops, 188 removed
+tmu        9b9f69e  9_final     +12.6     0         +5.0   ---       0    two Vt swaps and a slew swap, 44,656 cells
+tmu        9b9f69e  sign-off    +12.6     0         +5.0   ---       0    SIGNOFF OPEN (rtl, tool row), 591 rerouted
+tmu_flat   79ef076  sign-off    +1.9      0         +5.0   ---       0    SIGNOFF PASS (nets_rerouted 591)
 =========  =======  ==========  ========  ========  =====  ========  ===  =======================
 
 The first two rows come from a clean checkout of commit ``1ae36b9`` built with ``make early ci-checks``
@@ -132,3 +136,9 @@ route), ``tmu/place.rst`` (top placement and its miss), ``tmu/route.rst`` (top g
 ``tmu/power_grid.rst`` (grids and IR estimates), ``tmu_flat/place.rst`` (flat block on placed levels),
 ``tmu_flat/route.rst`` (flat block on routed levels), ``tmu_flat/handoff.rst`` (hand-off views and the
 timing model's check).
+
+The rows of ``9b9f69e`` and ``79ef076`` are release 1.2's ECO on release 1.1's ``9_final``: the ECO
+stage's own readings (``build/eco/reset_alone/reports/8_eco_timing.txt``, SS, on its extraction; its
+hold column is SS), the setup stage's (``9_final.log``; hold at FF on its own extraction,
+``runs/tmu_reset_alone/route_timing.txt``) and the recorded sign-off runs (``tmu_reset_alone/eco.rst``,
+``release.rst``, section Release 1.2).

@@ -214,3 +214,55 @@ netlist had not finished after 10 minutes and was stopped. The extraction also n
 flip-flops with escaped brackets, which the ECO does not give them, so ``read_spef`` found no
 parasitics for their nets (``STA-1650``). Neither database of release 1.2 is valid, and none was signed
 off.
+
+Release 1.2
+===========
+
+The ECO again, at ``9b9f69e``, with ``eco/reset_alone/cones.py``, which copies each changed cone whole
+down to registers, ports and macros and shares no gate of the 1.1 resynthesis (``runs/tmu_reset_alone/eco.rst``).
+The earlier script's wait on 1.1's routed netlist came from its reader: its pattern for an instance
+ends at a line holding only ``);``, which Yosys writes and OpenROAD's ``write_verilog`` does not, so
+each match ran on through the file. The build folder kept release 1.1's databases of the rebuild above.
+Stages at ``FLOW_THREADS=8``, from 15:36 UTC: ``make build/eco/reset_alone/8_eco.odb`` 14 minutes,
+``make reset-eco-layout reset-eco-report`` and ``make reset-eco-flat`` about 18 minutes together.
+
+========================  ============================================  ==========  ==========  ==========
+Configuration             Verdict                                       Setup, SS   Hold, FF    Power, TT
+========================  ============================================  ==========  ==========  ==========
+``tmu_reset_alone``       SIGNOFF OPEN, 29 checks pass, ``rtl`` open    +12.6 ps    +5.0 ps     78.60 mW
+                          (``tool:`` row in ``signoff/pending``)
+``tmu_flat_reset_alone``  SIGNOFF PASS, 29 checks pass                  +1.9 ps     +5.0 ps     78.36 mW
+========================  ============================================  ==========  ==========  ==========
+
+The top ran at ``9b9f69e`` and the flat block at ``79ef076``, each with ``--record`` (their rows of
+``runs/signoff.csv``). ``frozen`` and ``goals`` against release 1.1: 271 cells added (at most 281), 188
+removed (200), 3 resized (8), 0 moved (0), 591 nets rerouted (760). The flat block's first run, without
+the power section that its configuration lacked until ``79ef076``, passed every other check and failed
+``record`` only (no row yet).
+
+``rtl`` at the top. With the slices as black boxes, sign-off's ``rtl`` pairs none of the 79 RTL
+registers that synthesis merged into others (``slice_reset_n[1]`` to ``[3]`` into ``slice_reset_n[0]``,
+``u_back.u_rob.result_count[2]`` to ``[15]``, bit 7 of each Gray count into its count) and reports
+1,372 of 5,961 registers and ``u_slice1/rst_n`` to ``u_slice3/rst_n`` as differing. The same run with
+``--seed 2`` reads the same. Release 1.1's top, whose netlist merges the same registers, passes ``rtl``
+with the same tool (6,237 of 6,237 registers; ``--only rtl`` in the same checkout). The flat block's ``rtl``,
+which reads the same top netlist with the slices' netlists in place, proves it equal to the RTL (7 of 7
+items), and the top's ``equiv`` proves it equal to the 1.2 synthesis (6 of 6). The row stays open with a
+``tool:`` reason; no own check was written for it, since the flat block's ``rtl`` covers the netlist.
+
+Own checks and netlist simulations of release 1.2 (``make reset-eco-release`` steps):
+
+- ``reset-eco-scan-flush``: 25 chains flushed, chain 16 of 746 and chain 24 of 97 (parity 1),
+  ``runs/tmu_reset_alone/scan_flush.txt``; ``reset-eco-reset-x`` passes (``reset_x.txt``).
+- ``reset-eco-flat-timing``: all sessions pass, setup +1.9 ps at SS (inside ``u_slice3``), hold +5.0 ps
+  at FF (inside ``u_back``), ``runs/tmu_flat_reset_alone/6_final_timing.txt``; ``reset-eco-flat-clock``
+  (``clock_tree.txt``); ``reset-eco-check-boundary``: 28 of 28 within 10% (``boundary_loads.txt``).
+- ``reset-eco-checks``: every own check passes on the 1.2 databases, with the sensor's supply-pin drop
+  read from the flat sign-off's IR (0.85% VDD, 0.80% VSS) and the alert path's setup slack 673.6 ps and
+  613.1 ps at SS (``runs/tmu_reset_alone/checks.txt``).
+- ``reset-eco-handoff``: the 1.2 views, read back (22 items pass); ``reset-eco-check-handoff-model``:
+  the timing model within 2.4 ps of the 1.2 flat layout at SS and 2.1 ps at FF.
+
+Further figures of the two runs: top port skew 31.4 ps at SS, clock slew 46.0 ps at TT, static drop
+1.318% VDD and 1.033% VSS at TT; flat port skew 39.1 ps at SS, drop 1.358% VDD and 1.059% VSS. Power is
+78.60 mW at the top (each slice at the 12.37 mW of its own run) and 78.36 mW for the flat block.

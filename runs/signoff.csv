@@ -59,6 +59,28 @@ tmu_flat_force_stop,setup_slack_ns,0.001904
 tmu_flat_force_stop,synth_cells,94137
 tmu_flat_force_stop,timed_endpoints,40916
 tmu_flat_force_stop,wire_length_um,762083
+tmu_flat_reset_alone,bench_alert_stop_cycles,3
+tmu_flat_reset_alone,bench_force_resume_edge,4
+tmu_flat_reset_alone,bench_force_stop_edge,4
+tmu_flat_reset_alone,bench_latency_cycles,13
+tmu_flat_reset_alone,bench_peak_warp_cycles,8
+tmu_flat_reset_alone,bench_tap_after_reset_edges,5
+tmu_flat_reset_alone,bench_taps_end_ns,6681
+tmu_flat_reset_alone,bench_taps_start_ns,4120
+tmu_flat_reset_alone,bench_warp_cycles,11.74
+tmu_flat_reset_alone,cell_area_um2,13107.7
+tmu_flat_reset_alone,core_area_um2,37389.1
+tmu_flat_reset_alone,die_area_um2,37389.1
+tmu_flat_reset_alone,excepted_endpoints,96
+tmu_flat_reset_alone,exceptions,14
+tmu_flat_reset_alone,hold_slack_ns,0.005015
+tmu_flat_reset_alone,max_delays_ns,1
+tmu_flat_reset_alone,period_ns,1
+tmu_flat_reset_alone,power_mw,78.3609
+tmu_flat_reset_alone,setup_slack_ns,0.001904
+tmu_flat_reset_alone,synth_cells,94219
+tmu_flat_reset_alone,timed_endpoints,40988
+tmu_flat_reset_alone,wire_length_um,763499
 tmu_force_stop,bench_alert_stop_cycles,3
 tmu_force_stop,bench_force_resume_edge,4
 tmu_force_stop,bench_force_stop_edge,4
@@ -81,6 +103,28 @@ tmu_force_stop,setup_slack_ns,0.012694
 tmu_force_stop,synth_cells,40825
 tmu_force_stop,timed_endpoints,27724
 tmu_force_stop,wire_length_um,435572
+tmu_reset_alone,bench_alert_stop_cycles,3
+tmu_reset_alone,bench_force_resume_edge,4
+tmu_reset_alone,bench_force_stop_edge,4
+tmu_reset_alone,bench_latency_cycles,13
+tmu_reset_alone,bench_peak_warp_cycles,8
+tmu_reset_alone,bench_tap_after_reset_edges,5
+tmu_reset_alone,bench_taps_end_ns,6681
+tmu_reset_alone,bench_taps_start_ns,4120
+tmu_reset_alone,bench_warp_cycles,11.74
+tmu_reset_alone,cell_area_um2,6372.98
+tmu_reset_alone,core_area_um2,37389.1
+tmu_reset_alone,die_area_um2,37389.1
+tmu_reset_alone,excepted_endpoints,96
+tmu_reset_alone,exceptions,14
+tmu_reset_alone,hold_slack_ns,0.005015
+tmu_reset_alone,max_delays_ns,1
+tmu_reset_alone,period_ns,1
+tmu_reset_alone,power_mw,78.6038
+tmu_reset_alone,setup_slack_ns,0.012648
+tmu_reset_alone,synth_cells,40907
+tmu_reset_alone,timed_endpoints,27796
+tmu_reset_alone,wire_length_um,436988
 tmu_slice,cell_area_um2,1683.67
 tmu_slice,core_area_um2,5585.66
 tmu_slice,die_area_um2,5721.89

@@ -1,5 +1,5 @@
 Release 1.2: the counts and thresholds through a reset of one domain, as an ECO
-==============================================================================
+===============================================================================
 
 The change (``eco/reset_alone/rtl.patch``, after release 1.1's patch) is applied to a copy of the RTL
 and resynthesised with the 1.0 settings: 40,907 cells against 40,825 for release 1.1. The ECO stage
@@ -82,3 +82,28 @@ worst path to the next faster Vt (``build/eco/reset_alone/9_final.log``)::
 
 The finish settings swapped one slew driver too, so three cells changed size. On ``9_final``'s own
 extraction setup reads +12.6 ps at SS and hold +5.0 ps at FF (``runs/tmu_reset_alone/route_timing.txt``).
+
+Sign-off
+--------
+
+``tmu_reset_alone`` on ``9_final`` at ``9b9f69e``: SIGNOFF OPEN, 29 checks pass, ``rtl`` open on a
+``tool:`` row (``runs/release.rst``, section Release 1.2). ``tmu_flat_reset_alone`` on the flat merge at
+``79ef076``: SIGNOFF PASS, 29 checks. ``frozen`` against release 1.1, at both levels: 0 changes of ports,
+pins, pin order, outline, placement and clock tree outside the listed new sinks and removed gates;
+271 cells added, 188 removed, 3 resized, 0 moved, 591 nets rerouted.
+
+==========================  ===================  ===================
+Figure                      1.1 (``9_final``)    1.2 (``9_final``)
+==========================  ===================  ===================
+top setup, SS               +12.7 ps             +12.6 ps
+top hold, FF                +5.3 ps              +5.0 ps
+flat setup, SS              +1.9 ps              +1.9 ps
+flat hold, FF               +5.3 ps              +5.0 ps
+flat port skew, SS          39.2 ps              39.1 ps
+top IR drop, VDD, TT        1.318%               1.318%
+flat IR drop, VDD, TT       1.358%               1.358%
+top cells                   44,573               44,656
+==========================  ===================  ===================
+
+Hold at FF at both levels is +5.0 ps on the scan input of ``u_back/u_return_xbar/crossbar_valid[1]``;
+release 1.1's worst, +5.3 ps, was on ``u_back/u_accumulate.g_slot[1].lane[4]``.

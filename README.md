@@ -12,38 +12,49 @@ ring to hold tap intake without the sensor, and clears it to resume (`doc/interf
 Software intake stop). It is a functional ECO on release 1.0: the RTL and bench changes are patches in
 `eco/force_stop/`, and the ECO stage works on the top's 1.0 routed database.
 
-![Flat block: the top and four slice copies](runs/tmu_flat_force_stop/cells.png)
+![Flat block: the top and four slice copies](runs/tmu_flat_reset_alone/cells.png)
 
-Release 1.2, in progress, mends two faults of the resets alone that releases 1.0 and 1.1 have: a core
-reset alone cleared `ALERT_COUNT` and `WARP_COUNT`, set `ALERT_SEEN` and could show the ring a count
-that the counter never held, and a ring reset alone changed the sensor's thresholds while its `en` was
-still 1 (review R6-1 and R6-2; interface specification, sections Reset and Crossings). It is an ECO on
-release 1.1, with its patches in `eco/reset_alone/`.
+Release 1.2 mends two faults of the resets alone that releases 1.0 and 1.1 have: a core reset alone
+cleared `ALERT_COUNT` and `WARP_COUNT`, set `ALERT_SEEN` and could show the ring a count that the
+counter never held, and a ring reset alone changed the sensor's thresholds while its `en` was still 1
+(review R6-1 and R6-2; interface specification, sections Reset and Crossings). It is an ECO on release
+1.1's top, with its patches and scripts in `eco/reset_alone/`.
 
-The flat layout of release 1.1, the ECO's top (`9_final`) with the four slice copies, drawn without
-fill, taps and the layers above M4 (`make eco-picture`). The slices' banks lie at the four corners, the
-reorder-buffer macros at the east end of the spine and the sensor at its centre.
-`runs/tmu_flat_force_stop/route.png` shows the same layout with the straps of M5 to M7, and
-`runs/tmu_flat/cells.png` release 1.0's.
+The flat layout of release 1.2, the ECO's top (`9_final`) with the four slice copies, drawn without
+fill, taps and the layers above M4 (`make reset-eco-picture`). The slices' banks lie at the four corners,
+the reorder-buffer macros at the east end of the spine and the sensor at its centre.
+`runs/tmu_flat_reset_alone/route.png` shows the same layout with the straps of M5 to M7,
+`runs/tmu_flat_force_stop/cells.png` release 1.1's and `runs/tmu_flat/cells.png` release 1.0's.
 
 ## Status
 
-Release 1.2 is not laid out or signed off yet. Its RTL and bench patches are in at `8439355`: on release
-1.1's RTL the bench's run `reset` fails with 18 errors, among them `ALERT_COUNT` read 0x00 for 0x05 and
-`STATUS` 0x01 for 0x00 after a core reset alone, and with the mend every run passes, with coverage 100%
-of 532 lines and 166 branches and mutants 29 of 30 and 20 of 20 (`make reset-eco-function`,
-`runs/tmu_reset_alone/tests_before_after.txt`). The assertion beside the sensor, added to 1.1's RTL in
-a scratch copy, fails at 1,661 ns in the same run. Sign-off's early runs of the patched top and flat block
-pass. The ECO stage on 1.1's `9_final` ran to its routed database, but that database is wrong: the
-cones were taken against the 1.1 resynthesis, whose gate names are not those of the 1.1 layout, so a
-shared gate was looked up by a name that means another gate there, and `u_count_reset_sync`'s first
-stage reads a ring-side OR gate in place of the ring's reset (-983.6 ps at SS on that path,
-`runs/release.rst`, section Release 1.2 work). The release has no valid layout, no frozen or goal
-figures and no sign-off.
+Release 1.2 is laid out. Its flat block gives **SIGNOFF PASS** (29 checks) at `79ef076`, and its top
+gives SIGNOFF OPEN at `9b9f69e`: 29 checks pass, and `rtl` stays open on a `tool:` row (below), so
+release 1.2 is not signed off at the top. The ECO on release 1.1's `9_final` copies the changed cones
+whole from the 1.2 synthesis down to registers, ports and macros: 253 gates and 18 scan flip-flops in,
+188 gates of the replaced cones out, 3 cells resized, none moved, 591 nets rerouted, all within the
+ECO's targets (`runs/tmu_reset_alone/eco.rst`). Setup is +12.6 ps at SS and hold +5.0 ps at FF at the
+top, +1.9 ps and +5.0 ps flat; chain flush, reset-X, flat timing, boundary, own checks, hand-off and
+model check pass (`runs/release.rst`, section Release 1.2).
+
+The mend's tests: on release 1.1's RTL the bench's run `reset` fails with 18 errors, among them
+`ALERT_COUNT` read 0x00 for 0x05 and `STATUS` 0x01 for 0x00 after a core reset alone, and with the mend
+every run passes, with coverage 100% of 532 lines and 166 branches and mutants 29 of 30 and 20 of 20
+(`make reset-eco-function`, `runs/tmu_reset_alone/tests_before_after.txt`). The assertion beside the
+sensor, added to 1.1's RTL in a scratch copy, fails at 1,661 ns in the same run. Both sign-off runs
+pass `bench`, `gatesim`, `coverage`, `mutants`, `equiv` and `crossings` on the 1.2 netlists.
+
+`rtl` at the top (pending `tmu_reset_alone:rtl`, reason `tool:`). With the slices as black boxes, the
+check pairs none of the 79 RTL registers that synthesis merged into others (`slice_reset_n[1]` to `[3]`,
+`u_back.u_rob.result_count[2]` to `[15]` and more) and reports 1,372 registers and `u_slice1/rst_n` to
+`u_slice3/rst_n` as differing. Release 1.1's top, with the same merged registers, passes it; the flat
+block's `rtl` proves the same top netlist, with the slices' netlists, equal to the RTL, and the top's
+`equiv` proves it equal to the 1.2 synthesis. No own check stands in beyond those two sign-off checks.
 
 The slice utilisation at RTL freeze is now held at 54 ± 1% in CI and in `make signoff` (54.6% on the
 placed slice, review R6-3), and `make signoff` fails unless all seven configurations read SIGNOFF PASS
-(`make signoff-verdicts`, review R6-4).
+(`make signoff-verdicts`, review R6-4). With the 1.2 top at SIGNOFF OPEN, `make signoff` therefore
+fails at its verdict step.
 
 Release 1.1 is commit `d7a8c32`: its top and flat block give **SIGNOFF PASS** on the ECO databases of
 that commit, with every target of the ECO met. `make signoff` from a clean checkout of `d7a8c32` into an
@@ -64,15 +75,43 @@ signed off at `fa8e0f8` (below).
 |---|---|---|
 | `tmu_slice` | SIGNOFF PASS, 29 checks pass, +3.2 ps, +14.2 ps, 12.37 mW | databases rebuilt from an empty build folder; run in a checkout of `25d5742`, whose slice inputs `8439355` keeps (`runs/release.rst`, section Release 1.2 work) |
 | `tmu_flat_force_stop` with the bench of `3dc64ea` | SIGNOFF PASS, 30 checks pass, +1.9 ps, +5.3 ps, 78.35 mW | the same rebuild and checkout (`runs/release.rst`, section Release 1.2 work) |
-| `tmu_reset_alone`, `tmu_flat_reset_alone` (1.2) | not run: no 1.2 layout yet | |
+| `tmu_reset_alone` (1.2 top) | SIGNOFF OPEN, 29 checks pass, `rtl` open (`tool:`), +12.6 ps, +5.0 ps, 78.60 mW | sign-off of the 1.2 `9_final` at `9b9f69e`, `--record` (`runs/tmu_reset_alone/signoff.txt`) |
+| `tmu_flat_reset_alone` (1.2 flat block) | SIGNOFF PASS, 29 checks pass, +1.9 ps, +5.0 ps, 78.36 mW | sign-off of the 1.2 flat merge at `79ef076`, `--record` (`runs/tmu_flat_reset_alone/signoff.txt`) |
 | `tmu_force_stop` (1.1 top) | SIGNOFF PASS, 30 checks pass | sign-off of `9_final` at `d7a8c32` (`runs/tmu_force_stop/signoff.txt`) |
 | `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
 | `tmu_force_stop`, `tmu_flat_force_stop` with `--release` | SIGNOFF PASS, release bars pass (31 and 30 checks) | at `3488bed` on the same databases (`runs/release.rst`, section Release 1.1) |
 | `tmu_slice`, `tmu`, `tmu_force_stop` with the bench of `3dc64ea` | SIGNOFF PASS (29, 30 and 31 checks) | at `fa8e0f8` on the rebuilt databases (`runs/release.rst`, section After release 1.1) |
 | `tmu_slice`, `tmu`, `tmu_flat` (1.0) | SIGNOFF PASS, `--release` passes | sign-off at `74360c3` and `6c92af4` (`runs/release.rst`) |
 
-Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (releases 1.0 and 1.1), `runs/index.rst`
+Records: `runs/tmu_reset_alone/eco.rst` (the 1.2 ECO), `runs/tmu_force_stop/eco.rst` (the 1.1 ECO),
+`runs/release.rst` (releases 1.0, 1.1 and 1.2), `runs/index.rst`
 (run table), `runs/tmu/rebuild.rst` (the 1.0 build), `runs/first_pass.md` (the first full pass).
+
+## Release 1.2 targets and results
+
+| Target | Limit | Result | Commit and run |
+|---|---|---|---|
+| Core reset alone, five alert edges, `STATUS` cleared before it | `STATUS` 0x00 after it | 0x00; `ALERT_COUNT` keeps 0x05 | bench run `reset` (`core_reset_keeps_counts`), both 1.2 sign-offs; fails on 1.1's RTL |
+| Ring reset alone with `SENSOR_EN` = 1 | thresholds static while `en` is 1 | `sensor_thresholds_static` holds in every run | bench run `reset` (`ring_reset_with_sensor_on`), both 1.2 sign-offs |
+| Sustained rate, latency, alert stop, peak | ≤ 12, ≤ 20, ≤ 3 cycles, 8 | 11.74, 13, 3, 8.00 | sign-off's `bench`, top at `9b9f69e`, flat at `79ef076` |
+| Coverage and mutants, patched design | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30, 20 of 20 | both 1.2 sign-offs |
+| Equivalence and RTL match of the final netlist | proved | `equiv` 6 of 6 (top and flat); `rtl` 7 of 7 flat, open at the top (`tool:`); `gatesim` 24 of 24 | both 1.2 sign-offs |
+| Frozen against 1.1 | ports, pins, order, outline, placement, clock tree | 0 changes outside the new sinks and removed gates | both 1.2 sign-offs |
+| ECO targets | added ≤ 281, removed ≤ 200, resized ≤ 8, moved 0, rerouted ≤ 760 | 271, 188, 3, 0, 591 | both 1.2 sign-offs (`goals`) |
+| Top setup and hold, both modes | ≥ 0; the setup stage holds SS at 12.0 ps | +12.6 ps (SS), +5.0 ps (FF) | top sign-off at `9b9f69e` |
+| Flat setup and hold, both modes | ≥ 0 | +1.9 ps (SS, inside `u_slice3`), +5.0 ps (FF, inside `u_back`) | flat sign-off at `79ef076`; `make reset-eco-flat-timing` agrees |
+| Top clock slew TT, port skew SS | ≤ 60 ps, ≤ 50 ps | 46.0 ps, 31.4 ps | top sign-off at `9b9f69e` |
+| Flat port skew, SS | ≤ 40 ps | 39.1 ps | flat sign-off at `79ef076` |
+| Static IR drop, TT | top ≤ 2.0%, flat ≤ 3.0% a rail | top 1.318% VDD, 1.033% VSS; flat 1.358%, 1.059% | both 1.2 sign-offs |
+| Workload power, TT | stated | top 78.60 mW, flat block 78.36 mW | both 1.2 sign-offs |
+| Alert path, Vt mix, sensor halo, wires and drop | as in 1.1 | setup slack 673.6 and 613.1 ps; top 2.4%, flat 2.8% SLVT; halo intact, 0 nets over the sensor; 0.85% VDD, 0.80% VSS | `make reset-eco-checks` (`runs/tmu_reset_alone/checks.txt`) |
+| Scan chains and reset, 1.2 netlist | flush and known outputs | 25 chains flushed (chain 16: 746, chain 24: 97, parity 1); reset-X passes | `make reset-eco-scan-flush reset-eco-reset-x` (`runs/tmu_reset_alone/scan_flush.txt`, `reset_x.txt`) |
+| Slice inputs, 1.2 top alone against flat | within 10% | 28 of 28 pass | `make reset-eco-check-boundary` (`runs/tmu_flat_reset_alone/boundary_loads.txt`) |
+| Hand-off timing model against the 1.2 flat layout | within 5 ps | worst 2.4 ps (SS), 2.1 ps (FF) | `make reset-eco-check-handoff-model` |
+
+The own checks, netlist simulations and hand-off ran on the databases built at `9b9f69e`, whose inputs
+`79ef076` keeps.
+Everything not in this table is unchanged from 1.1.
 
 ## Release 1.1 targets and results
 
@@ -99,7 +138,8 @@ Records: `runs/tmu_force_stop/eco.rst` (the ECO), `runs/release.rst` (releases 1
 | Sensor halo, no M1 to M3 over the sensor, supply-pin drop | intact, 0 nets, ≤ 2% | intact, 0 of 45,785 nets, 0.85% VDD and 0.80% VSS | `make eco-checks` at `d7a8c32` on `9_final` and the 1.1 flat sign-off's IR |
 
 Everything not in this table is unchanged from 1.0: the slice, the outline, the channels, the ports
-and pins, and the 1.0 rows below.
+and pins, and the 1.0 rows below. Release 1.1 has the two faults of the resets alone that release 1.2
+mends (review R6-1 and R6-2).
 
 ## Release 1.0 targets and results
 
@@ -136,6 +176,11 @@ and pins, and the 1.0 rows below.
 | Sensor supply-pin drop, TT | ≤ 2% | 0.85% VDD, 0.80% VSS | `make checks` at `74360c3` |
 | Alert path (sensor to flop A, flop A to tap stop) | meets its cycles | setup slack 673.1 ps and 628.4 ps at SS | `make checks` at `74360c3` |
 | Scan chains and reset, final netlists | flush and known outputs | 25 chains flushed; 5 outputs known 32 cycles after reset | `make scan-flush reset-x LEVEL=tmu` at `74360c3` (`runs/checks.txt`) |
+
+Release 1.0's RTL is frozen, and release 1.0 has two defects that release 1.2 mends: a core reset
+alone clears `ALERT_COUNT` and `WARP_COUNT`, sets `ALERT_SEEN` and can show the ring a count that the
+counter never held (review R6-1), and a ring reset alone changes the sensor's thresholds while its `en`
+is still 1 (review R6-2).
 
 The first full pass's rows stand in `runs/first_pass.md` for those layouts only.
 
@@ -260,7 +305,11 @@ Each step reruns when the content of its inputs changes.
 Release 1.2 (`eco/reset_alone/`) applies its patches after those of release 1.1 and runs its ECO on
 1.1's `9_final`. Its targets are those of release 1.1 with the prefix `reset-eco-` (`make
 reset-eco-function`, `reset-eco-layout`, `reset-eco-flat`, `reset-eco-release` and the rest), and
-`make reset-eco-before-sources` builds 1.1's RTL with 1.2's bench, on which the new bench parts fail.
+`make reset-eco-before-sources` builds 1.1's RTL with 1.2's bench, on which the new bench parts fail. Its
+`make reset-eco-patch` runs `eco/reset_alone/cones.py`, which copies each changed cone whole, and `make
+reset-eco-route-timing` writes `runs/tmu_reset_alone/route_timing.txt`. The 1.2 sign-off runs are
+`signoff run signoff/tmu_reset_alone.toml` and `signoff run signoff/tmu_flat_reset_alone.toml`, which
+`make signoff` includes.
 
 ## Closed and open
 
@@ -295,6 +344,17 @@ After release 1.1:
   (`runs/release.rst`, section After release 1.1). The run's last steps (the 1.1 flat block's sign-off,
   own checks, netlist simulations, hand-off) are not recorded.
 
+Closed in release 1.2:
+
+- Reviews R6-1 and R6-2 mended as an ECO on 1.1's `9_final` (`eco/reset_alone/`): the changed cones
+  copied whole from the 1.2 synthesis down to registers, ports and macros (253 gates, 18 scan
+  flip-flops, 188 gates removed, no hold buffer), setup restored by two Vt swaps; its bench tests fail
+  on 1.1's RTL and pass on 1.2's (`runs/tmu_reset_alone/eco.rst`, `tests_before_after.txt`).
+- `tmu_flat_reset_alone` SIGNOFF PASS at `79ef076` (29 checks, `frozen` and `goals` among them);
+  `tmu_reset_alone` passes 29 checks at `9b9f69e`, with `rtl` open (above). Own checks, chain flush,
+  reset-X, flat timing, boundary, hand-off and model check of release 1.2 pass (`runs/release.rst`,
+  section Release 1.2).
+
 Closed after release 1.1, toward release 1.2:
 
 - The interface specification and specification: the intake's room behind a beat that waits for a
@@ -310,14 +370,12 @@ Closed after release 1.1, toward release 1.2:
 
 Open, outside `signoff/pending`:
 
-- Release 1.2 (reviews R6-1, R6-2): a valid ECO database, its Vt swaps, flat merge and the sign-off of
-  `tmu_reset_alone` and `tmu_flat_reset_alone`, with the frozen table's targets (`[[goal]]` figures) set
-  from the patch. The ECO's cones must be taken against the netlist of 1.1's layout, not its
-  resynthesis; `cones.py` did not finish on 1.1's routed netlist in 10 minutes. The new flip-flops also
-  need their names escaped as the database's are (`\[`), since the extraction names them so and the
-  timer found no parasitics for them. Releases 1.0 and 1.1 have both faults.
-- `eco/reset_alone/eco.tcl` and `release.mk` repeat most of release 1.1's ECO script and make file
-  with the new registers' neighbours and names, because 1.1's scripts stay as they ran.
+- `tmu_reset_alone:rtl` (in `signoff/pending`, reason `tool:`): the 1.2 top reads SIGNOFF OPEN, so
+  release 1.2 is not signed off at the top, and `make signoff` fails at its verdict step (section
+  Status).
+- `eco/reset_alone/eco.tcl`, `cones.py` and `release.mk` repeat most of release 1.1's ECO script, cone
+  extraction and make file, with the new registers' neighbours and names and cones copied whole,
+  because 1.1's scripts stay as they ran.
 - Bench weaknesses of the reset run: the part aimed at beat 7 has run at the bench's 1 ns clock only,
   and a failing `sensor_thresholds_static` stops the whole run.
 
