@@ -266,3 +266,10 @@ Own checks and netlist simulations of release 1.2 (``make reset-eco-release`` st
 Further figures of the two runs: top port skew 31.4 ps at SS, clock slew 46.0 ps at TT, static drop
 1.318% VDD and 1.033% VSS at TT; flat port skew 39.1 ps at SS, drop 1.358% VDD and 1.059% VSS. Power is
 78.60 mW at the top (each slice at the 12.37 mW of its own run) and 78.36 mW for the flat block.
+
+``tmu_flat``, the 1.0 flat block, on the rebuilt databases in a checkout of ``c42425a``: SIGNOFF PASS,
+29 checks (+1.9 ps at SS, +0.7 ps at FF, 78.35 mW, ``record`` within its rows), its first run with the
+bench of ``3dc64ea`` (``runs/tmu_flat/signoff_3dc64ea_bench.txt``). ``make checks-selftest`` in the
+same checkout, with the 1.0 hand-off built by ``make handoff``: 28 of 28 cases pass. ``.ci/run`` in a
+clean clone of ``c42425a`` with an empty HOME: exit 0 in 933 s, while a sign-off run on 4 threads shared
+the machine.

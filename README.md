@@ -81,6 +81,7 @@ signed off at `fa8e0f8` (below).
 | `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
 | `tmu_force_stop`, `tmu_flat_force_stop` with `--release` | SIGNOFF PASS, release bars pass (31 and 30 checks) | at `3488bed` on the same databases (`runs/release.rst`, section Release 1.1) |
 | `tmu_slice`, `tmu`, `tmu_force_stop` with the bench of `3dc64ea` | SIGNOFF PASS (29, 30 and 31 checks) | at `fa8e0f8` on the rebuilt databases (`runs/release.rst`, section After release 1.1) |
+| `tmu_flat` (1.0 flat block) with the bench of `3dc64ea` | SIGNOFF PASS, 29 checks pass, +1.9 ps, +0.7 ps, 78.35 mW | rebuilt databases, checkout of `c42425a` (`runs/tmu_flat/signoff_3dc64ea_bench.txt`) |
 | `tmu_slice`, `tmu`, `tmu_flat` (1.0) | SIGNOFF PASS, `--release` passes | sign-off at `74360c3` and `6c92af4` (`runs/release.rst`) |
 
 Records: `runs/tmu_reset_alone/eco.rst` (the 1.2 ECO), `runs/tmu_force_stop/eco.rst` (the 1.1 ECO),
@@ -248,7 +249,7 @@ KLayout, Python 3 and GNU Make, and `rumur` for `make model` (outside CI). `.ci/
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks, and the same function checks and early runs for the 1.1 and 1.2 patched designs (17 min before the 1.2 checks were added; not timed since) |
+| `make ci` | the test command of CI: fold check, one sign-off run of bench, coverage and mutants, early runs of the three levels, floorplan checks, and the same function checks and early runs for the 1.1 and 1.2 patched designs (`.ci/run` in a clean clone of `c42425a` with an empty HOME: 933 s, exit 0, beside a sign-off run on 4 threads) |
 | `make check-fold` | exhaustive check of the tile-index fold, and its failure on the obvious fold |
 | `make bench` | `signoff run signoff/tmu.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | mutant draw and coverage at `tmu` |
@@ -357,12 +358,15 @@ Closed in release 1.2:
 
 Closed after release 1.1, toward release 1.2:
 
+- `tmu_flat` (1.0 flat block) SIGNOFF PASS with the bench of `3dc64ea` (29 checks, +1.9 ps, +0.7 ps,
+  78.35 mW), on the rebuilt databases in a checkout of `c42425a` (`runs/tmu_flat/signoff_3dc64ea_bench.txt`).
+
 - The interface specification and specification: the intake's room behind a beat that waits for a
   closed slot, tiles through a reset, when `WARP_COUNT` counts a warp, latency without conflicts,
   withdrawn offers, the bench model's sensor variables and the slice mapping's citation (`21856c3`).
 - Review R6-3: `make check-utilisation` has one mode, 54 ± 1% on the placed slice; its planted bad
-  slices at 40% and 52% fail it (`make checks-selftest`: 26 of 28 cases pass; the two hand-off model
-  cases need the hand-off and the 1.0 flat block, which this build has not made).
+  slices at 40% and 52% fail it (`make checks-selftest`: 28 of 28 cases pass, with the 1.0 hand-off
+  built by `make handoff` for the two hand-off model cases, at `c42425a`).
 - Review R6-4: `make signoff-verdicts`, seen to fail (exit 2) on logs with an OPEN, a FAIL and a missing
   run, and to pass on seven PASS lines.
 - `tmu_flat_force_stop` SIGNOFF PASS with the bench of `3dc64ea`, so the new bench parts now also ran
@@ -383,7 +387,6 @@ Open, outside `signoff/pending`:
   into the slice up to 3.77 ps better at FF than the slice gives (7.44 ps at SS), and setup up to 4.63
   ps worse at FF (9.50 ps at SS). The flat block's sign-off, which times both levels' routed netlists,
   passes at both releases; new views would rebuild the top, so they wait for a later slice release.
-- `tmu_flat` is not signed off with the bench of `3dc64ea`. Its SIGNOFF PASS stands at `74360c3`.
 
 Open (`signoff/pending`):
 
