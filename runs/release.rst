@@ -235,7 +235,9 @@ Configuration             Verdict                                       Setup, S
 ========================  ============================================  ==========  ==========  ==========
 
 The top ran at ``9b9f69e`` and the flat block at ``79ef076``, each with ``--record`` (their rows of
-``runs/signoff.csv``). ``frozen`` and ``goals`` against release 1.1: 271 cells added (at most 281), 188
+``runs/signoff.csv``). The flat block with ``--release``, in a checkout of ``883d897`` on the same
+databases: SIGNOFF PASS, 30 checks, the release bars and ``record`` (24 of 24) among them
+(``runs/tmu_flat_reset_alone/signoff_release.txt``). ``frozen`` and ``goals`` against release 1.1: 271 cells added (at most 281), 188
 removed (200), 3 resized (8), 0 moved (0), 591 nets rerouted (760). The flat block's first run, without
 the power section that its configuration lacked until ``79ef076``, passed every other check and failed
 ``record`` only (no row yet).
@@ -249,6 +251,11 @@ with the same tool (6,237 of 6,237 registers; ``--only rtl`` in the same checkou
 which reads the same top netlist with the slices' netlists in place, proves it equal to the RTL (7 of 7
 items), and the top's ``equiv`` proves it equal to the 1.2 synthesis (6 of 6). The row stays open with a
 ``tool:`` reason; no own check was written for it, since the flat block's ``rtl`` covers the netlist.
+Two scratch runs of ``--only rtl`` (configurations outside the tree) read the same: the 1.2 top with the
+nets ``threshold_droop[*]``, ``threshold_temp[*]`` and ``u_warp_counter.increment`` renamed, whose names
+mean other signals in the 1.2 RTL; and release 1.1's top netlist against the 1.2 RTL, which adds the
+real differences at the sensor's thresholds to the same 79 unpaired registers and the same ``u_rob``
+points. The unpairing follows the 1.2 RTL, not the ECO's netlist.
 
 Own checks and netlist simulations of release 1.2 (``make reset-eco-release`` steps):
 

@@ -28,7 +28,8 @@ the reorder-buffer macros at the east end of the spine and the sensor at its cen
 
 ## Status
 
-Release 1.2 is laid out. Its flat block gives **SIGNOFF PASS** (29 checks) at `79ef076`, and its top
+Release 1.2 is laid out. Its flat block gives **SIGNOFF PASS** (29 checks) at `79ef076`, and with
+`--release` (30 checks) at `883d897`; its top
 gives SIGNOFF OPEN at `9b9f69e`: 29 checks pass, and `rtl` stays open on a `tool:` row (below), so
 release 1.2 is not signed off at the top. The ECO on release 1.1's `9_final` copies the changed cones
 whole from the 1.2 synthesis down to registers, ports and macros: 253 gates and 18 scan flip-flops in,
@@ -77,6 +78,7 @@ signed off at `fa8e0f8` (below).
 | `tmu_flat_force_stop` with the bench of `3dc64ea` | SIGNOFF PASS, 30 checks pass, +1.9 ps, +5.3 ps, 78.35 mW | the same rebuild and checkout (`runs/release.rst`, section Release 1.2 work) |
 | `tmu_reset_alone` (1.2 top) | SIGNOFF OPEN, 29 checks pass, `rtl` open (`tool:`), +12.6 ps, +5.0 ps, 78.60 mW | sign-off of the 1.2 `9_final` at `9b9f69e`, `--record` (`runs/tmu_reset_alone/signoff.txt`) |
 | `tmu_flat_reset_alone` (1.2 flat block) | SIGNOFF PASS, 29 checks pass, +1.9 ps, +5.0 ps, 78.36 mW | sign-off of the 1.2 flat merge at `79ef076`, `--record` (`runs/tmu_flat_reset_alone/signoff.txt`) |
+| `tmu_flat_reset_alone` with `--release` | SIGNOFF PASS, release bars pass (30 checks, `record` 24 of 24) | the same databases, checkout of `883d897` (`runs/tmu_flat_reset_alone/signoff_release.txt`) |
 | `tmu_force_stop` (1.1 top) | SIGNOFF PASS, 30 checks pass | sign-off of `9_final` at `d7a8c32` (`runs/tmu_force_stop/signoff.txt`) |
 | `tmu_flat_force_stop` (1.1 flat block) | SIGNOFF PASS, 29 checks pass | sign-off of the 1.1 flat merge at `d7a8c32` (`runs/tmu_flat_force_stop/signoff.txt`) |
 | `tmu_force_stop`, `tmu_flat_force_stop` with `--release` | SIGNOFF PASS, release bars pass (31 and 30 checks) | at `3488bed` on the same databases (`runs/release.rst`, section Release 1.1) |
