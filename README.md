@@ -29,9 +29,8 @@ the reorder-buffer macros at the east end of the spine and the sensor at its cen
 ## Status
 
 Release 1.2 is laid out. Its flat block gives **SIGNOFF PASS** (29 checks) at `79ef076`, and with
-`--release` (30 checks) at `883d897`; its top
-gives SIGNOFF OPEN at `9b9f69e`: 29 checks pass, and `rtl` stays open on a `tool:` row (below), so
-release 1.2 is not signed off at the top. The ECO on release 1.1's `9_final` copies the changed cones
+`--release` (30 checks) at `883d897`; its top gives SIGNOFF OPEN at `9b9f69e`: 29 checks pass, and
+`rtl` stays open on a `tool:` row (below), so release 1.2 is not signed off at the top. The ECO on release 1.1's `9_final` copies the changed cones
 whole from the 1.2 synthesis down to registers, ports and macros: 253 gates and 18 scan flip-flops in,
 188 gates of the replaced cones out, 3 cells resized, none moved, 591 nets rerouted, all within the
 ECO's targets (`runs/tmu_reset_alone/eco.rst`). Setup is +12.6 ps at SS and hold +5.0 ps at FF at the
@@ -48,7 +47,9 @@ pass `bench`, `gatesim`, `coverage`, `mutants`, `equiv` and `crossings` on the 1
 `rtl` at the top (pending `tmu_reset_alone:rtl`, reason `tool:`). With the slices as black boxes, the
 check pairs none of the 79 RTL registers that synthesis merged into others (`slice_reset_n[1]` to `[3]`,
 `u_back.u_rob.result_count[2]` to `[15]` and more) and reports 1,372 registers and `u_slice1/rst_n` to
-`u_slice3/rst_n` as differing. Release 1.1's top, with the same merged registers, passes it; the flat
+`u_slice3/rst_n` as differing. Release 1.1's top, with the same merged registers, passes it, and
+release 1.1's netlist against the 1.2 RTL fails it the same way, so the failure follows the 1.2 RTL, not
+the ECO's netlist (`runs/release.rst`, section Release 1.2). The flat
 block's `rtl` proves the same top netlist, with the slices' netlists, equal to the RTL, and the top's
 `equiv` proves it equal to the 1.2 synthesis. No own check stands in beyond those two sign-off checks.
 
