@@ -141,4 +141,5 @@ The rows of ``9b9f69e`` and ``79ef076`` are release 1.2's ECO on release 1.1's `
 stage's own readings (``build/eco/reset_alone/reports/8_eco_timing.txt``, SS, on its extraction; its
 hold column is SS), the setup stage's (``9_final.log``; hold at FF on its own extraction,
 ``runs/tmu_reset_alone/route_timing.txt``) and the recorded sign-off runs (``tmu_reset_alone/eco.rst``,
-``release.rst``, section Release 1.2).
+``release.rst``, section Release 1.2). The top's ``rtl`` over the check's draws, at ``e7b5d24``:
+``tmu_reset_alone/rtl_draws.txt``.

@@ -245,17 +245,23 @@ the power section that its configuration lacked until ``79ef076``, passed every 
 ``rtl`` at the top. With the slices as black boxes, sign-off's ``rtl`` pairs none of the 79 RTL
 registers that synthesis merged into others (``slice_reset_n[1]`` to ``[3]`` into ``slice_reset_n[0]``,
 ``u_back.u_rob.result_count[2]`` to ``[15]``, bit 7 of each Gray count into its count) and reports
-1,372 of 5,961 registers and ``u_slice1/rst_n`` to ``u_slice3/rst_n`` as differing. The same run with
-``--seed 2`` reads the same. Release 1.1's top, whose netlist merges the same registers, passes ``rtl``
-with the same tool (6,237 of 6,237 registers; ``--only rtl`` in the same checkout). The flat block's ``rtl``,
-which reads the same top netlist with the slices' netlists in place, proves it equal to the RTL (7 of 7
-items), and the top's ``equiv`` proves it equal to the 1.2 synthesis (6 of 6). The row stays open with a
-``tool:`` reason; no own check was written for it, since the flat block's ``rtl`` covers the netlist.
-Two scratch runs of ``--only rtl`` (configurations outside the tree) read the same: the 1.2 top with the
-nets ``threshold_droop[*]``, ``threshold_temp[*]`` and ``u_warp_counter.increment`` renamed, whose names
-mean other signals in the 1.2 RTL; and release 1.1's top netlist against the 1.2 RTL, which adds the
-real differences at the sensor's thresholds to the same 79 unpaired registers and the same ``u_rob``
-points. The unpairing follows the 1.2 RTL, not the ECO's netlist.
+1,372 of 5,961 registers and ``u_slice1/rst_n`` to ``u_slice3/rst_n`` as differing. The flat block's
+``rtl``, which reads the same top netlist with the slices' netlists in place, proves it equal to the RTL
+(7 of 7 items), and the top's ``equiv`` proves it equal to the 1.2 synthesis (6 of 6).
+
+The check pairs merged registers by a random draw. Runs of ``--only rtl`` over its draws (``--seed``)
+in a checkout of ``e7b5d24``, on the same databases (``runs/tmu_reset_alone/rtl_draws.txt``): the 1.2
+top fails at draws 0 (the default), 2, 4 and 10 and proves all 6,255 registers at 1, 3, 5 to 9, 11 and
+12; the 1.2 synthesis, in a scratch configuration that differs from the top's in ``files.odb`` alone,
+fails at 1 and 16 of 0 to 16; release 1.1's top, signed off at the default draw, fails at 3, 4 and 8 of
+0 to 8; the 1.0 top passes at 0 to 4. Every failing run reads the same 79 registers without a partner.
+The 1.2 top's databases before routing and after the routed ECO stage, and copies of ``9_final`` with
+its ring registers or its nets renamed, read the same at the default draw. So the failure is not in the
+ECO's netlist, and the row stays open with a ``tool:`` reason: sign-off is the default draw, and on the
+1.2 top that draw fails. Earlier scratch runs, the top with the nets ``threshold_droop[*]``,
+``threshold_temp[*]`` and ``u_warp_counter.increment`` renamed, and release 1.1's netlist against the
+1.2 RTL, read the same 79 registers too; the second also has real differences at the sensor's
+thresholds, so neither tells the RTL from the netlist.
 
 Own checks and netlist simulations of release 1.2 (``make reset-eco-release`` steps):
 

@@ -44,14 +44,17 @@ every run passes, with coverage 100% of 532 lines and 166 branches and mutants 2
 sensor, added to 1.1's RTL in a scratch copy, fails at 1,661 ns in the same run. Both sign-off runs
 pass `bench`, `gatesim`, `coverage`, `mutants`, `equiv` and `crossings` on the 1.2 netlists.
 
-`rtl` at the top (pending `tmu_reset_alone:rtl`, reason `tool:`). With the slices as black boxes, the
-check pairs none of the 79 RTL registers that synthesis merged into others (`slice_reset_n[1]` to `[3]`,
-`u_back.u_rob.result_count[2]` to `[15]` and more) and reports 1,372 registers and `u_slice1/rst_n` to
-`u_slice3/rst_n` as differing. Release 1.1's top, with the same merged registers, passes it, and
-release 1.1's netlist against the 1.2 RTL fails it the same way, so the failure follows the 1.2 RTL, not
-the ECO's netlist (`runs/release.rst`, section Release 1.2). The flat
+`rtl` at the top (pending `tmu_reset_alone:rtl`, reason `tool:`). The check pairs the RTL registers
+that synthesis merged into others (`slice_reset_n[1]` to `[3]`, `u_back.u_rob.result_count[2]` to
+`[15]` and more, 79 in all) by a random draw. On this design some draws pair none of them and then read
+1,372 registers and `u_slice1/rst_n` to `u_slice3/rst_n` as differing, and sign-off's default draw on
+the 1.2 top is one of them. The same check on the same netlist with `--seed` 1, 3, 5 to 9, 11 and 12
+proves all 6,255 registers equal to the RTL; it fails with `--seed` 0 (the default), 2, 4 and 10. The
+1.2 synthesis fails the same way with `--seed` 1 and 16, and release 1.1's signed-off top with 3, 4
+and 8, so the failure does not come from the ECO's netlist (`runs/tmu_reset_alone/rtl_draws.txt`).
+Sign-off is the default draw alone, so the row stays and release 1.2's top is not signed off. The flat
 block's `rtl` proves the same top netlist, with the slices' netlists, equal to the RTL, and the top's
-`equiv` proves it equal to the 1.2 synthesis. No own check stands in beyond those two sign-off checks.
+`equiv` proves it equal to the 1.2 synthesis. No own check stands in beyond those sign-off checks.
 
 The slice utilisation at RTL freeze is now held at 54 ± 1% in CI and in `make signoff` (54.6% on the
 placed slice, review R6-3), and `make signoff` fails unless all seven configurations read SIGNOFF PASS
@@ -377,9 +380,10 @@ Closed after release 1.1, toward release 1.2:
 
 Open, outside `signoff/pending`:
 
-- `tmu_reset_alone:rtl` (in `signoff/pending`, reason `tool:`): the 1.2 top reads SIGNOFF OPEN, so
+- `tmu_reset_alone:rtl` (in `signoff/pending`, reason `tool:`): sign-off's `rtl` pairs merged
+  registers by a random draw, and its default draw fails on the 1.2 top, so the top reads SIGNOFF OPEN,
   release 1.2 is not signed off at the top, and `make signoff` fails at its verdict step (section
-  Status).
+  Status). A one-piece `make signoff` of release 1.2 from an empty build folder has not been run.
 - `eco/reset_alone/eco.tcl`, `cones.py` and `release.mk` repeat most of release 1.1's ECO script, cone
   extraction and make file, with the new registers' neighbours and names and cones copied whole,
   because 1.1's scripts stay as they ran.
