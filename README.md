@@ -29,13 +29,13 @@ the reorder-buffer macros at the east end of the spine and the sensor at its cen
 ## Status
 
 Release 1.2 is laid out. Its flat block gives **SIGNOFF PASS** (29 checks) at `79ef076`, and with
-`--release` (30 checks) at `883d897`; its top gives SIGNOFF OPEN at `9b9f69e`: 29 checks pass, and
-`rtl` stays open on a `tool:` row (below), so release 1.2 is not signed off at the top. The ECO on release 1.1's `9_final` copies the changed cones
-whole from the 1.2 synthesis down to registers, ports and macros: 253 gates and 18 scan flip-flops in,
-188 gates of the replaced cones out, 3 cells resized, none moved, 591 nets rerouted, all within the
-ECO's targets (`runs/tmu_reset_alone/eco.rst`). Setup is +12.6 ps at SS and hold +5.0 ps at FF at the
-top, +1.9 ps and +5.0 ps flat; chain flush, reset-X, flat timing, boundary, own checks, hand-off and
-model check pass (`runs/release.rst`, section Release 1.2).
+`--release` (30 checks) at `883d897`; its top gives SIGNOFF OPEN at `9b9f69e`: 29 checks pass, and `rtl`
+stays open on a `tool:` row (below), so release 1.2 is not signed off at the top. The ECO on release
+1.1's `9_final` copies the changed cones whole from the 1.2 synthesis down to registers, ports and
+macros: 253 gates and 18 scan flip-flops in, 188 gates of the replaced cones out, 3 cells resized, none
+moved, 591 nets rerouted, all within the ECO's targets (`runs/tmu_reset_alone/eco.rst`). Setup is +12.6
+ps at SS and hold +5.0 ps at FF at the top, +1.9 ps and +5.0 ps flat; chain flush, reset-X, flat timing,
+boundary, own checks, hand-off and model check pass (`runs/release.rst`, section Release 1.2).
 
 The mend's tests: on release 1.1's RTL the bench's run `reset` fails with 18 errors, among them
 `ALERT_COUNT` read 0x00 for 0x05 and `STATUS` 0x01 for 0x00 after a core reset alone, and with the mend
@@ -44,17 +44,17 @@ every run passes, with coverage 100% of 532 lines and 166 branches and mutants 2
 sensor, added to 1.1's RTL in a scratch copy, fails at 1,661 ns in the same run. Both sign-off runs
 pass `bench`, `gatesim`, `coverage`, `mutants`, `equiv` and `crossings` on the 1.2 netlists.
 
-`rtl` at the top (pending `tmu_reset_alone:rtl`, reason `tool:`). The check pairs the RTL registers
-that synthesis merged into others (`slice_reset_n[1]` to `[3]`, `u_back.u_rob.result_count[2]` to
-`[15]` and more, 79 in all) by a random draw. On this design some draws pair none of them and then read
-1,372 registers and `u_slice1/rst_n` to `u_slice3/rst_n` as differing, and sign-off's default draw on
-the 1.2 top is one of them. The same check on the same netlist with `--seed` 1, 3, 5 to 9, 11 and 12
-proves all 6,255 registers equal to the RTL; it fails with `--seed` 0 (the default), 2, 4 and 10. The
-1.2 synthesis fails the same way with `--seed` 1 and 16, and release 1.1's signed-off top with 3, 4
-and 8, so the failure does not come from the ECO's netlist (`runs/tmu_reset_alone/rtl_draws.txt`).
-Sign-off is the default draw alone, so the row stays and release 1.2's top is not signed off. The flat
-block's `rtl` proves the same top netlist, with the slices' netlists, equal to the RTL, and the top's
-`equiv` proves it equal to the 1.2 synthesis. No own check stands in beyond those sign-off checks.
+`rtl` at the top (pending `tmu_reset_alone:rtl`, reason `tool:`). The check pairs the RTL registers that
+synthesis merged into others (`slice_reset_n[1]` to `[3]`, `u_back.u_rob.result_count[2]` to `[15]` and
+more, 79 in all) by a random draw. On this design some draws pair none of them and then read 1,372
+registers and `u_slice1/rst_n` to `u_slice3/rst_n` as differing, and sign-off's default draw on the 1.2
+top is one of them. At `e7b5d24`, the same check on the same netlist with `--seed` 1, 3, 5 to 9, 11 and
+12 proves all 6,255 registers equal to the RTL; it fails with `--seed` 0 (the default), 2, 4 and 10. The
+1.2 synthesis fails the same way with `--seed` 1 and 16, and release 1.1's signed-off top with 3, 4 and
+8, so the failure does not come from the ECO's netlist (`runs/tmu_reset_alone/rtl_draws.txt`). Sign-off
+is the default draw alone, so the row stays and release 1.2's top is not signed off. The flat block's
+`rtl` proves the same top netlist, with the slices' netlists, equal to the RTL, and the top's `equiv`
+proves it equal to the 1.2 synthesis. No own check stands in beyond those sign-off checks.
 
 The slice utilisation at RTL freeze is now held at 54 ± 1% in CI and in `make signoff` (54.6% on the
 placed slice, review R6-3), and `make signoff` fails unless all seven configurations read SIGNOFF PASS
